@@ -1,0 +1,483 @@
+Grebe-HZC specification
+=======================
+
+Grebe-HZC is the hierarchical-Z culler of the headset GPU. For each primitive
+from the setup unit it warps the screen box into the lens-warped eye target,
+reads the shading rate of every 32 x 32-pixel region that the box touches, and
+tests the covered cells against stored depth bounds. A primitive whose depth
+range lies behind everything drawn in its footprint is culled. The depth unit
+sends new bounds back, and software loads the warp tables and the rate map over
+APB. It is built in ASAP7 at 1.12 GHz (892 ps) as three levels: one remap
+partition, four instances of one cull slice partition, and the top that joins
+them. What is seen at the ports and registers is specified in the interface
+document (Grebe-HZC interface); this document explains how the design does it.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 20 10
+
+   * - level
+     - units
+     - macros
+     - planned cells
+   * - ``hzc_remap`` (``u_remap``)
+     - input skid buffer, edge warp (interpolate, outward round, clamp),
+       window walker, rate lookup, cell expansion, address map, sweep
+       sequencer, table write port, reset fill of tables and rate map
+     - 4 x ``fakeram7_64x28`` (one per box edge), 1 x ``fakeram_256x64``
+       (rate map)
+     - 18,000
+   * - ``hzc_slice`` (``u_slice0`` to ``u_slice3``, west to east)
+     - command register, bank access, compare lanes, lane reduce,
+       read-modify-write merge with one-cycle bypass, sweep widening
+     - 4 x ``fakeram_256x128``
+     - 22,000 each
+   * - ``hzc_top``
+     - port buffers, reset synchronizers, APB registers and clock crossing,
+       update decode, spine head with slot booking and fill, spine taps,
+       result gather, hazard flags, verdict combiner and FIFO, credit return,
+       counters
+     - none of its own
+     - 12,000
+
+Every SRAM sits behind a wrapper (``hzc_sram_256x128``, ``hzc_sram_256x64``,
+``hzc_sram_64x28``) with a behavioural model of our own, because the kit's
+fakeram models OR their writes and ``fakeram7_64x28`` ships no model. In our
+models a write replaces the word, and read data is undefined after a cycle with
+``ce_in`` low. Clock gates (``hzc_clock_gate`` around ICGx1 with its test
+enable) and synchronizers (``hzc_sync2``, ``hzc_reset_sync``) also sit behind
+wrappers. The address map ``hzc_addr_map`` is one module used by the remap and
+the top.
+
+``COMPARE_LANES`` of ``hzc_slice`` is 16: a slice tests the 16 cells of its
+share of a window in one cycle. Eight lanes would take two cycles a window and
+halve throughput, so that variant is not built.
+
+Storage and address map
+-----------------------
+
+An eye target has 45 x 45 regions of 32 x 32 pixels, 4,050 for both eyes. A
+bank word holds one region as four 16 x 16-pixel cells (lanes), 128 bits. Lane
+``L = 2 * (cell_y mod 2) + (cell_x mod 2)`` sits at bits ``32L+31 : 32L`` as
+``{min[14:0], max[14:0], tag[1:0]}``. The 16 banks (4 slices x 4 banks) of 256
+words hold 4,096 regions.
+
+A window is an aligned 128 x 128-pixel square of 4 x 4 regions. Each eye has
+11 x 11 full windows, 11 right-edge windows of one region column (``rx = 44``),
+11 bottom-edge windows of one region row (``ry = 44``) and one corner window.
+The map gives every region of a window a different (slice, bank), so a window
+is read in one cycle at one address:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - window
+     - region ``(rx, ry)`` goes to
+     - address
+   * - full (``wx, wy < 11``)
+     - slice ``ry mod 4``, bank ``rx mod 4``
+     - ``121 * eye + 11 * wy + wx`` (0 to 241)
+   * - right edge (``wx = 11``)
+     - slice ``ry mod 4``, bank ``wy mod 4``
+     - ``242 + 3 * eye + wy div 4``
+   * - bottom edge (``wy = 11``)
+     - slice ``wx mod 4``, bank ``rx mod 4``
+     - ``248 + 3 * eye + wx div 4``
+   * - corner
+     - slice 0, bank 0
+     - ``254 + eye``
+
+A request or command carries a 64-bit lane mask in (slice, bank, lane) order:
+bit ``16 * slice + 4 * bank + lane``. Each slice gets its own 16 bits, and a
+bank takes part in a command when any of its four mask bits is set.
+
+A 32-pixel cell is stored in all four lanes of its word, and a 64-pixel cell in
+all lanes of its (up to) four words, which always share one address.
+
+Edge warp and footprint
+-----------------------
+
+The four edge tables are addressed by ``{eye, segment}`` (32 words an eye), so
+the two mirrored lens curves have their own words. The coordinate is saturated
+to 0..1,439 before the lookup, which keeps guard-band values from aliasing into
+other segments. Segments are 64 pixels, 23 of them an eye. Interpolation is an
+8 x 6 multiply of slope and fraction; minimum edges round down and maximum
+edges round up, so the warped box always contains the true one.
+
+The window walker visits the windows of the warped box in row order, one per
+cycle. A box that spans more than two window columns or rows is not walked: it
+gets one untested command, which keeps every primitive inside the latency bound.
+For each window the rate word ``{eye, ry[5:2], rx[5:3]}`` is read once (a
+window never spans two rate words), and the footprint is expanded to the cell
+grid of each region's rate.
+
+Data flow and pipeline
+----------------------
+
+The top's spine head merges window requests from the remap with updates,
+markers, sweep steps and the fill into one command stream, one command a slot,
+and broadcasts it east along the spine to a tap register under each slice. All
+four slices act on the same command in the same cycle. Each slice returns a
+``farther`` and a ``nearer`` bit, which travel east to the combiner beside the
+verdict port. The combiner ANDs them over slices and over the windows of a
+primitive, maps them through ``z_func`` and the hazard flags, and emits
+verdicts in order. Primitive details (tag, ``z_func``, last window, untested,
+malformed) and markers travel east in the top beside the spine, in step with
+their commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - edge
+     - level
+     - work
+   * - 0
+     - remap
+     - primitive registered in the skid buffer; the four edge tables capture
+       their addresses from the skid buffer's input mux
+   * - 1
+     - remap
+     - table words registered
+   * - 2
+     - remap
+     - slope times fraction registered
+   * - 3
+     - remap
+     - base added, outward rounding, clamp, window range and first window
+   * - 4
+     - remap
+     - rate word address captured by the rate map
+   * - 5
+     - remap
+     - cell expansion and address map, request register
+   * - 6
+     - top
+     - spine head and broadcast, tap register under each slice
+   * - 7
+     - slice
+     - command register
+   * - 8
+     - slice
+     - bank address captured by all four banks
+   * - 9
+     - slice
+     - 16 compare lanes and reduce, result register
+   * - 10
+     - top
+     - gather at the east end, combine, ``z_func`` map, verdict register
+       (the FIFO is bypassed when empty)
+
+Latency from the primitive handshake to the verdict handshake with
+``verdict_ready`` high is 11 cycles for one window, and each extra window adds
+one, so a 2 x 2-window footprint takes 14. An update takes two slots, which can
+delay a primitive by two more. The bound is 16.
+
+Slots and booking
+~~~~~~~~~~~~~~~~~
+
+Slot ``n`` is the command that the taps load at edge ``n``. The head forms it in
+the cycle before, from the remap's request register and its own booking
+calendar. An update, sweep step or marker is booked in the calendar at least
+three slots ahead: an update or sweep step takes a read slot ``n`` and a write
+slot ``n + 2``, a marker one slot. The head raises its registered hold output at
+edge ``n - 2`` for each booked slot ``n``; the remap registers it at edge
+``n - 1`` and then keeps its request register and everything upstream unchanged
+at edge ``n``. The request shown in a booked slot is therefore not taken, and is
+shown again in the next slot. The head also holds the remap while the verdict
+FIFO has fewer than three free credits. There is no queue at the head.
+
+Because every partition port is registered, a hold costs the remap exactly the
+booked slot. With an update every eighth cycle six of eight slots test windows,
+which is three primitives every four cycles.
+
+Updates are decoded in the top. The update port register takes an update; the
+next edge registers its decoded command (address, 64-bit mask, depth codes,
+rate, op), and the head books it in the following cycle if slots ``+3`` and
+``+5`` are free, else in a later cycle. Updates go before sweep steps, and a
+sweep step goes through the same booking, so a sweep write can never meet a
+booked update read.
+
+Slice commands
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - op
+     - name
+     - action of a slice
+   * - 0
+     - IDLE
+     - no bank access; result bits 1 and 1
+   * - 1
+     - TEST
+     - read the enabled banks, compare each masked lane; ``farther`` and
+       ``nearer`` are ANDs over masked lanes (1 and 1 when none)
+   * - 2
+     - MERGE
+     - read the enabled banks; for each masked lane replace the bounds if the
+       lane's tag equals ``rate`` (``cmd_rate[1:0]``), else widen them; the
+       tag becomes ``rate``; result into the merge register
+   * - 3
+     - CLEAR
+     - as MERGE, but masked lanes are always replaced
+   * - 4
+     - SWEEP
+     - read the enabled banks; in bank ``b`` with rate ``cmd_rate[2b+1:2b]``,
+       if any lane's tag differs, every lane takes the four lanes' widest
+       bounds and the new tag; result into the merge register
+   * - 5
+     - WRITE
+     - write the merge register to the enabled banks at ``cmd_addr``
+   * - 6
+     - FILL
+     - write min 0, max 0x7FFF, tag 0 to every lane of the enabled banks
+   * - 7
+     - reserved
+     - as IDLE
+
+MERGE, CLEAR and SWEEP are read-modify-writes: the head always sends their
+WRITE, with the same address and mask, exactly two slots later. A bank read
+whose previous slot was a read-modify-write of the same address and bank takes
+the merge register instead of the bank's data. This one-cycle bypass makes the
+head's order the effective order, both for two updates on consecutive slots and
+for a test in the slot after an update's read.
+
+The reset fill writes all 256 addresses with FILL, one a slot, before
+``prim_ready`` and ``upd_ready`` rise. The remap fills its tables and rate map
+with the identity warp and rate 16 at the same time.
+
+Hazard flags and markers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stored bounds lag drawing, so a primitive that can move depth against a later
+primitive's test makes that test's cull or accept unsafe until its updates have
+arrived. The combiner keeps the ``inc`` and ``dec`` flags of the interface
+document in verdict order, and a marker from the depth unit takes a slot of its
+own so that it clears them exactly in stream order. With the usual LESS
+rendering, cull stays and accept turns into draw.
+
+Partition interfaces
+--------------------
+
+Every partition port is driven by a register and captured by a register, apart
+from ``clk``, ``rst_n`` (already synchronous, active low), ``scan_en`` and
+``test_mode``. Both partitions have four scan chains (``scan_in[3:0]``,
+``scan_out[3:0]``); in the RTL ``scan_out`` is tied low, and the chains are
+stitched in the layout.
+
+``hzc_remap``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``prim_valid``, ``prim_data``
+     - in
+     - 1, 112
+     - primitive port, through the top's west buffers
+   * - ``prim_ready``
+     - out
+     - 1
+     - registered ready; the top ANDs it with its synchronized reset
+   * - ``req_valid``
+     - out
+     - 1
+     - a window request (or one untested command) is shown
+   * - ``req_addr``
+     - out
+     - 8
+     - bank address
+   * - ``req_mask``
+     - out
+     - 64
+     - lane mask, zero for an untested command
+   * - ``req_zmin``, ``req_zmax``
+     - out
+     - 15 each
+     - primitive depth codes ``z_min[23:9]``, ``z_max[23:9]``
+   * - ``req_tag``, ``req_zfunc``
+     - out
+     - 8, 3
+     - primitive tag and depth function
+   * - ``req_last``
+     - out
+     - 1
+     - last window of the primitive
+   * - ``req_untested``, ``req_malformed``
+     - out
+     - 1 each
+     - untested command, and whether it is for a malformed primitive
+   * - ``req_hold``
+     - in
+     - 1
+     - booked slot two edges ahead: freeze at the edge after this is registered
+   * - ``req_enable``
+     - in
+     - 1
+     - level, high once the bank fill has ended
+   * - ``req_sweep_valid``
+     - out
+     - 1
+     - a sweep step is offered; held until acknowledged
+   * - ``req_sweep_addr``, ``req_sweep_mask``, ``req_sweep_rate``
+     - out
+     - 8, 64, 32
+     - step address, lane mask (all lanes of the window's regions), and the
+       new rate of each (slice, bank) at bits ``8 * slice + 2 * bank``
+   * - ``req_sweep_ack``
+     - in
+     - 1
+     - held high from the booking of the step until ``req_sweep_valid`` is
+       seen low
+   * - ``cfg_write``
+     - in
+     - 1
+     - one-cycle pulse: write ``cfg_data`` to ``cfg_sel`` at ``cfg_addr``
+   * - ``cfg_sel``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 3, 8, 64
+     - target (0 to 3 edge tables, 4 rate map), word address, data
+   * - ``cfg_sweep``
+     - in
+     - 1
+     - one-cycle pulse: start a sweep
+   * - ``cfg_busy``
+     - out
+     - 1
+     - the local fill or a sweep is running
+
+``prim_ready`` rises only once ``req_enable`` has been seen high and the local
+fill has ended. A request shown in a cycle where the remap's registered hold is
+low is taken by the head at the next edge.
+
+``hzc_slice``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 8 58
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``cmd_op``
+     - in
+     - 3
+     - slice command, from the slice's tap register
+   * - ``cmd_addr``
+     - in
+     - 8
+     - bank address
+   * - ``cmd_mask``
+     - in
+     - 16
+     - this slice's lane mask, bit ``4 * bank + lane``
+   * - ``cmd_zmin``, ``cmd_zmax``
+     - in
+     - 15 each
+     - depth codes of a test or update
+   * - ``cmd_rate``
+     - in
+     - 8
+     - update rate in bits 1:0, or the sweep rate of bank ``b`` at bits
+       ``2b+1 : 2b``
+   * - ``res_valid``, ``res_farther``, ``res_nearer``
+     - out
+     - 1 each
+     - result of a TEST, registered
+
+A command registered by the slice at edge ``E`` accesses the banks at ``E + 1``;
+its result is in the result register from ``E + 2``, and a read-modify-write's
+merged word is in the merge register from ``E + 2``, where the WRITE registered
+at ``E + 2`` takes it.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the core clock at 892 ps and ``pclk`` the APB clock at 10 ns,
+asynchronous to it. Core register accesses cross from ``pclk`` to ``clk``
+through a four-phase request and acknowledge handshake with the address and
+data held stable; each direction is qualified by a two-flop synchronizer, and
+read data and status are captured in the ``clk`` domain and held until the
+acknowledge is seen. ``rst_n`` and ``presetn`` each go through a reset
+synchronizer of two ``DFFASRHQNx1`` that asserts asynchronously, releases on its
+own clock, is kept out of the scan chains and is held released in test mode.
+The rest of the logic uses the synchronized reset synchronously, so every other
+register can be a scan flop (ASAP7's scan flops have no asynchronous reset).
+Each ready output is its register ANDed with the synchronized reset. The core
+reset is also synchronized into the ``pclk`` domain, so that a pending access
+can end with PSLVERR.
+
+The modes are ``func`` and ``shift``. In shift, ``clk`` and ``pclk`` run at
+10 ns, ``scan_en`` and ``test_mode`` are held at 1, the clock gates are
+transparent, and every chain shifts through muxed-D scan flops (``SDFHx1``,
+whose QN output inverts each stage). Each level has its own chains, stitched by
+placement, and the top joins each partition chain ``k`` in series: top segment,
+``u_remap``, ``u_slice0`` to ``u_slice3``, then ``scan_out[k]``. The layout
+flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths
+get hold repair and gated registers stay timed; sign-off's shift mode holds them
+by case analysis.
+
+Floorplan
+---------
+
+The top is a 3:1 rectangle. The remap sits at the west end and the four slices
+follow in a row at one pitch, so ``u_slice3`` lies three slice widths past
+``u_slice0``. The partitions fill the height between a 12 um south channel and a
+6 um north channel, with 6 um channels between partitions, 8 um at the west edge
+for the primitive port buffers and 4 um at the east edge.
+
+In each slice the banks stand along the north edge in two facing pairs: bank 0
+(MY), a compare and merge column, bank 1 (R0), bank 2 (MY), a second column,
+bank 3 (R0). The fakeram pins are all on one vertical edge on M4, so every bank
+faces a column, and each column takes the 256 read bits of its two banks. The
+command, update and reduce logic lies in the band below the banks, next to the
+slice ports on the south edge. In the remap the rate map and the four tables
+stand along the east edge with their pins facing west into the datapath. The
+primitive pins are on the west edge, and the request and configuration pins on
+the south edge at the east end.
+
+The spine runs in the south channel on M4 and M6. The partitions own M1 to M6
+beneath themselves and M7 is vertical, so every east-west top wire stays in the
+channel. The spine head sits at the south-east corner of the remap, a tap
+register bank under each slice, and the combiner at the east end. The APB block
+sits in the north channel over the remap and ``u_slice0``.
+
+Partitions route signals and their grid on M1 to M6, with pins on M4 and M5.
+The top routes signals on M2 to M7 and its grid on M8 and M9. Partition grids
+use M1 rails, M2 followpins and M5 and M6 straps crossing the SRAMs' M4 supply
+pins. The top's M8 and M9 mesh (1.6 um straps) is fed at bump sites on a 40 um
+pitch for each rail, with rows over the slices' bank band, each bump taken as
+its 16 um pad on the M9 straps. The static IR drop limit of 3% is shared as
+2.5% for the top and 0.5% for each partition. SRAM power is taken as 5 mW for
+each 256x128, 3 mW for the 256x64 and 1 mW for each 64x28.
+
+Constraints and budgets
+-----------------------
+
+Constraints are written per level and mode, arranged by clock and interface, in
+ps and fF, with 27 ps setup and 8 ps hold uncertainty and 5% derates on cells
+and nets. The fakeram views are typical only, so those instances carry a 10%
+derate, and every figure that rests on them is an estimate. Port delays count
+from the mean clock arrival at the registers. The slice has one SDC and one set
+of port budgets for all four instances.
+
+The primitive port leaves 313 ps for a path from ``prim_valid`` to
+``prim_ready``, so ``prim_ready`` comes from a register and no such path exists.
+The 512 bits of bank read fan into two columns of 256, each next to its banks.
+
+Every partition port is registered on both sides, so a partition budget is the
+register's own clock-to-output or setup plus the wire to the port. The first
+slice budgets give each ``cmd_*`` input and each ``res_*`` output 60% of the
+period outside the slice.
