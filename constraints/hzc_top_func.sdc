@@ -1,0 +1,101 @@
+# Grebe-HZC top level, functional mode
+
+set_units -time ps -capacitance fF
+
+# Core clock
+create_clock -name clk -period 892 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# Crossings between clk and pclk
+# Requests cross into clk through two-flop synchronizers, with address and data
+# held. One core cycle keeps the held bits ahead of the synchronized request.
+set_max_delay 892 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# The two clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# Acknowledges, read data and the core reset cross back the same way. One APB
+# cycle keeps the held bits ahead of the synchronized acknowledge, and the
+# 4.5 ns outside of the APB outputs counts against it.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The two clocks are asynchronous, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The partitions' banks and tables are seen here only when the top is timed
+# flat. They have a typical view only, so their delays carry 10% each way.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x28}]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Primitive port, west
+set primitive [get_ports {prim_valid prim_data[*]}]
+set_input_delay {*}$outside -max 330 $primitive
+set_input_delay {*}$outside -min 0 $primitive
+set_output_delay {*}$outside -max 250 [get_ports prim_ready]
+set_output_delay {*}$outside -min 0 [get_ports prim_ready]
+
+# Verdict port, east
+set verdict [get_ports {verdict_valid verdict_data[*]}]
+set_output_delay {*}$outside -max 400 $verdict
+set_output_delay {*}$outside -min 0 $verdict
+set_input_delay {*}$outside -max 400 [get_ports verdict_ready]
+set_input_delay {*}$outside -min 0 [get_ports verdict_ready]
+
+# Update port, south
+set update [get_ports {upd_valid upd_data[*]}]
+set_input_delay {*}$outside -max 360 $update
+set_input_delay {*}$outside -min 0 $update
+set_output_delay {*}$outside -max 360 [get_ports upd_ready]
+set_output_delay {*}$outside -min 0 [get_ports upd_ready]
+
+# Scan and test, south
+# scan_en and test_mode must reach the far partitions within their 535 ps
+# budget, which leaves 150 ps outside.
+set test [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 150 $test
+set_input_delay {*}$outside -min 0 $test
+set_output_delay {*}$outside -max 150 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# APB, north
+set apb_outside [at_mean_arrival pclk]
+set apb_request [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_outside -max 4500 $apb_request
+set_input_delay {*}$apb_outside -min 0 $apb_request
+set apb_response [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_outside -max 4500 $apb_response
+set_output_delay {*}$apb_outside -min 0 $apb_response
+
+# Raw resets
+# rst_n is asynchronous and reaches only the set and clear pins of its
+# synchronizer. The bound keeps it within one core cycle of those pins.
+set_max_delay 892 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n asserts asynchronously and its release is taken again by the
+# synchronizer, so a hold or removal check on it means nothing.
+set_false_path -hold -from [get_ports rst_n]
+# presetn is asynchronous in the same way. The bound keeps it within one APB
+# cycle of its synchronizer.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
+# presetn asserts asynchronously and its release is taken again by its
+# synchronizer, so a hold or removal check on it means nothing.
+set_false_path -hold -from [get_ports presetn]
