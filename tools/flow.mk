@@ -1,0 +1,16 @@
+# Tools of the implementation flow, included by the top Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Synthesis runs tools/synth.tcl on the SYNTH_* variables that the Makefile sets
+SYNTH_CMD = gatesyn tools/synth.tcl
+
+# The stock flow calls laypnr for every OpenROAD step. Its own synthesis must never run, because
+# the Makefile marks the netlist as made (-o), so a call to it fails at once.
+PNR_EXE := /usr/local/bin/laypnr
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false
+
+# Pictures and the floorplan check read the placed DEF in OpenROAD
+VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+CHECK_CMD = openroad -no_init -no_splash -threads $(THREADS) -exit
