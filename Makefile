@@ -1,0 +1,134 @@
+# Implementation flow of Grebe-HZC, each level from synthesis through placement
+
+LEVELS := hzc_slice hzc_remap hzc_top
+BUILD := build
+BUILD_DIR := $(abspath $(BUILD))
+THREADS ?= 4
+SIGNOFF_DIR := /opt/signoff
+
+include tools/flow.mk
+
+# Sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL := $(sort $(wildcard rtl/slice/*.sv))
+REMAP_RTL := $(sort $(wildcard rtl/remap/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+
+RTL_hzc_slice := $(COMMON_RTL) $(SLICE_RTL)
+RTL_hzc_remap := $(COMMON_RTL) $(REMAP_RTL)
+RTL_hzc_top := $(COMMON_RTL) $(SLICE_RTL) $(REMAP_RTL) $(TOP_RTL)
+$(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(level)_func.sdc))
+
+# Libraries: slow corner, all three Vt, macros last
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACROS_hzc_slice := fakeram_256x128
+MACROS_hzc_remap := fakeram_256x64 fakeram7_64x28
+BOXES_hzc_top := hzc_remap hzc_slice
+RESETS_hzc_slice := rst_n
+RESETS_hzc_remap := rst_n
+RESETS_hzc_top := rst_n presetn
+LEFS_hzc_slice := $(foreach macro,$(MACROS_hzc_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
+LEFS_hzc_remap := $(foreach macro,$(MACROS_hzc_remap),$(PLATFORM_DIR)/lef/$(macro).lef)
+LEFS_hzc_top := $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/abstract/$(level).lef)
+
+# The platform's unused cells and DFFHQx4, which has no scan twin. They go on make's command line,
+# since the platform's config overwrites any earlier setting.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(filter-out ICG*,$(DONT_USE))
+
+# The stock flow runs its own steps one at a time (-j1), whatever -j the levels run with
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
+  PROJECT_DIR=$(CURDIR) BUILD_DIR=$(BUILD_DIR) HZC_SDC=$(abspath $(SDC_$(1))) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS) \
+  -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
+
+FLOORPLAN_HOOKS := flow/common.mk \
+  $(addprefix flow/scripts/,macro_place.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl pdn_top.tcl)
+PLACE_HOOKS := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
+
+.PHONY: all sizes synth floorplan place check ci-flow clean
+all: place
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) clean-$(1)
+
+$(BUILD)/$(1)/synth.v: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl scripts/cell_mix.py
+	mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_RTL='$(RTL_$(1))' SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_BLACKBOXES='$(BOXES_$(1))' SYNTH_RESETS='$(RESETS_$(1))' \
+	SYNTH_LIBS='$(VT_LIBS) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
+	SYNTH_LEFS='$(CELL_LEFS) $(filter $(PLATFORM_DIR)/%,$(LEFS_$(1)))' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; false)
+	python3 scripts/cell_mix.py $(BUILD)/$(1)/synth/cells.txt --max-slvt 35 > $(BUILD)/$(1)/synth/mix.txt
+	cat $(BUILD)/$(1)/synth/mix.txt
+	cp $(BUILD)/$(1)/synth/$(1).v $$@
+
+$(call results,$(1))/1_synth.odb: $(BUILD)/$(1)/synth.v $(SDC_$(1))
+	mkdir -p $(call results,$(1))
+	cp $(BUILD)/$(1)/synth.v $(call results,$(1))/1_2_yosys.v
+	cp $(SDC_$(1)) $(call results,$(1))/1_2_yosys.sdc
+	rm -f $(call results,$(1))/1_synth.*
+	$$(call orfs,$(1)) synth
+
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb flow/$(1)/config.mk $(FLOORPLAN_HOOKS)
+	rm -f $(call results,$(1))/2_*
+	$$(call orfs,$(1)) floorplan
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(PLACE_HOOKS)
+	rm -f $(call results,$(1))/3_*
+	$$(call orfs,$(1)) place
+
+$(BUILD)/$(1)/placed.def: $(call results,$(1))/3_place.odb
+
+synth-$(1): $(call results,$(1))/1_synth.odb
+floorplan-$(1): $(call results,$(1))/2_floorplan.odb
+place-$(1): $(call results,$(1))/3_place.odb check-$(1)
+
+check-$(1): $(BUILD)/$(1)/placed.def
+	HZC_LEVEL=$(1) HZC_DEF=$(BUILD)/$(1)/placed.def HZC_LEFS='$(CELL_LEFS) $(LEFS_$(1))' \
+	HZC_SCAN_ORDER=$(BUILD)/$(1)/scan_chains.tsv \
+	$(CHECK_CMD) scripts/check_floorplan.tcl
+
+picture-$(1): $(BUILD)/$(1)/placed.def
+	HZC_DEF=$(BUILD)/$(1)/placed.def HZC_LEFS='$(CELL_LEFS) $(LEFS_$(1))' \
+	HZC_IMAGE=runs/$(1)_placed.png HZC_IMAGE_SIZE=800 \
+	$(VIEW_CMD) flow/scripts/picture.tcl
+
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top places the partitions by their abstracts from placement
+$(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
+$(BUILD)/hzc_slice/abstract/hzc_slice.lef: $(call results,hzc_slice)/3_place.odb
+$(BUILD)/hzc_remap/abstract/hzc_remap.lef: $(call results,hzc_remap)/3_place.odb
+
+# Die sizes from the partitions' synthesis, to be copied into their configs by hand
+sizes: $(BUILD)/hzc_slice/synth.v $(BUILD)/hzc_remap/synth.v
+	python3 scripts/floorplan_size.py --slice $(BUILD)/hzc_slice/synth/cells.txt \
+	  --remap $(BUILD)/hzc_remap/synth/cells.txt --lef-dir $(PLATFORM_DIR)/lef
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+check: $(foreach level,$(LEVELS),check-$(level))
+
+# CI: the slice from RTL through global placement, and the floorplan check failing on its bad case
+ci-flow: place-hzc_slice
+	! HZC_LEVEL=hzc_slice HZC_DEF=tests/cases/bad_slice.def \
+	  HZC_LEFS='$(CELL_LEFS) $(LEFS_hzc_slice)' HZC_SCAN_ORDER=tests/cases/bad_slice_chains.tsv \
+	  $(CHECK_CMD) scripts/check_floorplan.tcl > $(BUILD)/hzc_slice/bad_case.log 2>&1
+	grep -c FAILED $(BUILD)/hzc_slice/bad_case.log
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

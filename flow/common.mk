@@ -1,0 +1,37 @@
+# Settings shared by every level, by stage of the flow
+
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export HZC_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# Synthesis runs before the stock flow, which takes its netlist as given
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/$(DESIGN_NAME)/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(HZC_SDC)
+
+# Floorplan
+export MACRO_PLACEMENT_TCL = $(HZC_SCRIPTS)/macro_place.tcl
+export IO_CONSTRAINTS = $(HZC_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(HZC_SCRIPTS)/scan_swap.tcl
+export TAPCELL_TCL = $(HZC_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(HZC_SCRIPTS)/pdn.tcl
+export HZC_TAP_DISTANCE = 24
+export HZC_STRAP_PITCH = 5.4
+export HZC_PIN_STRIP_DENSITY = 50
+export HZC_PIN_TRACKS = 2
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(HZC_SCRIPTS)/scan_stitch.tcl
+export HZC_SYNC_FIRST = *meta*
+export HZC_SCAN_EN_FANOUT = 16
+export HZC_SCAN_EN_BUFFER = BUFx8_ASAP7_75t_L
+export HZC_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
+export HZC_SCAN_ORDER = $(BUILD_DIR)/$(DESIGN_NAME)/scan_chains.tsv
+export POST_DETAIL_PLACE_TCL = $(HZC_SCRIPTS)/place_report.tcl
+export HZC_OUT = $(BUILD_DIR)/$(DESIGN_NAME)
+export HZC_ABSTRACT = 0
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,28 @@
+# Top grid: M1 rails and M2 followpins in the channels, M5 straps to lift them, an M8 and M9 mesh
+# over everything with each rail every 20 um, and the partitions' M6 pins joined to M9
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M5 straps every 2.7 um, so that each 6 um channel between partitions holds one pair
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20 -offset 5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Stacked vias through M6 and M7 take the wider cut pitch of the V6 spacing rule, and those
+# between M8 and M9 the pitch of their own rule, since the default arrays break both.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The partitions' M6 straps run east-west like M8, so the M9 straps cross them
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells {hzc_remap hzc_slice} \
+  -halo "$::env(HZC_HALO) $::env(HZC_HALO) $::env(HZC_HALO) $::env(HZC_HALO)"
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.34 0.08}
