@@ -1,0 +1,79 @@
+# Remap partition: implementation settings
+include = "signoff/hzc_remap.limits.toml"
+design = "designs/hzc_remap.json"
+
+[files]
+synth = "build/hzc_remap/synth.v"
+def = "build/hzc_remap/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hzc_remap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hzc_remap_shift.sdc"]
+
+# Partition budgets. The primitive inputs come from the chip pins through the
+# top's west buffers, not from a register, so they keep the top's 330 ps plus
+# 70 ps for the buffers and wire.
+[[timing.port]]
+name = "prim_*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+# Macros of the rest of the design, which the top's bench simulates
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"

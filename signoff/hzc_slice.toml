@@ -1,0 +1,42 @@
+# Cull slice partition: implementation settings
+include = "signoff/hzc_slice.limits.toml"
+design = "designs/hzc_slice.json"
+
+[files]
+synth = "build/hzc_slice/synth.v"
+def = "build/hzc_slice/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hzc_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hzc_slice_shift.sdc"]
+
+# Partition budgets: every port is registered on both sides
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.535]
+output_ns = [0.0, 0.535]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# Macros of the rest of the design, which the top's bench simulates
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"

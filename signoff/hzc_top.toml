@@ -1,0 +1,106 @@
+# Top level: implementation settings
+include = "signoff/hzc_top.limits.toml"
+design = "designs/hzc_top.json"
+
+[files]
+synth = "build/hzc_top/synth.v"
+def = "build/hzc_top/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hzc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hzc_top_shift.sdc"]
+
+# Hardened partitions, placed from the abstracts that their own flows write
+[[macro]]
+name = "hzc_remap"
+lef = "build/hzc_remap/abstract/hzc_remap.lef"
+
+[[macro]]
+name = "hzc_slice"
+lef = "build/hzc_slice/abstract/hzc_slice.lef"
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+
+# Scan and test, south, both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.150]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Shift keeps the functional budgets
+[[timing.port]]
+name = "prim_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.250]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "upd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Clocks and raw resets: drivers only
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
