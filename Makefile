@@ -108,6 +108,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+include tools/eqcheck.mk
+
 # The top places the partitions by their abstracts from placement
 $(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
 $(BUILD)/hzc_slice/abstract/hzc_slice.lef: $(call results,hzc_slice)/3_place.odb
@@ -123,8 +125,9 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 check: $(foreach level,$(LEVELS),check-$(level))
 
-# CI: the slice from RTL through global placement, and the floorplan check failing on its bad case
-ci-flow: place-hzc_slice
+# CI: the slice from RTL through global placement, its equivalence with the RTL, and the floorplan
+# and equivalence checks failing on their bad cases
+ci-flow: place-hzc_slice eqcheck-hzc_slice eqcheck-bad-hzc_slice
 	! HZC_LEVEL=hzc_slice HZC_DEF=tests/cases/bad_slice.def \
 	  HZC_LEFS='$(CELL_LEFS) $(LEFS_hzc_slice)' HZC_SCAN_ORDER=tests/cases/bad_slice_chains.tsv \
 	  $(CHECK_CMD) scripts/check_floorplan.tcl > $(BUILD)/hzc_slice/bad_case.log 2>&1
