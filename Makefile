@@ -135,3 +135,18 @@ ci-flow: place-hzc_slice eqcheck-hzc_slice eqcheck-bad-hzc_slice
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Sign-off command: quick checks of every level, and the early run on each placed DEF
+SIGNOFF_QUICK := lock,design,bench,mutants
+
+signoff-quick-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_QUICK) -j $(THREADS) --out $(BUILD)/signoff/$*.quick
+
+signoff-early-%: $(BUILD)/%/placed.def
+	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
+
+include model/model.mk
+
+# The README's test command
+ci: tools-present ci-flow place check $(foreach level,$(LEVELS),signoff-early-$(level)) \
+  $(foreach level,$(LEVELS),signoff-quick-$(level))

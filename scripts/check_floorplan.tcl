@@ -272,14 +272,15 @@ switch $level {
       set last [lindex $boxes end]
       set channels [list west [um [expr {[$first xMin] - [$die xMin]}]] 8 \
         east [um [expr {[$die xMax] - [$last xMax]}]] 4 \
-        south [um [expr {[$first yMin] - [$die yMin]}]] 12 \
+        south [um [expr {[$first yMin] - [$die yMin]}]] 10.8 \
         north [um [expr {[$die yMax] - [$first yMax]}]] 6]
       for {set index 1} {$index < [llength $boxes]} {incr index} {
         lappend channels "gap $index" [um [expr {[[lindex $boxes $index] xMin] - [[lindex $boxes $index-1] xMax]}]] 6
       }
+      # The specification allows no channel over 12 um
       foreach {name width least} $channels {
-        if {$width < $least || $width > $least + 1.0} {
-          fail [format "%s channel is %.3f um, not %d um (up to 1 um more for the track grid)" $name $width $least]
+        if {$width < $least || $width > $least + 1.0 || $width > 12.0} {
+          fail [format "%s channel is %.3f um, not %.1f um (up to 1 um more for the track grid, 12 um at most)" $name $width $least]
         }
       }
       set pitches [lsort -unique [lmap a [lrange $slices 0 end-1] b [lrange $slices 1 end] {

@@ -6,8 +6,8 @@ export ADDITIONAL_LEFS = $(BUILD_DIR)/hzc_remap/abstract/hzc_remap.lef $(BUILD_D
 export ADDITIONAL_LIBS = $(BUILD_DIR)/hzc_remap/abstract/hzc_remap.lib $(BUILD_DIR)/hzc_slice/abstract/hzc_slice.lib
 
 # Floorplan
-export DIE_AREA = 0 0 443.826 149.580
-export CORE_AREA = 1.08 1.08 442.746 148.500
+export DIE_AREA = 0 0 443.826 147.420
+export CORE_AREA = 1.08 1.08 442.746 146.340
 export HZC_WEST = 8.0
 export HZC_SOUTH = 12.0
 export HZC_GAP = 6.0

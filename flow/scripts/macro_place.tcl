@@ -106,7 +106,8 @@ switch $::env(DESIGN_NAME) {
     set x_track [expr {round(0.432 * $dbu)}]
     set gap [expr {round($::env(HZC_GAP) * $dbu)}]
     set x [snap_up [expr {round($::env(HZC_WEST) * $dbu)}] $x_track]
-    set y [snap_up [expr {round($::env(HZC_SOUTH) * $dbu)}] $y_grid]
+    # The south channel may not grow past the specification's 12 um, so its edge rounds down
+    set y [snap_down [expr {round($::env(HZC_SOUTH) * $dbu)}] 0 $y_grid]
     place_fixed $remap $x $y R0
     set x [snap_up [expr {$x + [[$remap getMaster] getWidth] + $gap}] $x_track]
     set pitch [snap_up [expr {[[[lindex $slices 0] getMaster] getWidth] + $gap}] $x_track]

@@ -256,7 +256,7 @@ proc split_by_place {pins fanout} {
   concat [split_by_place [lrange $sorted 0 $half-1] $fanout] [split_by_place [lrange $sorted $half end] $fanout]
 }
 
-proc build_tree {block net pins fanout master level} {
+proc build_tree {block net pins fanout master level {prefix scan_en_tree}} {
   if {[llength $pins] <= $fanout} {
     foreach pin $pins {
       $pin connect $net
@@ -266,7 +266,7 @@ proc build_tree {block net pins fanout master level} {
   set inputs {}
   set group 0
   foreach members [split_by_place $pins $fanout] {
-    set name "scan_en_tree_${level}_$group"
+    set name "${prefix}_${level}_$group"
     set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $output
@@ -284,7 +284,7 @@ proc build_tree {block net pins fanout master level} {
     lappend inputs [$buffer findITerm A]
     incr group
   }
-  build_tree $block $net $inputs $fanout $master [expr {$level + 1}]
+  build_tree $block $net $inputs $fanout $master [expr {$level + 1}] $prefix
 }
 
 # The placer's repairs have buffered scan_en already. Those buffers go, all but the one at the port.
@@ -332,8 +332,23 @@ set order [dict values $sinks]
 if {[llength $order] < [llength [concat {*}[lmap entry $orders { lindex $entry 1 }]]]} {
   utl::error FLW 738 "scan_en reaches [llength $order] pins, fewer than the scan flops"
 }
-build_tree $block $root $order $::env(HZC_SCAN_EN_FANOUT) \
-  [[ord::get_db] findMaster $::env(HZC_SCAN_EN_BUFFER)] 0
+# Partition pins get a branch of their own from the root, because each partition
+# spends a large part of the cycle on its own scan_en tree and the far ones sit
+# hundreds of microns from the port.
+set block_pins [lmap pin $order { if {[[[$pin getInst] getMaster] getType] eq "BLOCK"} { set pin } else continue }]
+set cell_pins [lmap pin $order { if {[[[$pin getInst] getMaster] getType] ne "BLOCK"} { set pin } else continue }]
+set tree_buffer [[ord::get_db] findMaster $::env(HZC_SCAN_EN_BUFFER)]
+build_tree $block $root $cell_pins $::env(HZC_SCAN_EN_FANOUT) $tree_buffer 0
+if {[llength $block_pins] > 0} {
+  set branch [odb::dbInst_create $block $tree_buffer scan_en_partitions]
+  set branch_net [odb::dbNet_create $block scan_en_partitions]
+  [$branch findITerm A] connect $root
+  [$branch findITerm Y] connect $branch_net
+  set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  $branch setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + 2 * [$block getDbUnitsPerMicron]}]
+  $branch setPlacementStatus PLACED
+  build_tree $block $branch_net $block_pins 2 $tree_buffer 0 scan_en_partition_tree
+}
 utl::info FLW 737 "scan_en drives [llength $order] scan enables through a buffer tree"
 
 # New buffers join the supplies too
