@@ -14,3 +14,10 @@ ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) YOSYS_EXE=/bin/false
 # Pictures and the floorplan check read the placed DEF in OpenROAD
 VIEW_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 CHECK_CMD = openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# Every tool that CI calls must be on the machine; a missing one fails the run
+CI_TOOLS := signoff gatesyn laypnr eqcheck openroad verilator yosys
+.PHONY: tools-present
+tools-present:
+	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@test -d $(FLOW_HOME) || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
