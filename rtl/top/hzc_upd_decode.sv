@@ -132,13 +132,22 @@ module hzc_upd_decode (
     );
   end
 
-  always_comb begin
-    mask = 64'd0;
-    for (int r = 0; r < 4; r++) begin
-      if (region_used[r]) begin
-        mask[{region_slice[r], region_bank[r], 2'b00} +: 4] = lanes;
+  // Each (slice, bank) group of four mask bits takes the lanes if a covered
+  // region maps to it. The groups are formed by compare rather than by a
+  // variable part-select, which one of our readers got wrong.
+  for (genvar group = 0; group < 16; group++) begin : g_mask
+    logic hit;
+
+    always_comb begin
+      hit = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        if (region_used[r] && ({region_slice[r], region_bank[r]} == 4'(group))) begin
+          hit = 1'b1;
+        end
       end
     end
+
+    assign mask[4*group +: 4] = hit ? lanes : 4'b0000;
   end
 
   // decoded command register
