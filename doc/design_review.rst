@@ -1,0 +1,170 @@
+Grebe-HZC design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan added S1 to S3. Every row below was fixed in the plan, and
+the specification and interface documents carry the fix. The last column names
+the bench run (``+test=NAME`` of the top-level testbench), assertion or layout
+run that covers the case; "open" marks a check that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A clear of cell (36, 26) in eye 0 reads at slot t and writes at t+2.
+       A LESS primitive at codes 0x3000 to 0x3100 tested at t+1 reads the
+       old max 0x2000 and is culled, though it draws against 0x7FFF.
+     - high
+     - A bank read in the slot after a read-modify-write of the same address
+       and bank takes the merge register (one-cycle bypass), so the head's
+       order is the effective order.
+     - ``review`` and ``backpressure`` runs (update then test of the same
+       cell and of another bank at the same address); slice assertions on
+       the bypass and on the WRITE two slots after each read-modify-write
+   * - R2
+     - A verdict registered at edge 12 hands over at 13, and a 3 x 2-window
+       box took 18 cycles, a whole-eye box about 156.
+     - high
+     - Combine folded into the gather cycle, FIFO bypassed when empty (11
+       cycles for one window), and boxes over 2 x 2 windows get one untested
+       command.
+     - ``workload`` (FIGURE latency_max_cycles) and ``footprints`` (1, 2, 4
+       and 5 windows and a whole eye, latency asserted)
+   * - R3
+     - The head's decision at slot t reaches the remap at t+2 at the
+       earliest; a ready only on an empty head gives 625 primitives per
+       kcycle, a one-entry queue 17-cycle latency.
+     - high
+     - The head books update slots three or more cycles ahead and sends a
+       registered hold for exactly those slots; the remap freezes and lowers
+       ``prim_ready``.
+     - ``workload`` (FIGURE prims_per_kcycle at least 750); top assertions
+       that no request is taken or changed in a booked slot
+   * - R4
+     - ceil(0xFFFFFF / 512) is 0x8000, which wraps to 0 in 15 bits: a cleared
+       cell then culls every LESS primitive over it.
+     - high
+     - Codes are z[23:9] for both bounds, a max code standing for the top of
+       its bin; both compares are strict.
+     - ``review`` (z = 0, 0x1FF, 0x200, 0xFFFE00, 0xFFFFFF on both bounds and
+       compares); the model's conservativeness check in every run
+   * - R5
+     - A HUD quad with ALWAYS at 0xFFFFFF is culled, and GREATER culls near
+       objects, because the request carried no z_func.
+     - high
+     - Slices return farther and nearer bits, ``z_func`` travels with the
+       tag, and the combiner maps them.
+     - ``review`` (each z_func against farther, nearer and overlapping
+       cells) and every value in the ``random`` runs
+   * - R6
+     - An update taken in the first cycle after reset merges with
+       uninitialized data in a word that the fill writes between its read and
+       write.
+     - high
+     - ``upd_ready`` stays low and sweep starts wait until the fill ends, as
+       ``prim_ready`` does.
+     - ``resets`` and ``review`` (update and primitive offered from the first
+       cycle after each reset); runs start from random SRAM contents
+   * - R7
+     - With a synchronizer of scan flops, ``prim_ready`` and ``upd_ready``
+       still accept for three edges after ``rst_n`` falls, and those
+       primitives never get a verdict.
+     - high
+     - Reset synchronizers assert asynchronously (``DFFASRHQNx1``, outside the
+       chains) and each ready output is its register ANDed with the
+       synchronized reset.
+     - ``resets`` (no handshake at or after the assertion edge on the
+       primitive, update and APB ports)
+   * - R8
+     - With ``test_mode`` and ``scan_en`` held at 1 in the flow's SDC, ICGx1
+       passes no edge in the timer, so gated registers go untimed and a
+       short QN to SI hop misses hold only at sign-off.
+     - medium
+     - The flow's SDC leaves both free; only sign-off's shift mode holds them.
+     - ``signoff run --early`` on each level's placed database in CI (shift
+       mode at the fast corner); shift hold after the tree is open
+   * - R9
+     - Under an APB reset alone the action has already been taken; a core
+       reset of 8 ns clears the acknowledge before ``pclk`` sees it and the
+       action is taken twice.
+     - medium
+     - Minimum core reset 40 ns (45 cycles); a pending access ends with
+       PSLVERR; the core waits to see the request low after its reset; under
+       an APB reset the action is taken and its completion lost.
+     - ``resets`` (each reset alone and both at minimum length, in each cycle
+       of an APB write and read crossing)
+   * - R10
+     - The table read and an 8 x 7 multiply in one cycle are about 110 ps
+       short at SS.
+     - medium
+     - Tables capture their address at edge 0 from the skid buffer's input
+       mux, the word is registered at edge 1, and the multiply starts from
+       flops.
+     - placed timing of ``hzc_remap`` at SS (runs record)
+   * - R11
+     - The fakeram views ask 50 ps of hold on 2,426 inputs, and an adjacent
+       flop gives about 37 ps; at three to five buffers an input that is
+       7,000 to 12,000 cells.
+     - medium
+     - SRAM clock pins on the register tree, a deliberate SRAM clock delay
+       where the read path has slack, delay cells elsewhere, counted as an
+       estimate.
+     - open: fast-corner hold after the clock tree, with the hold cell count
+       in runs
+   * - R12
+     - With partition flops clocked 85 ps after the top's, every ``cmd`` bit
+       misses hold by about 55 ps, and the one slice budget cannot be mended
+       per instance.
+     - medium
+     - Partition registers lie within the port window of the top's mean
+       arrival at both corners; the top's tree takes each partition clock pin
+       as a sink with its insertion delay.
+     - open: flat timing at both corners with the arrival spread at the
+       partition boundaries
+   * - R13
+     - Four 5 mW banks in an 84 x 105 um band give 2.3 W/mm2; with point
+       sources at a 40 um bump pitch the top's drop is about 2.4%, over a 2%
+       share.
+     - medium
+     - Bumps taken as 16 um pads on 1.6 um M8 and M9 straps, bump rows over
+       the bank band, and the split moved to 2.5% for the top and 0.5% for
+       each partition.
+     - open: sign-off IR drop at each level with the bump sites as sources
+   * - S1
+     - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
+       LESS B at 500 is accepted too and overwrites A if accept skips the
+       depth test. Stored 100-200: ALWAYS A at 900 is in flight, and LESS B
+       at 500 is culled though it lies in front of A.
+     - high
+     - ``inc`` and ``dec`` hazard flags in the combiner, set in verdict order
+       by primitives that can move depth, cleared by a marker (update op 2)
+       that carries the tag of the last primitive whose updates were sent.
+       Culls and accepts that a flag makes unsafe become draw.
+     - ``hazards`` run (both cases, marker clearing, tag wrap)
+   * - S2
+     - A sweep step sent by the remap in an unbooked slot writes two slots
+       later, into a read slot that the head had already booked for an
+       update; the update merges a wrong word or one access is lost.
+     - high
+     - Sweep steps are offered to the head by handshake and booked like
+       updates (read and write slot), with updates first.
+     - ``sweep`` run (rate-map change and sweep during traffic with
+       updates); top assertion that every read-modify-write is followed by
+       its WRITE
+   * - S3
+     - One 64-word table an edge, shared by two mirrored lens curves, sends
+       right-eye boxes tens of pixels off; guard-band coordinates alias into
+       other segments because the clamp comes after the lookup.
+     - high
+     - Tables are addressed by ``{eye, segment}``, 32 words an eye of 64-pixel
+       segments, and coordinates are saturated to the screen before the
+       lookup; the table layout is specified for software.
+     - ``hazards`` run (mirrored tables for the two eyes, guard-band
+       coordinates)
