@@ -343,9 +343,11 @@ APB registers
 -------------
 
 Registers are 32 bits at word addresses. Unlisted addresses read 0, ignore
-writes and end OKAY. Registers marked core take a handshake into the ``clk``
-domain: the access holds ``apb_pready`` low until the core has acted, which
-takes 6 to 10 ``pclk`` cycles, longer while a fill or sweep delays the action.
+writes and end OKAY, as do writes to read-only registers and reads of
+write-only ones. Every access to a register marked core, read or write, takes a
+handshake into the ``clk`` domain: the access holds ``apb_pready`` low until the
+core has acted, which takes 6 to 10 ``pclk`` cycles from the setup phase. A
+sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +438,9 @@ takes 6 to 10 ``pclk`` cycles, longer while a fill or sweep delays the action.
      - core
      - malformed updates
 
-Counters are 32 bits, wrap, count verdicts at their handshake, and clear only on
-a core reset.
+Counters are 32 bits, wrap, and clear only on a core reset. ``COUNT_PRIM`` and
+``COUNT_UPDATE`` count at the port handshake, the verdict counters and
+``BAD_PRIM`` when the verdict is formed, up to 16 cycles before its handshake.
 
 Resets
 ------
@@ -456,7 +459,8 @@ reset.
      - outcome
    * - ``rst_n`` low
      - every primitive, update and verdict in flight is lost; counters,
-       flags and stored bounds are reset. Minimum length 45 ``clk`` cycles and
+       flags and stored bounds are reset. ``verdict_valid`` falls by the
+       second ``clk`` edge after the assertion. Minimum length 45 ``clk`` cycles and
        40 ns with ``pclk`` running.
    * - after ``rst_n`` rises
      - the fill writes every word (256 cycles); ``prim_ready`` and
@@ -469,8 +473,9 @@ reset.
    * - ``rst_n`` low during an APB access to a core register
      - the access ends with ``apb_pslverr`` once the APB side sees the core
        reset (within 3 ``pclk`` cycles); the action is taken once or not at
-       all. Accesses to core registers started while the core is in reset
-       end at once with ``apb_pslverr``.
+       all. Accesses to core registers started while the core is in reset,
+       or within 3 ``pclk`` cycles after ``rst_n`` rises, may end at once
+       with ``apb_pslverr``.
    * - both low together
      - both sides start clean; no action is pending.
 

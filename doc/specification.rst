@@ -17,31 +17,42 @@ Levels and units
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 20 10
+   :widths: 18 44 18 10 10
 
    * - level
      - units
      - macros
      - planned cells
+     - first synthesis
    * - ``hzc_remap`` (``u_remap``)
      - input skid buffer, edge warp (interpolate, outward round, clamp),
        window walker, rate lookup, cell expansion, address map, sweep
        sequencer, table write port, reset fill of tables and rate map
      - 4 x ``fakeram7_64x28`` (one per box edge), 1 x ``fakeram_256x64``
        (rate map)
-     - 18,000
+     - 4,200
+     - 4,203
    * - ``hzc_slice`` (``u_slice0`` to ``u_slice3``, west to east)
      - command register, bank access, compare lanes, lane reduce,
        read-modify-write merge with one-cycle bypass, sweep widening
      - 4 x ``fakeram_256x128``
-     - 22,000 each
+     - 5,600 each
+     - 5,558
    * - ``hzc_top``
      - port buffers, reset synchronizers, APB registers and clock crossing,
        update decode, spine head with slot booking and fill, spine taps,
        result gather, hazard flags, verdict combiner and FIFO, credit return,
        counters
      - none of its own
-     - 12,000
+     - 5,500
+     - 5,458
+
+The first plan estimated 18,000, 22,000 and 12,000 cells, about 118,000 in
+all. The first synthesis of every level came out at a quarter to a half of
+that, about 32,000 cells with the four slices, and the planned figures above
+are the measured ones (synthesis run of the first placement record). Nothing
+was added or cut to move them. Hold repair into the SRAM inputs and the clock
+trees will add cells that are not counted yet.
 
 Every SRAM sits behind a wrapper (``hzc_sram_256x128``, ``hzc_sram_256x64``,
 ``hzc_sram_64x28``) with a behavioural model of our own, because the kit's
@@ -195,12 +206,25 @@ Because every partition port is registered, a hold costs the remap exactly the
 booked slot. With an update every eighth cycle six of eight slots test windows,
 which is three primitives every four cycles.
 
-Updates are decoded in the top. The update port register takes an update; the
-next edge registers its decoded command (address, 64-bit mask, depth codes,
-rate, op), and the head books it in the following cycle if slots ``+3`` and
-``+5`` are free, else in a later cycle. Updates go before sweep steps, and a
-sweep step goes through the same booking, so a sweep write can never meet a
-booked update read.
+Updates are decoded in the top. The update port register takes an update,
+and the next edge registers its decoded command (address, 64-bit mask, depth
+codes, rate, op). In each cycle at most one item is booked. The decoded
+update or marker is always booked in the cycle after its decode. Otherwise a
+sweep step is booked, but only while the port and decode registers are empty
+and nothing is booked beyond the next slot. An item takes the first free of the
+three slots that follow the last booked read, at least three slots ahead, and
+an update or sweep step also needs the slot two later free for its WRITE, so
+booked reads stay in order. Booked commands wait in a four-entry queue.
+``upd_ready`` is high for the next cycle only when the fill has ended, the
+last booked read lies at most five slots ahead, and no second update waits in
+the port register. This takes two updates every four cycles in a burst. The
+read slot of an update taken at edge ``u`` is at most ``u + 7``, which the
+message model checks, and an assertion in the head holds it to ``u + 9``.
+Because sweep steps go through the same booking, a sweep write can never meet
+a booked update read.
+
+The head takes a request exactly when its own copy of the registered hold is
+low, so a hold for low credits acts like a booked slot three ahead.
 
 Slice commands
 ~~~~~~~~~~~~~~
@@ -214,7 +238,8 @@ Slice commands
      - action of a slice
    * - 0
      - IDLE
-     - no bank access; result bits 1 and 1
+     - no bank access; ``res_valid`` 0, result bits 1 and 1 (as for every
+       command other than TEST)
    * - 1
      - TEST
      - read the enabled banks, compare each masked lane; ``farther`` and
@@ -358,7 +383,12 @@ stitched in the layout.
      - the local fill or a sweep is running
 
 ``prim_ready`` rises only once ``req_enable`` has been seen high and the local
-fill has ended. A request shown in a cycle where the remap's registered hold is
+fill has ended. An untested request carries address 0 and an empty mask. A
+table write or sweep read that takes an SRAM's read slot freezes the stages up
+to the window register for one cycle, and the request register then shows a
+bubble. ``cfg_busy`` is high through the fill and from a ``cfg_sweep`` pulse
+until the last step's acknowledge; one further pulse during a sweep is
+remembered. A request shown in a cycle where the remap's registered hold is
 low is taken by the head at the next edge.
 
 ``hzc_slice``:
