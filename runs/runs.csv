@@ -3,3 +3,4 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-first-placement,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,7830,54.0,31.9,29.4,0.0,18.4,653
 2026-12-25-first-placement,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5837,61.1,4.1,-5.0,-5.6,-5.7,1069
 2026-12-25-first-placement,hzc_top,5458,2072,910.2,1.9,443.826x149.580,,13455,11.6,2.6,-16.5,-73.5,19.5,2068
+2026-12-25-top-channels,hzc_top,5458,2072,910.2,1.9,443.826x147.420,,13929,13.0,1.4,2.6,0.0,19.5,2075
