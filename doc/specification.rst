@@ -507,7 +507,16 @@ The primitive port leaves 313 ps for a path from ``prim_valid`` to
 ``prim_ready``, so ``prim_ready`` comes from a register and no such path exists.
 The 512 bits of bank read fan into two columns of 256, each next to its banks.
 
-Every partition port is registered on both sides, so a partition budget is the
-register's own clock-to-output or setup plus the wire to the port. The first
-slice budgets give each ``cmd_*`` input and each ``res_*`` output 60% of the
-period outside the slice.
+Every partition port is registered on both sides, so one cycle less the setup
+uncertainty (865 ps) is shared by the two registers and the top's wire between
+them. At SS a registered output reaches its pin about 125 ps after the edge,
+and a registered input needs about 60 ps. The wire is the long part: repeated,
+it costs 50 ps per 100 um on M6 and up to 100 ps on M4, and the longest one
+carries the results of ``u_slice0`` about 350 um east to the combiner. The
+first budgets therefore give every partition input and output 60% of the
+period outside (535 ps), which leaves 330 ps inside and at least 535 ps for
+the top's wire, enough for 450 um on M4. The slice uses this one set for all
+four instances. The remap's primitive inputs are the exception: they come from
+the chip pins through the west buffers, so they get the top's 330 ps plus 70 ps
+for a buffer and the 8 um channel, 400 ps. The timing constraints notes give
+the tables for every port.
