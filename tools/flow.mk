@@ -21,3 +21,6 @@ CI_TOOLS := signoff gatesyn laypnr eqcheck openroad verilator yosys
 tools-present:
 	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@test -d $(FLOW_HOME) || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
+
+# Partition views are written by laypnr outside the stock flow
+PNR_CMD = $(PNR_EXE) -threads $(THREADS) -exit
