@@ -109,6 +109,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 include tools/eqcheck.mk
+include tools/sim.mk
 
 # The top places the partitions by their abstracts from placement
 $(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
@@ -148,5 +149,65 @@ signoff-early-%: $(BUILD)/%/placed.def
 include model/model.mk
 
 # The README's test command
-ci: tools-present ci-flow place check $(foreach level,$(LEVELS),signoff-early-$(level)) \
+ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),signoff-quick-$(level))
+
+# Clock tree, routing and GDS of the partitions, both corners from the tree on
+PARTITIONS := hzc_slice hzc_remap
+late = $(call orfs,$(1)) HZC_LATE=1
+CTS_HOOKS := $(addprefix flow/scripts/,clock_prepare.tcl clock_repair.tcl)
+ROUTE_HOOKS := $(addprefix flow/scripts/,route_report.tcl final_summary.tcl)
+
+define partition_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) abstract-$(1) picture-routed-$(1)
+
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(CTS_HOOKS)
+	rm -f $(call results,$(1))/4_*
+	$$(call late,$(1)) cts
+
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(ROUTE_HOOKS)
+	rm -f $(call results,$(1))/5_*
+	$$(call late,$(1)) grt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.*
+	$$(call late,$(1)) route
+
+$(BUILD)/$(1)/final.def: $(call results,$(1))/5_route.odb
+	rm -f $(call results,$(1))/6_*
+	$$(call late,$(1)) finish
+	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.def
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+
+# Views for the top, one corner a session from the SDC without its driving cells
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/scripts/write_views.tcl
+	mkdir -p $(BUILD)/$(1)/views
+	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1)_views.sdc
+	$(foreach corner,slow fast,HZC_CORNER=$(corner) HZC_VIEWS=$(BUILD)/$(1)/views HZC_DESIGN=$(1) \
+	  HZC_DB=$(call results,$(1))/6_final.odb HZC_SPEF=$(call results,$(1))/6_final.spef \
+	  HZC_VIEW_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc \
+	  HZC_LIBS='$(VIEW_LIBS_$(corner)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
+	  $(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/views/$(corner).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/views/$(corner).log; false);)
+
+cts-$(1): $(call results,$(1))/4_cts.odb
+grt-$(1): $(call results,$(1))/5_1_grt.odb
+route-$(1): $(call results,$(1))/5_route.odb
+gds-$(1): $(BUILD)/$(1)/final.def
+abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
+
+picture-routed-$(1): $(BUILD)/$(1)/final.def
+	HZC_DEF=$(BUILD)/$(1)/final.def HZC_LEFS='$(CELL_LEFS) $(LEFS_$(1))' \
+	HZC_IMAGE=runs/$(1)_routed.png HZC_IMAGE_SIZE=800 \
+	$(VIEW_CMD) flow/scripts/picture.tcl
+endef
+
+VIEW_LIBS_slow := $(VT_LIBS)
+VIEW_LIBS_fast := $(subst _SS_,_FF_,$(VT_LIBS))
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+
+.PHONY: route gds abstract
+route: $(foreach level,$(PARTITIONS),route-$(level))
+gds: $(foreach level,$(PARTITIONS),gds-$(level))
+abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
