@@ -868,6 +868,82 @@ module hzc_tb;
     upd_queue.push_back(make_marker(next_tag - 8'd1));
   endtask
 
+  // Depth codes as the bottom and the top of their bins
+  function automatic bit [23:0] code_lo(int code);
+    return 24'(code) << 9;
+  endfunction
+
+  function automatic bit [23:0] code_hi(int code);
+    return (24'(code) << 9) | 24'h1FF;
+  endfunction
+
+  // Cell of a lane of a full window, lanes numbered as in the request mask
+  function automatic int lane_x(int wx, int lane_index);
+    return 8 * wx + 2 * ((lane_index / 4) % 4) + lane_index % 2;
+  endfunction
+
+  function automatic int lane_y(int wy, int lane_index);
+    return 8 * wy + 2 * (lane_index / 16) + (lane_index % 4) / 2;
+  endfunction
+
+  // Small box inside one cell, over the whole bin of one code
+  function automatic bit [111:0] cell_prim(bit eye, int cx, int cy, int code, int z_func);
+    return make_prim(eye, 16 * cx + 5, 16 * cx + 9, 16 * cy + 6, 16 * cy + 8, code_lo(code), code_hi(code),
+                     z_func);
+  endfunction
+
+  // Stored codes that check_bounds tests
+  typedef struct {
+    bit eye;
+    int cx;
+    int cy;
+    int lo;
+    int hi;
+  } cell_bounds;
+
+  cell_bounds bound_list [$];
+
+  function automatic void expect_bounds(bit eye, int cx, int cy, int lo, int hi);
+    cell_bounds entry;
+    entry.eye = eye;
+    entry.cx  = cx;
+    entry.cy  = cy;
+    entry.lo  = lo;
+    entry.hi  = hi;
+    bound_list.push_back(entry);
+  endfunction
+
+  // Each listed cell is tested one code past and right at both stored bounds:
+  // LESS primitives against the max, then GREATER ones against the min. A
+  // marker before each half clears the flag that the other half sets.
+  task automatic check_bounds();
+    drain();
+    marker_now();
+    wait_updates();
+    cycles(12);
+    foreach (bound_list[k]) begin
+      if (bound_list[k].hi < 'h7FFF)
+        send_expect(cell_prim(bound_list[k].eye, bound_list[k].cx, bound_list[k].cy, bound_list[k].hi + 1, Z_LESS),
+                    RESULT_CULL);
+      send_expect(cell_prim(bound_list[k].eye, bound_list[k].cx, bound_list[k].cy, bound_list[k].hi, Z_LESS),
+                  RESULT_DRAW);
+    end
+    drain();
+
+    marker_now();
+    wait_updates();
+    cycles(12);
+    foreach (bound_list[k]) begin
+      if (bound_list[k].lo > 0)
+        send_expect(cell_prim(bound_list[k].eye, bound_list[k].cx, bound_list[k].cy, bound_list[k].lo - 1,
+                              Z_GREATER), RESULT_CULL);
+      send_expect(cell_prim(bound_list[k].eye, bound_list[k].cx, bound_list[k].cy, bound_list[k].lo, Z_GREATER),
+                  RESULT_DRAW);
+    end
+    drain();
+    bound_list = {};
+  endtask
+
   // Rate map words covering a window range, random rates (16, 32, 64, some code 3)
   task automatic load_rates(input bit eye, input int wx0, input int wx1, input int wy0, input int wy1,
                             input int code3_percent);
@@ -1068,6 +1144,194 @@ module hzc_tb;
     check_counters();
   endtask
 
+  // Cells of row 13 or column 13, far but for one open cell
+  task automatic line_cells(input bit eye, input bit vertical, input int first, input int last, input int open);
+    for (int c = first; c <= last; c++) begin
+      bit [23:0] z_lo;
+      bit [23:0] z_hi;
+      z_lo = (c == open) ? 24'h0 : 24'h100000;
+      z_hi = (c == open) ? 24'hFFFFFF : 24'h200000;
+      if (vertical) set_cell(eye, 13, c, z_lo, z_hi);
+      else set_cell(eye, c, 13, z_lo, z_hi);
+    end
+  endtask
+
+  // One warped edge just past a cell boundary (above is 1) or just short of
+  // it (above is 0). The cell on the other side of the boundary decides the
+  // result, so an error that moves the edge across it turns the verdict.
+  task automatic edge_case(input int edge_table, input bit eye, input int coordinate, input bit above);
+    bit vertical;
+    bit max_edge;
+    int edge_cell;
+    int other_cell;
+    int other;
+    int offset;
+    int first;
+    int last;
+    int open;
+    int result;
+    vertical = edge_table >= 2;
+    max_edge = edge_table % 2 == 1;
+    if (max_edge) edge_cell = (model.warp_edge(edge_table, eye, coordinate) + 31) / 512;
+    else edge_cell = model.warp_edge(edge_table, eye, coordinate) / 512;
+
+    // The other edge of the box one to three cells away
+    offset = 20;
+    do begin
+      other = max_edge ? coordinate - offset : coordinate + offset;
+      if (max_edge) other_cell = model.warp_edge(edge_table - 1, eye, other) / 512;
+      else other_cell = (model.warp_edge(edge_table + 1, eye, other) + 31) / 512;
+      offset += 4;
+    end while ((max_edge ? edge_cell - other_cell : other_cell - edge_cell) < 1 && offset < 80);
+    if ((max_edge ? edge_cell - other_cell : other_cell - edge_cell) < 1) begin
+      fail($sformatf("no box for the warp case of table %0d at %0d", edge_table, coordinate));
+      return;
+    end
+
+    if (max_edge) begin
+      first  = other_cell - 1;
+      last   = edge_cell + 1;
+      open   = above ? edge_cell : edge_cell + 1;
+      result = above ? RESULT_DRAW : RESULT_CULL;
+    end else begin
+      first  = edge_cell - 1;
+      last   = other_cell + 1;
+      open   = above ? edge_cell - 1 : edge_cell;
+      result = above ? RESULT_CULL : RESULT_DRAW;
+    end
+    line_cells(eye, vertical, first, last, open);
+    marker_now();
+    if (vertical)
+      probe_expect(make_prim(eye, 214, 216, max_edge ? other : coordinate, max_edge ? coordinate : other, FAR_Z,
+                             FAR_Z, Z_LESS), result);
+    else
+      probe_expect(make_prim(eye, max_edge ? other : coordinate, max_edge ? coordinate : other, 214, 216, FAR_Z,
+                             FAR_Z, Z_LESS), result);
+  endtask
+
+  // Edge tables off the identity, at segments 6 and 7 for x and 9 and 10 for
+  // y, so that the other axis keeps the identity. One word of each table has
+  // slope 32 and a base on a rounding step (half a pixel in for a max edge,
+  // base bit 4 set for a min edge), the other odd bits in base and slope. We
+  // test the coordinates whose edge lies closest past and short of a boundary.
+  task automatic warp_edges();
+    config_begin();
+    for (int eye = 0; eye < 2; eye++)
+      for (int edge_table = 0; edge_table < 4; edge_table++)
+        for (int n = 0; n < 2; n++) begin
+          int segment;
+          int base;
+          int slope;
+          segment = ((edge_table < 2) ? 6 : 9) + n;
+          if (n == 0) begin
+            base  = 512 * segment + ((edge_table % 2 == 1) ? 4 : 16);
+            slope = 32;
+          end else begin
+            base  = 512 * segment + (('h55 ^ (37 * edge_table + 21 * eye)) & 'h7F);
+            slope = 'h18 + (7 * edge_table + 11 * eye) % 24;
+          end
+          cfg_load(edge_table, 32 * eye + segment, {36'd0, 6'd0, 14'(base), 8'(slope)});
+        end
+    config_end();
+
+    for (int eye = 0; eye < 2; eye++)
+      for (int edge_table = 0; edge_table < 4; edge_table++)
+        for (int n = 0; n < 2; n++) begin
+          int segment;
+          int closest_above;
+          int closest_below;
+          int above_rest;
+          int below_rest;
+          segment       = ((edge_table < 2) ? 6 : 9) + n;
+          closest_above = 0;
+          closest_below = 0;
+          above_rest    = 512;
+          below_rest    = -1;
+          for (int f = 0; f < 64; f++) begin
+            int rest;
+            rest = (model.warp_edge(edge_table, 1'(eye), 64 * segment + f) + ((edge_table % 2 == 1) ? 31 : 0)) % 512;
+            if (rest < above_rest) begin
+              above_rest    = rest;
+              closest_above = f;
+            end
+            if (rest > below_rest) begin
+              below_rest    = rest;
+              closest_below = f;
+            end
+          end
+          edge_case(edge_table, 1'(eye), 64 * segment + closest_above, 1);
+          edge_case(edge_table, 1'(eye), 64 * segment + closest_below, 0);
+        end
+  endtask
+
+  // Expansion of every lane of window (1, 2) of the right eye at rates 32 and
+  // 64, and at code 3, which reads as 16. Each group opens one cell in every
+  // region or square and tests a cell across from it in the same one.
+  task automatic expansion_lanes();
+    for (int code = 1; code <= 3; code++) begin
+      bit [63:0] word;
+      for (int k = 0; k < 32; k++) word[2 * k +: 2] = 2'(code);
+      config_begin();
+      cfg_load(4, 144, word);
+      config_end();
+      for (int k = 0; k < 64; k++) set_cell(1, lane_x(1, k), lane_y(2, k), 24'h100000, 24'h200000);
+
+      for (int group = 0; group < ((code == 2) ? 16 : 4); group++) begin
+        int units;
+        int open_x [16];
+        int open_y [16];
+        units = (code == 2) ? 4 : 16;
+        for (int unit = 0; unit < units; unit++) begin
+          if (code == 2) begin
+            open_x[unit] = 8 + 4 * (unit % 2) + 2 * ((group / 4) % 2) + group % 2;
+            open_y[unit] = 16 + 4 * (unit / 2) + 2 * ((group / 4) / 2) + (group % 4) / 2;
+          end else begin
+            open_x[unit] = 8 + 2 * (unit % 4) + group % 2;
+            open_y[unit] = 16 + 2 * (unit / 4) + group / 2;
+          end
+          set_cell(1, open_x[unit], open_y[unit], 24'h0, 24'hFFFFFF);
+        end
+        marker_now();
+        wait_updates();
+        cycles(12);
+        for (int unit = 0; unit < units; unit++) begin
+          int across;
+          across = (code == 2) ? 2 : 1;
+          send_expect(cell_prim(1, open_x[unit] ^ across, open_y[unit] ^ across, 'h7800, Z_LESS),
+                      (code == 3) ? RESULT_CULL : RESULT_DRAW);
+        end
+        drain();
+        for (int unit = 0; unit < units; unit++) set_cell(1, open_x[unit], open_y[unit], 24'h100000, 24'h200000);
+      end
+    end
+    config_begin();
+    cfg_load(4, 144, 64'd0);
+    config_end();
+  endtask
+
+  // Boxes starting or ending left of or above the screen
+  task automatic guard_edges();
+    int values [3];
+    values = '{-1, -100, -2000};
+    for (int eye = 0; eye < 2; eye++) begin
+      set_cell(1'(eye), 0, 5, 24'h100000, 24'h200000);
+      set_cell(1'(eye), 1, 5, 24'h0, 24'hFFFFFF);
+      set_cell(1'(eye), 5, 0, 24'h100000, 24'h200000);
+      set_cell(1'(eye), 5, 1, 24'h0, 24'hFFFFFF);
+      set_cell(1'(eye), 0, 9, 24'h0, 24'hFFFFFF);
+      set_cell(1'(eye), 1, 9, 24'h100000, 24'h200000);
+      set_cell(1'(eye), 9, 0, 24'h0, 24'hFFFFFF);
+      set_cell(1'(eye), 9, 1, 24'h100000, 24'h200000);
+      marker_now();
+      foreach (values[k]) begin
+        probe_expect(make_prim(1'(eye), -4096, values[k], 84, 88, FAR_Z, FAR_Z, Z_LESS), RESULT_CULL);
+        probe_expect(make_prim(1'(eye), 84, 88, -4096, values[k], FAR_Z, FAR_Z, Z_LESS), RESULT_CULL);
+        probe_expect(make_prim(1'(eye), values[k], 20, 148, 152, FAR_Z, FAR_Z, Z_LESS), RESULT_DRAW);
+        probe_expect(make_prim(1'(eye), 148, 152, values[k], 20, FAR_Z, FAR_Z, Z_LESS), RESULT_DRAW);
+      end
+    end
+  endtask
+
   task automatic run_footprints();
     bit [23:0] z_lo, z_hi;
     latency_exact = 1;
@@ -1177,6 +1441,11 @@ module hzc_tb;
     probe(make_prim(0, 10, 5, 0, 5, 24'h0, 24'h1, Z_LESS));
     probe(make_prim(1, 0, 5, 10, 5, 24'h0, 24'h1, Z_NEVER));
     probe(make_prim(0, 0, 5, 0, 5, 24'h2, 24'h1, Z_ALWAYS));
+
+    // Guard band, expansion of every lane, warped edges at cell boundaries
+    guard_edges();
+    expansion_lanes();
+    warp_edges();
     check_counters();
   endtask
 
@@ -1222,6 +1491,29 @@ module hzc_tb;
                                      Z_GREATER));
       cycles($urandom_range(30, 0));
     end
+
+    // Long bursts of clears mixed with markers in four patterns, which push the
+    // calendar to its far slots, then every cleared cell tested at its bounds
+    drain();
+    for (int burst = 0; burst < 4; burst++) begin
+      int wx;
+      int wy;
+      wx = 4 + burst % 2;
+      wy = 7 + burst % 2;
+      for (int n = 0; n < 24; n++) begin
+        int lo;
+        int hi;
+        lo = 'h0400 + 'h100 * n + 7 * burst;
+        hi = 'h5000 + 'h80 * n + 3 * burst;
+        set_cell(1, lane_x(wx, 2 * n + burst / 2), lane_y(wy, 2 * n + burst / 2), code_lo(lo), code_hi(hi));
+        expect_bounds(1, lane_x(wx, 2 * n + burst / 2), lane_y(wy, 2 * n + burst / 2), lo, hi);
+        if ((burst == 1 && n % 2 == 1) || burst == 2 || (burst == 3 && n % 3 != 0))
+          upd_queue.push_back(make_marker(last_verdict_tag));
+        if (burst == 3 && n % 3 == 2) upd_queue.push_back(make_marker(last_verdict_tag));
+      end
+      check_bounds();
+    end
+
     prim_auto         = 1;
     upd_mode          = 2;
     upd_burst_percent = 60;
@@ -1235,7 +1527,178 @@ module hzc_tb;
     check_status();
   endtask
 
+  // Region of a window that sweep_every_window marks, edge windows included
+  function automatic void marked_region(bit eye, int wx, int wy, output int cx, output int cy);
+    int place;
+    place = (wx + 5 * wy + 3 * eye) % 16;
+    cx    = 8 * wx + 2 * ((wx == 11) ? 0 : place % 4);
+    cy    = 8 * wy + 2 * ((wy == 11) ? 0 : place / 4);
+  endfunction
+
+  // One stale word in every window of both eyes, from a rate-32 clear of a
+  // region and a rate-16 clear of its first lane. The sweep at rate 16 widens
+  // the region, which a test of its second lane shows.
+  task automatic sweep_every_window();
+    for (int eye = 0; eye < 2; eye++)
+      for (int wy = 0; wy < 12; wy++)
+        for (int wx = 0; wx < 12; wx++) begin
+          int cx;
+          int cy;
+          marked_region(1'(eye), wx, wy, cx, cy);
+          upd_queue.push_back(make_update(OP_CLEAR, 1'(eye), 1, cx, cy, 24'h100000, 24'h200000));
+          set_cell(1'(eye), cx, cy, 24'h400000, 24'h500000);
+        end
+    marker_now();
+    wait_updates();
+    cycles(12);
+    start_sweep();
+    wait_sweep(800);
+
+    marker_now();
+    wait_updates();
+    cycles(12);
+    for (int eye = 0; eye < 2; eye++)
+      for (int wy = 0; wy < 12; wy++)
+        for (int wx = 0; wx < 12; wx++) begin
+          int cx;
+          int cy;
+          marked_region(1'(eye), wx, wy, cx, cy);
+          send_expect(make_prim(1'(eye), 16 * cx + 21, 16 * cx + 25, 16 * cy + 6, 16 * cy + 8, 24'h300000,
+                                24'h300000, Z_LESS), RESULT_DRAW);
+        end
+    drain();
+  endtask
+
+  // Rate map word bits of region (i, j) of a full window in column wx
+  function automatic int region_bits(int wx, int i, int j);
+    return 2 * (8 * j + 4 * (wx % 2) + i);
+  endfunction
+
+  // Two sweeps over windows whose regions have rates of their own. In window
+  // (3, 5) of the left eye every lane already carries its region's rate, with
+  // bounds of its own, and must stay as it is. In window (6, 2) of the right
+  // eye and (1, 8) of the left every lane is stale. The lanes with the lowest
+  // min and the highest max, each with its pair partner one code off, change
+  // from region to region and from sweep to sweep.
+  task automatic sweep_region_rates();
+    int        window_x [3];
+    int        window_y [3];
+    bit        window_eye [3];
+    int        address [3];
+    bit [63:0] saved [3];
+    window_x   = '{3, 6, 1};
+    window_y   = '{5, 2, 8};
+    window_eye = '{0, 1, 0};
+    for (int n = 0; n < 3; n++) address[n] = 128 * window_eye[n] + 8 * window_y[n] + window_x[n] / 2;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      int codes [3][16];
+      int middle;
+      middle = 'h4000;
+
+      // Rate map
+      config_begin();
+      for (int n = 0; n < 3; n++) begin
+        bit [63:0] word;
+        saved[n] = model.rate_map[address[n]];
+        word     = saved[n];
+        for (int region = 0; region < 16; region++) begin
+          int i;
+          int j;
+          i = region % 4;
+          j = region / 4;
+          codes[n][region] = (n == 0) ? (i + j + 2 * pass) % 4 : 1 + (i + j + pass) % 2;
+          word[region_bits(window_x[n], i, j) +: 2] = 2'(codes[n][region]);
+        end
+        cfg_load(4, address[n], word);
+      end
+      config_end();
+
+      // Kept window: lanes apart, then tagged with their region's rate
+      begin
+        bit eye;
+        int wx;
+        int wy;
+        bit square_merged [4];
+        eye = window_eye[0];
+        wx  = window_x[0];
+        wy  = window_y[0];
+        for (int k = 0; k < 64; k++) begin
+          int lo;
+          int hi;
+          lo = 'h1000 + ((k * 'h2B7 + pass * 'h111) & 'h1FFF);
+          hi = 'h5000 + ((k * 'h1D3 + pass * 'h0F7) & 'h1FFF);
+          set_cell(eye, lane_x(wx, k), lane_y(wy, k), code_lo(lo), code_hi(hi));
+          expect_bounds(eye, lane_x(wx, k), lane_y(wy, k), lo, hi);
+        end
+        for (int square = 0; square < 4; square++) begin
+          square_merged[square] = 0;
+          for (int q = 0; q < 4; q++)
+            if (codes[0][4 * (2 * (square / 2) + q / 2) + 2 * (square % 2) + q % 2] == 2) square_merged[square] = 1;
+          if (square_merged[square])
+            upd_queue.push_back(make_update(OP_MERGE, eye, 2, 8 * wx + 4 * (square % 2), 8 * wy + 4 * (square / 2),
+                                            code_lo(middle), code_hi(middle)));
+        end
+        for (int region = 0; region < 16; region++) begin
+          int i;
+          int j;
+          i = region % 4;
+          j = region / 4;
+          if (codes[0][region] == 1)
+            upd_queue.push_back(make_update(OP_MERGE, eye, 1, 8 * wx + 2 * i, 8 * wy + 2 * j, code_lo(middle),
+                                            code_hi(middle)));
+          if ((codes[0][region] == 0 || codes[0][region] == 3) && square_merged[2 * (j / 2) + i / 2])
+            for (int lane = 0; lane < 4; lane++)
+              upd_queue.push_back(make_update(OP_MERGE, eye, 0, 8 * wx + 2 * i + lane % 2, 8 * wy + 2 * j + lane / 2,
+                                              code_lo(middle), code_hi(middle)));
+        end
+      end
+
+      // Stale windows
+      for (int n = 1; n < 3; n++)
+        for (int region = 0; region < 16; region++) begin
+          int order;
+          int lowest;
+          int highest;
+          int bottom;
+          int top;
+          order   = 2 * pass + n - 1;
+          lowest  = (region + order) % 4;
+          highest = (region + 3 * order + 1) % 4;
+          bottom  = 'h10 + ((region * 'hAB5 + order * 'h1357) & 'h3FE0);
+          top     = 'h4000 | ((region * 'h6D3 + order * 'h2A95) & 'h3FF0) | 'hC;
+          for (int lane = 0; lane < 4; lane++) begin
+            int cx;
+            int cy;
+            int below;
+            int above;
+            cx    = 8 * window_x[n] + 2 * (region % 4) + lane % 2;
+            cy    = 8 * window_y[n] + 2 * (region / 4) + lane / 2;
+            below = (lane == lowest) ? 0 : (lane == (lowest ^ 1)) ? 1 : (lane == (lowest ^ 2)) ? 2 : 3;
+            above = (lane == highest) ? 0 : (lane == (highest ^ 1)) ? 1 : (lane == (highest ^ 2)) ? 2 : 3;
+            set_cell(window_eye[n], cx, cy, code_lo(bottom + below), code_hi(top - above));
+            expect_bounds(window_eye[n], cx, cy, bottom, top);
+          end
+        end
+
+      marker_now();
+      wait_updates();
+      cycles(12);
+      start_sweep();
+      wait_sweep(800);
+
+      // Rate 16 again, so that each lane is tested alone
+      config_begin();
+      for (int n = 0; n < 3; n++) cfg_load(4, address[n], saved[n]);
+      config_end();
+      check_bounds();
+    end
+  endtask
+
   task automatic run_sweep();
+    sweep_every_window();
+    sweep_region_rates();
+
     // Region (10, 10) of the right eye: tag 32 on three lanes, 16 on one. The
     // sweep (rate 16 there) widens every lane to the open one.
     upd_queue.push_back(make_update(OP_CLEAR, 1, 1, 20, 20, 24'h100000, 24'h200000));
@@ -1389,6 +1852,11 @@ module hzc_tb;
     area_wy0       = 3;
     area_wy1       = 4;
     map_rate_percent = 100;
+
+    // Verdicts are taken at about half rate, so that the verdict FIFO is in
+    // use at every core reset and again after it
+    ready_percent = 50;
+    stall_percent = 10;
 
     // Core reset alone, in mid-traffic, at minimum length
     prime_windows(0, 3, 4, 3, 4);
@@ -1575,6 +2043,189 @@ module hzc_tb;
     check_counters();
   endtask
 
+  // Regions of a full window merged at rate 32 with a single code inside every lane
+  task automatic retag_window(input bit eye, input int wx, input int wy, input int middle);
+    for (int region = 0; region < 16; region++)
+      upd_queue.push_back(make_update(OP_MERGE, eye, 1, 8 * wx + 2 * (region % 4), 8 * wy + 2 * (region / 4),
+                                      code_lo(middle), code_hi(middle)));
+  endtask
+
+  // Codes of every lane of a window, tested at both bounds after each step:
+  // cleared, replaced by a merge of the same rate, widened by one code each way
+  // after a retag, then merged inside the bounds after another retag, which
+  // keeps them. Over the four rounds every bit of both codes takes both values.
+  task automatic code_rounds();
+    int window_x [4];
+    int window_y [4];
+    window_x = '{5, 3, 9, 6};
+    window_y = '{3, 1, 7, 8};
+    for (int round = 0; round < 4; round++) begin
+      bit eye;
+      int wx;
+      int wy;
+      int middle;
+      int lo [64];
+      int hi [64];
+      eye    = 1'(round % 2);
+      wx     = window_x[round];
+      wy     = window_y[round];
+      middle = (round == 2) ? 'h6000 : (round == 3) ? 'h2000 : 'h4000;
+      for (int k = 0; k < 64; k++) begin
+        int v;
+        int w;
+        v = (k * 'h9E5 + 'h1357) & 'h3FFF;
+        w = (k * 'h5B3 + 'h2C6A) & 'h3FFF;
+        case (round)
+          0: begin
+            lo[k] = v;
+            hi[k] = 'h4000 | w;
+          end
+          1: begin
+            lo[k] = v ^ 'h3FFF;
+            hi[k] = 'h4000 | (w ^ 'h3FFF);
+          end
+          2: begin
+            lo[k] = 'h4000 | (v & 'h1FFF);
+            hi[k] = 'h6000 | (w & 'h1FFF);
+          end
+          default: begin
+            lo[k] = v & 'h1FFF;
+            hi[k] = 'h2000 | (w & 'h1FFF);
+          end
+        endcase
+        if (lo[k] < 1) lo[k] = 1;
+        if (lo[k] > middle - 4) lo[k] = middle - 4;
+        if (hi[k] < middle + 4) hi[k] = middle + 4;
+        if (hi[k] > 'h7FFE) hi[k] = 'h7FFE;
+      end
+
+      // Clear
+      for (int k = 0; k < 64; k++) begin
+        set_cell(eye, lane_x(wx, k), lane_y(wy, k), code_lo(lo[k]), code_hi(hi[k]));
+        expect_bounds(eye, lane_x(wx, k), lane_y(wy, k), lo[k], hi[k]);
+      end
+      check_bounds();
+
+      // Replace
+      for (int k = 0; k < 64; k++) begin
+        upd_queue.push_back(make_update(OP_MERGE, eye, 0, lane_x(wx, k), lane_y(wy, k), code_lo(lo[k] + 1),
+                                        code_hi(hi[k] - 1)));
+        expect_bounds(eye, lane_x(wx, k), lane_y(wy, k), lo[k] + 1, hi[k] - 1);
+      end
+      check_bounds();
+
+      // Widen
+      retag_window(eye, wx, wy, middle);
+      for (int k = 0; k < 64; k++) begin
+        upd_queue.push_back(make_update(OP_MERGE, eye, 0, lane_x(wx, k), lane_y(wy, k), code_lo(lo[k]),
+                                        code_hi(hi[k])));
+        expect_bounds(eye, lane_x(wx, k), lane_y(wy, k), lo[k], hi[k]);
+      end
+      check_bounds();
+
+      // Keep
+      retag_window(eye, wx, wy, middle);
+      for (int k = 0; k < 64; k++) begin
+        upd_queue.push_back(make_update(OP_MERGE, eye, 0, lane_x(wx, k), lane_y(wy, k), code_lo(lo[k] + 1),
+                                        code_hi(hi[k] - 1)));
+        expect_bounds(eye, lane_x(wx, k), lane_y(wy, k), lo[k], hi[k]);
+      end
+      check_bounds();
+    end
+  endtask
+
+  // Pairs of updates booked on consecutive slots, in every slice and bank of
+  // window (5, 3) of the left eye (address 38). The second of a pair goes to
+  // another lane of the same word, which must see the first through the
+  // bypass, or to window (10, 4) at address 54, which must not.
+  task automatic bypass_pairs();
+    for (int region = 0; region < 16; region++) begin
+      int ax;
+      int ay;
+      int bx;
+      int by;
+      ax = 40 + 2 * (region % 4);
+      ay = 24 + 2 * (region / 4);
+      bx = 80 + 2 * (region % 4);
+      by = 32 + 2 * (region / 4);
+      for (int lane = 0; lane < 4; lane++) begin
+        set_cell(0, ax + lane % 2, ay + lane / 2, code_lo('h1000 + 16 * lane), code_hi('h2000 + 16 * lane));
+        set_cell(0, bx + lane % 2, by + lane / 2, code_lo('h3000 + 16 * lane), code_hi('h5000 + 16 * lane));
+      end
+    end
+
+    for (int region = 0; region < 16; region++) begin
+      int ax;
+      int ay;
+      int bx;
+      int by;
+      ax = 40 + 2 * (region % 4);
+      ay = 24 + 2 * (region / 4);
+      bx = 80 + 2 * (region % 4);
+      by = 32 + 2 * (region / 4);
+      wait_updates();
+      cycles(12);
+      set_cell(0, ax, ay, code_lo('h0800 + region), code_hi('h6000 + region));
+      set_cell(0, ax + 1, ay + 1, code_lo('h0900 + region), code_hi('h6100 + region));
+      wait_updates();
+      cycles(12);
+      set_cell(0, ax + 1, ay, code_lo('h0A00 + region), code_hi('h6200 + region));
+      set_cell(0, bx, by + 1, code_lo('h0B00 + region), code_hi('h5800 + region));
+      expect_bounds(0, ax, ay, 'h0800 + region, 'h6000 + region);
+      expect_bounds(0, ax + 1, ay, 'h0A00 + region, 'h6200 + region);
+      expect_bounds(0, ax, ay + 1, 'h1020, 'h2020);
+      expect_bounds(0, ax + 1, ay + 1, 'h0900 + region, 'h6100 + region);
+      expect_bounds(0, bx, by, 'h3000, 'h5000);
+      expect_bounds(0, bx + 1, by, 'h3010, 'h5010);
+      expect_bounds(0, bx, by + 1, 'h0B00 + region, 'h5800 + region);
+      expect_bounds(0, bx + 1, by + 1, 'h3030, 'h5030);
+    end
+    check_bounds();
+  endtask
+
+  // Tests streamed at one region while an update opens a lane of the same
+  // region, or of the region 16 addresses below in the same slice and bank.
+  // The test in the slot after that read-modify-write must take the merged
+  // word only in the first case.
+  task automatic next_slot_tests();
+    for (int region = 0; region < 16; region++)
+      for (int same = 0; same < 2; same++) begin
+        int ax;
+        int ay;
+        int tx;
+        int ty;
+        ax = 40 + 2 * (region % 4);
+        ay = 24 + 2 * (region / 4);
+        tx = (same == 1) ? ax : 80 + 2 * (region % 4);
+        ty = (same == 1) ? ay : 32 + 2 * (region / 4);
+        for (int lane = 0; lane < 4; lane++) begin
+          set_cell(0, ax + lane % 2, ay + lane / 2, 24'h100000, 24'h200000);
+          set_cell(0, tx + lane % 2, ty + lane / 2, 24'h100000, 24'h200000);
+        end
+        marker_now();
+        wait_updates();
+        cycles(12);
+        fork
+          for (int k = 0; k < 24; k++) begin
+            bit [111:0] data;
+            data = make_prim(0, 16 * tx, 16 * tx + 31, 16 * ty, 16 * ty + 31, FAR_Z, FAR_Z, Z_LESS);
+            if (same == 1) prim_queue.push_back(data);
+            else send_expect(data, RESULT_CULL);
+          end
+          begin
+            cycles(6 + region % 3);
+            set_cell(0, ax + (region % 2), ay + (region / 2) % 2, 24'h0, 24'hFFFFFF);
+          end
+        join
+        drain();
+        wait_updates();
+        cycles(12);
+        if (same == 1) send_expect(make_prim(0, 16 * tx, 16 * tx + 31, 16 * ty, 16 * ty + 31, FAR_Z, FAR_Z, Z_LESS),
+                                   RESULT_DRAW);
+        drain();
+      end
+  endtask
+
   // Result table for clear flags: relation 0 farther, 1 nearer, 2 overlapping
   function automatic int intended(int z_func, int relation);
     case (z_func)
@@ -1669,6 +2320,11 @@ module hzc_tb;
       marker_now();
       probe_expect(corner_probe(k, 24'h290000), RESULT_CULL);
     end
+
+    // Codes at the bounds, and the bypass
+    code_rounds();
+    bypass_pairs();
+    next_slot_tests();
 
     // Update and primitive offered during the fill
     core_reset_pulse(0);

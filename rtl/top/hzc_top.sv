@@ -487,4 +487,56 @@ module hzc_top (
   a_verdict_has_primitive: assert property (@(posedge clk) disable iff (!core_rst_n)
     !verdict_valid || (prims_open != 6'd0));
 
+  // partition port checks
+  // Lanes of one edge window: a bank of every slice at the right edge, a slice
+  // at the bottom edge, bank 0 of slice 0 at a corner.
+  localparam logic [63:0] RIGHT_LANES  = 64'h000F_000F_000F_000F;
+  localparam logic [63:0] BOTTOM_LANES = 64'h0000_0000_0000_FFFF;
+  localparam logic [63:0] CORNER_LANES = 64'h0000_0000_0000_000F;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_result_check
+    // result valid exactly three edges after a TEST
+    a_result_for_test: assert property (@(posedge clk) disable iff (!core_rst_n)
+      res_valid[s] == $past(cmd_op[s] == 3'd1, 3));
+
+    // result bits 1 and 1 without a TEST or without a lane in this slice
+    a_result_high_without_lanes: assert property (@(posedge clk) disable iff (!core_rst_n)
+      !$past((cmd_op[s] != 3'd1) || (cmd_mask[s] == 16'd0), 3) || (res_farther[s] && res_nearer[s]));
+  end
+
+  // untested request at address 0 with no lane
+  a_untested_request_empty: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(req_valid && req_untested) || ((req_addr == 8'd0) && (req_mask == 64'd0)));
+
+  // tested request with lanes of its window only
+  a_request_lanes_of_window: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !(req_valid && !req_untested) || ((req_mask != 64'd0) &&
+      ((req_addr < 8'd242) ||
+       ((req_addr < 8'd248) &&
+        (((req_mask & ~RIGHT_LANES) == 64'd0) || ((req_mask & ~(RIGHT_LANES << 4)) == 64'd0) ||
+         ((req_mask & ~(RIGHT_LANES << 8)) == 64'd0) || ((req_mask & ~(RIGHT_LANES << 12)) == 64'd0))) ||
+       ((req_addr >= 8'd248) && (req_addr < 8'd254) &&
+        (((req_mask & ~BOTTOM_LANES) == 64'd0) || ((req_mask & ~(BOTTOM_LANES << 16)) == 64'd0) ||
+         ((req_mask & ~(BOTTOM_LANES << 32)) == 64'd0) || ((req_mask & ~(BOTTOM_LANES << 48)) == 64'd0))) ||
+       ((req_addr >= 8'd254) && ((req_mask & ~CORNER_LANES) == 64'd0)))));
+
+  // sweep step with every lane of its window
+  a_sweep_step_lanes: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !req_sweep_valid ||
+    ((req_sweep_addr < 8'd242) ? (req_sweep_mask == {64{1'b1}}) :
+     (req_sweep_addr < 8'd248) ? ((req_sweep_mask == RIGHT_LANES) || (req_sweep_mask == (RIGHT_LANES << 4)) ||
+                                  (req_sweep_mask == (RIGHT_LANES << 8)) || (req_sweep_mask == (RIGHT_LANES << 12))) :
+     (req_sweep_addr < 8'd254) ? ((req_sweep_mask == BOTTOM_LANES) || (req_sweep_mask == (BOTTOM_LANES << 16)) ||
+                                  (req_sweep_mask == (BOTTOM_LANES << 32)) || (req_sweep_mask == (BOTTOM_LANES << 48))) :
+     (req_sweep_mask == CORNER_LANES)));
+
+  // sweep rates with no code 3
+  a_sweep_rate_codes: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !req_sweep_valid || ((req_sweep_rate & (req_sweep_rate >> 1) & 32'h5555_5555) == 32'd0));
+
+  // sweep step held until acknowledged
+  a_sweep_step_held: assert property (@(posedge clk) disable iff (!core_rst_n)
+    !($past(req_sweep_valid) && !$past(req_sweep_ack)) ||
+    (req_sweep_valid && $stable(req_sweep_addr) && $stable(req_sweep_mask) && $stable(req_sweep_rate)));
+
 endmodule
