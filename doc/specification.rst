@@ -388,7 +388,11 @@ table write or sweep read that takes an SRAM's read slot freezes the stages up
 to the window register for one cycle, and the request register then shows a
 bubble. ``cfg_busy`` is high through the fill and from a ``cfg_sweep`` pulse
 until the last step's acknowledge; one further pulse during a sweep is
-remembered. A request shown in a cycle where the remap's registered hold is
+remembered. A tested window request carries at least one lane, and only lanes
+of its window's (slice, bank) pairs. A sweep step's address, mask and rates
+stay unchanged while ``req_sweep_valid`` is high and the step is not yet
+acknowledged, and its rates never carry code 3 (a code 3 in the rate map is
+sent as 0). A request shown in a cycle where the remap's registered hold is
 low is taken by the head at the next edge.
 
 ``hzc_slice``:
