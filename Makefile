@@ -156,7 +156,7 @@ ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-earl
 PARTITIONS := hzc_slice hzc_remap
 late = $(call orfs,$(1)) HZC_LATE=1
 CTS_HOOKS := $(addprefix flow/scripts/,clock_prepare.tcl clock_repair.tcl)
-ROUTE_HOOKS := $(addprefix flow/scripts/,route_report.tcl final_summary.tcl)
+ROUTE_HOOKS := flow/scripts/route_report.tcl
 
 define partition_rules
 .PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) abstract-$(1) picture-routed-$(1)
@@ -169,11 +169,11 @@ $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(ROUTE_HOOKS)
 	rm -f $(call results,$(1))/5_*
 	$$(call late,$(1)) grt
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb flow/scripts/remove_blockages.tcl
 	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.*
 	$$(call late,$(1)) route
 
-$(BUILD)/$(1)/final.def: $(call results,$(1))/5_route.odb
+$(BUILD)/$(1)/final.def: $(call results,$(1))/5_route.odb flow/scripts/final_summary.tcl
 	rm -f $(call results,$(1))/6_*
 	$$(call late,$(1)) finish
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.def
@@ -198,7 +198,7 @@ abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
 
 picture-routed-$(1): $(BUILD)/$(1)/final.def
 	HZC_DEF=$(BUILD)/$(1)/final.def HZC_LEFS='$(CELL_LEFS) $(LEFS_$(1))' \
-	HZC_IMAGE=runs/$(1)_routed.png HZC_IMAGE_SIZE=800 \
+	HZC_IMAGE=runs/$(1)_routed.png HZC_IMAGE_SIZE=600 \
 	$(VIEW_CMD) flow/scripts/picture.tcl
 endef
 

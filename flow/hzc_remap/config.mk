@@ -13,6 +13,13 @@ export HZC_PIN_STRIP = 4.0
 export HZC_PIN_STRIP_DENSITY = 30
 export HZC_PIN_TRACKS = 1
 
+# The tables draw their current through the few straps that cross them. With both layers at
+# 5.4 um the drop at u_table_ymax was 1.36%, over the partition's 0.5%. The straps are closer
+# here, and the M5 offset puts a VDD strap over the tables' centre.
+export HZC_STRAP_PITCH = 2.7
+export HZC_M5_OFFSET = 2.317
+export HZC_M6_PITCH = 1.35
+
 # Placement
 export PLACE_DENSITY = 0.60
 export HZC_ABSTRACT = 1

@@ -61,7 +61,9 @@ switch $::env(DESIGN_NAME) {
     # Row cuts must fall on sites, so every macro edge that faces a column lies on the site grid
     set east0 [expr {$core_llx + [snap_up $width $site]}]
     set x3 [snap_down [expr {$core_urx - $width}] $core_llx $site]
-    set pair [snap_up [expr {2 * $width}] $site]
+    # Banks 1 and 2 stand back to back. Their M4 obstructions cover them whole, so the two must lie
+    # at least the wide-metal spacing of M4 (72 nm) apart, or the router flags the gap.
+    set pair [snap_up [expr {2 * $width + round(0.072 * $dbu)}] $site]
     set column [snap_down [expr {($x3 - $east0 - $pair) / 2}] 0 $site]
     set x1 [expr {$east0 + $column}]
     set east2 [expr {$x1 + $pair}]

@@ -138,6 +138,22 @@ proc remove_if_idle {inst} {
 # Stitching from scan_in[k] along the order to scan_out[k]
 set file [open $::env(HZC_SCAN_ORDER) w]
 puts $file "chain\tposition\tinstance\tclock\tx_um\ty_um"
+# A port that the RTL ties low may have no buffer of its own, and every switching port needs one
+proc port_buffer {block port from chain} {
+  set master [[ord::get_db] findMaster $::env(HZC_SCAN_OUT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set net [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $net
+  $port connect $net
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set chain 0
 foreach entry $orders {
   lassign $entry root order
@@ -184,7 +200,7 @@ foreach entry $orders {
         "scan_lockup_$chain"]
       [$latch findITerm D] connect $from
       [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-      set from [odb::dbNet_create $block "scan_lockup_$chain"]
+      set from [odb::dbNet_create $block "scan_lockup_${chain}_out"]
       [$latch findITerm Q] connect $from
       lassign [center $last] x y
       $latch setLocation $x $y
@@ -198,7 +214,7 @@ foreach entry $orders {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set net [$port getNet]
     if {$net eq "NULL"} {
-      $port connect $from
+      port_buffer $block $port $from $chain
     } else {
       set driver [driver_of $net]
       set buffer NULL
@@ -220,7 +236,7 @@ foreach entry $orders {
         [$buffer findITerm A] connect $from
       } else {
         $port disconnect
-        $port connect $from
+        port_buffer $block $port $from $chain
       }
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net
@@ -256,6 +272,7 @@ proc split_by_place {pins fanout} {
   concat [split_by_place [lrange $sorted 0 $half-1] $fanout] [split_by_place [lrange $sorted $half end] $fanout]
 }
 
+# Nets take an _out suffix, since a netlist may not give a net and an instance one name
 proc build_tree {block net pins fanout master level {prefix scan_en_tree}} {
   if {[llength $pins] <= $fanout} {
     foreach pin $pins {
@@ -268,7 +285,7 @@ proc build_tree {block net pins fanout master level {prefix scan_en_tree}} {
   foreach members [split_by_place $pins $fanout] {
     set name "${prefix}_${level}_$group"
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm Y] connect $output
     set xs {}
     set ys {}
@@ -341,7 +358,7 @@ set tree_buffer [[ord::get_db] findMaster $::env(HZC_SCAN_EN_BUFFER)]
 build_tree $block $root $cell_pins $::env(HZC_SCAN_EN_FANOUT) $tree_buffer 0
 if {[llength $block_pins] > 0} {
   set branch [odb::dbInst_create $block $tree_buffer scan_en_partitions]
-  set branch_net [odb::dbNet_create $block scan_en_partitions]
+  set branch_net [odb::dbNet_create $block scan_en_partitions_out]
   [$branch findITerm A] connect $root
   [$branch findITerm Y] connect $branch_net
   set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
