@@ -1,6 +1,9 @@
-run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utilization_pct,placed_cells,placed_utilization_pct,slvt_placed_pct,wns_ps,tns_ps,hold_wns_ps,scan_flops
-2026-12-25-first-synthesis,hzc_remap,3934,1035,570.9,9.5,25.488x130.140,54.4,,,,,,,
-2026-12-25-first-placement,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,7830,54.0,31.9,29.4,0.0,18.4,653
-2026-12-25-first-placement,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5837,61.1,4.1,-5.0,-5.6,-5.7,1069
-2026-12-25-first-placement,hzc_top,5458,2072,910.2,1.9,443.826x149.580,,13455,11.6,2.6,-16.5,-73.5,19.5,2068
-2026-12-25-top-channels,hzc_top,5458,2072,910.2,1.9,443.826x147.420,,13929,13.0,1.4,2.6,0.0,19.5,2075
+run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utilization_pct,placed_cells,placed_utilization_pct,slvt_placed_pct,wns_ps,tns_ps,hold_wns_ps,scan_flops,stage,fast_wns_ps,fast_hold_wns_ps,hold_cells,router_violations,ir_drop_pct,signoff
+2026-12-25-first-synthesis,hzc_remap,3934,1035,570.9,9.5,25.488x130.140,54.4,,,,,,,,,,,,,,
+2026-12-25-first-placement,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,7830,54.0,31.9,29.4,0.0,18.4,653,,,,,,,
+2026-12-25-first-placement,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5837,61.1,4.1,-5.0,-5.6,-5.7,1069,,,,,,,
+2026-12-25-first-placement,hzc_top,5458,2072,910.2,1.9,443.826x149.580,,13455,11.6,2.6,-16.5,-73.5,19.5,2068,,,,,,,
+2026-12-25-top-channels,hzc_top,5458,2072,910.2,1.9,443.826x147.420,,13929,13.0,1.4,2.6,0.0,19.5,2075,,,,,,,
+2026-12-25-sram-clock-tap,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,8200,,,27.4,0.0,28.5,653,cts,169.9,10.5,317,,,
+2026-12-25-partitions-routed,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,8387,54.6,,22.7,0.0,20.7,653,routed,177.7,3.1,438,0,0.28,fail structure
+2026-12-25-partitions-routed,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,6430,62.6,,23.8,0.0,28.0,1069,routed,175.8,10.3,504,0,0.47,fail structure

@@ -4,7 +4,8 @@ design = "designs/hzc_remap.json"
 
 [files]
 synth = "build/hzc_remap/synth.v"
-def = "build/hzc_remap/placed.def"
+def = "build/hzc_remap/final.def"
+gds = "build/hzc_remap/final.gds"
 
 [[mode]]
 name = "func"
@@ -77,3 +78,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# The partition's clock gates take scan_en as their test enable, so test_mode
+# reaches nothing inside; the port stays because every partition carries the
+# same test controls as the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test controls are common to every level, and this partition's clock gates use scan_en alone"

@@ -1,0 +1,31 @@
+name,figure,value
+hzc_remap,bench_cycles,4331
+hzc_remap,bench_latency_max_cycles,14
+hzc_remap,bench_prims_per_kcycle,750
+hzc_remap,cell_area_um2,788.705
+hzc_remap,core_area_um2,2985.52
+hzc_remap,die_area_um2,3317.01
+hzc_remap,excepted_endpoints,0
+hzc_remap,exceptions,2
+hzc_remap,hold_slack_ns,0.010197
+hzc_remap,period_ns,0.892
+hzc_remap,power_mw,24.6364
+hzc_remap,setup_slack_ns,0.029932
+hzc_remap,synth_cells,4203
+hzc_remap,timed_endpoints,6262
+hzc_remap,wire_length_um,42181.6
+hzc_slice,bench_cycles,4331
+hzc_slice,bench_latency_max_cycles,14
+hzc_slice,bench_prims_per_kcycle,750
+hzc_slice,cell_area_um2,848.017
+hzc_slice,core_area_um2,11942.1
+hzc_slice,die_area_um2,12424.7
+hzc_slice,excepted_endpoints,0
+hzc_slice,exceptions,2
+hzc_slice,hold_slack_ns,0.001636
+hzc_slice,period_ns,0.892
+hzc_slice,power_mw,34.1628
+hzc_slice,setup_slack_ns,0.018041
+hzc_slice,synth_cells,5558
+hzc_slice,timed_endpoints,4395
+hzc_slice,wire_length_um,81179.9
