@@ -25,13 +25,13 @@ eq_libs = $(VT_LIBS) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 eq_job = sed -e "s|@TOP@|$(1)|" -e "s|@NETLIST@|$(2)|" -e "s|@NAME@|$(3)|" \
   -e "s|@LIBS@|$(call eq_list,$(call eq_libs,$(1)))|" -e "s|@CLOCKS@|$(call eq_list,$(EQ_CLOCKS_$(1)))|" \
   -e "s|@CONTROL_RULE@|$(if $(word 2,$(EQ_CLOCKS_$(1))),off,on)|" \
-  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/eqcheck_job.yaml
+  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET)|" tools/equivalence_job.yaml
 
 define eq_rules
-.PHONY: eqcheck-$(1) eqcheck-bad-$(1)
+.PHONY: equiv-$(1) equiv-bad-$(1)
 
 # The reference, with scan_out left out as in the netlist
-$(EQ_DIR)/$(1)/in/ref.v: $(RTL_$(1)) tools/eqcheck.mk
+$(EQ_DIR)/$(1)/in/ref.v: $(RTL_$(1)) tools/equivalence.mk
 	mkdir -p $(EQ_DIR)/$(1)/in
 	$(EQ_REF_CMD) --top $(1) $(addprefix --lib ,$(call eq_libs,$(1))) $(addprefix --blackbox ,$(BOXES_$(1))) \
 	  --remove-port scan_out --findings $(EQ_DIR)/$(1)/findings.txt -o $$@ $(RTL_$(1)) \
@@ -57,13 +57,13 @@ $(EQ_DIR)/$(1)/in/bad.v: $(EQ_DIR)/$(1)/in/net.v
 # folder on paths below it.
 # Only exit 0 is a pass. The bad case must end in exit 1, a difference found, because a real
 # fault can also end in exit 2 (no answer).
-eqcheck-$(1): $(EQ_DIR)/$(1)/in/ref.v $(EQ_DIR)/$(1)/in/net.v $(EQ_DIR)/$(1)/in/stages/ladder.txt
+equiv-$(1): $(EQ_DIR)/$(1)/in/ref.v $(EQ_DIR)/$(1)/in/net.v $(EQ_DIR)/$(1)/in/stages/ladder.txt
 	$(call eq_job,$(1),net.v,placed) > $(EQ_DIR)/$(1)/placed.yaml
 	cd -P $(EQ_DIR)/$(1) && $(EQ_CMD) --config placed.yaml > placed.out 2>&1 \
 	  || (tail -20 placed.out; false)
 	grep -m1 Verdict $(EQ_DIR)/$(1)/placed.out
 
-eqcheck-bad-$(1): $(EQ_DIR)/$(1)/in/ref.v $(EQ_DIR)/$(1)/in/bad.v $(EQ_DIR)/$(1)/in/stages/ladder.txt
+equiv-bad-$(1): $(EQ_DIR)/$(1)/in/ref.v $(EQ_DIR)/$(1)/in/bad.v $(EQ_DIR)/$(1)/in/stages/ladder.txt
 	$(call eq_job,$(1),bad.v,bad) > $(EQ_DIR)/$(1)/bad.yaml
 	cd -P $(EQ_DIR)/$(1) && { $(EQ_CMD) --config bad.yaml > bad.out 2>&1; test $$$$? -eq 1; } \
 	  || (tail -20 bad.out; false)
