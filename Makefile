@@ -108,7 +108,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/sim.mk
 
 # The top places the partitions by their abstracts from placement
@@ -128,7 +128,7 @@ check: $(foreach level,$(LEVELS),check-$(level))
 
 # CI: the slice from RTL through global placement, its equivalence with the RTL, and the floorplan
 # and equivalence checks failing on their bad cases
-ci-flow: place-hzc_slice eqcheck-hzc_slice eqcheck-bad-hzc_slice
+ci-flow: place-hzc_slice equiv-hzc_slice equiv-bad-hzc_slice
 	! HZC_LEVEL=hzc_slice HZC_DEF=tests/cases/bad_slice.def \
 	  HZC_LEFS='$(CELL_LEFS) $(LEFS_hzc_slice)' HZC_SCAN_ORDER=tests/cases/bad_slice_chains.tsv \
 	  $(CHECK_CMD) scripts/check_floorplan.tcl > $(BUILD)/hzc_slice/bad_case.log 2>&1
