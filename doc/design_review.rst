@@ -113,11 +113,12 @@ run that covers the case; "open" marks a check that does not exist yet.
        flop gives about 37 ps; at three to five buffers an input that is
        7,000 to 12,000 cells.
      - medium
-     - SRAM clock pins on the register tree, a deliberate SRAM clock delay
-       where the read path has slack, delay cells elsewhere, counted as an
-       estimate.
-     - open: fast-corner hold after the clock tree, with the hold cell count
-       in runs
+     - SRAM clock pins on the register tree, moved up it while setup into
+       the SRAM keeps 40 ps (an early SRAM clock helps hold and the read
+       path), delay cells elsewhere, counted as an estimate.
+     - fast-corner hold after the tree and after routing in the partitions'
+       runs records (slice 438 hold cells, remap 504; slice sign-off hold
+       +1.6 ps at FF)
    * - R12
      - With partition flops clocked 85 ps after the top's, every ``cmd`` bit
        misses hold by about 55 ps, and the one slice budget cannot be mended

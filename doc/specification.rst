@@ -507,6 +507,14 @@ derate, and every figure that rests on them is an estimate. Port delays count
 from the mean clock arrival at the registers. The slice has one SDC and one set
 of port budgets for all four instances.
 
+The fakeram views ask 50 ps of hold on every input. The SRAM clock pins are
+taken off the clock before the tree is built and hung on the register tree
+after it, each through two buffers, and each SRAM's pair is moved up the tree
+while setup into that SRAM keeps 40 ps. An early SRAM clock covers most of the
+input hold and also gives its read data more of the cycle; delay cells take
+the rest, and they are counted in the runs records (438 in the slice and 504
+in the remap after routing, an estimate on typical-only views).
+
 The primitive port leaves 313 ps for a path from ``prim_valid`` to
 ``prim_ready``, so ``prim_ready`` comes from a register and no such path exists.
 The 512 bits of bank read fan into two columns of 256, each next to its banks.

@@ -7,3 +7,5 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-sram-clock-tap,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,8200,,,27.4,0.0,28.5,653,cts,169.9,10.5,317,,,
 2026-12-25-partitions-routed,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,8387,54.6,,22.7,0.0,20.7,653,routed,177.7,3.1,438,0,0.28,fail structure
 2026-12-25-partitions-routed,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,6430,62.6,,23.8,0.0,28.0,1069,routed,175.8,10.3,504,0,0.47,fail structure
+2026-12-25-partitions-signoff-pass,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,8387,54.6,,18.0,0.0,18.6,653,signoff,180.4,1.6,438,0,0.28,PASS
+2026-12-25-partitions-signoff-pass,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,6430,62.6,,29.9,0.0,27.7,1069,signoff,175.3,10.2,504,0,0.47,PASS
