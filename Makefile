@@ -34,7 +34,7 @@ RESETS_hzc_remap := rst_n
 RESETS_hzc_top := rst_n presetn
 LEFS_hzc_slice := $(foreach macro,$(MACROS_hzc_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
 LEFS_hzc_remap := $(foreach macro,$(MACROS_hzc_remap),$(PLATFORM_DIR)/lef/$(macro).lef)
-LEFS_hzc_top := $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/abstract/$(level).lef)
+LEFS_hzc_top := $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/views/$(level).lef)
 
 # The platform's unused cells and DFFHQx4, which has no scan twin. They go on make's command line,
 # since the platform's config overwrites any earlier setting.
@@ -111,10 +111,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include tools/equivalence.mk
 include tools/sim.mk
 
-# The top places the partitions by their abstracts from placement
+# The top takes the routed partitions by their views
 $(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
-$(BUILD)/hzc_slice/abstract/hzc_slice.lef: $(call results,hzc_slice)/3_place.odb
-$(BUILD)/hzc_remap/abstract/hzc_remap.lef: $(call results,hzc_remap)/3_place.odb
+$(call results,hzc_top)/4_cts.odb: flow/scripts/partition_clocks.tcl
+$(BUILD)/hzc_top/final.def: flow/scripts/final_rc.tcl $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
 
 # Die sizes from the partitions' synthesis, to be copied into their configs by hand
 sizes: $(BUILD)/hzc_slice/synth.v $(BUILD)/hzc_remap/synth.v
@@ -152,14 +152,15 @@ include model/model.mk
 ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),signoff-quick-$(level))
 
-# Clock tree, routing and GDS of the partitions, both corners from the tree on
+# Clock tree, routing and GDS of every level, both corners from the tree on
 PARTITIONS := hzc_slice hzc_remap
 late = $(call orfs,$(1)) HZC_LATE=1
 CTS_HOOKS := $(addprefix flow/scripts/,clock_prepare.tcl clock_repair.tcl)
 ROUTE_HOOKS := flow/scripts/route_report.tcl
+FINAL_HOOKS := flow/scripts/final_summary.tcl
 
-define partition_rules
-.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) abstract-$(1) picture-routed-$(1)
+define late_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) picture-routed-$(1)
 
 $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(CTS_HOOKS)
 	rm -f $(call results,$(1))/4_*
@@ -173,28 +174,17 @@ $(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb flow/scripts/
 	rm -f $(call results,$(1))/5_2_* $(call results,$(1))/5_3_* $(call results,$(1))/5_route.*
 	$$(call late,$(1)) route
 
-$(BUILD)/$(1)/final.def: $(call results,$(1))/5_route.odb flow/scripts/final_summary.tcl
+$(BUILD)/$(1)/final.def: $(call results,$(1))/5_route.odb $(FINAL_HOOKS)
 	rm -f $(call results,$(1))/6_*
 	$$(call late,$(1)) finish
 	cp $(call results,$(1))/6_final.def $(BUILD)/$(1)/final.def
 	cp $(call results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
-
-# Views for the top, one corner a session from the SDC without its driving cells
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/scripts/write_views.tcl
-	mkdir -p $(BUILD)/$(1)/views
-	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1)_views.sdc
-	$(foreach corner,slow fast,HZC_CORNER=$(corner) HZC_VIEWS=$(BUILD)/$(1)/views HZC_DESIGN=$(1) \
-	  HZC_DB=$(call results,$(1))/6_final.odb HZC_SPEF=$(call results,$(1))/6_final.spef \
-	  HZC_VIEW_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc \
-	  HZC_LIBS='$(VIEW_LIBS_$(corner)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
-	  $(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/views/$(corner).log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/views/$(corner).log; false);)
+	cp $(call results,$(1))/6_final.v $(BUILD)/$(1)/final.v
 
 cts-$(1): $(call results,$(1))/4_cts.odb
 grt-$(1): $(call results,$(1))/5_1_grt.odb
 route-$(1): $(call results,$(1))/5_route.odb
 gds-$(1): $(BUILD)/$(1)/final.def
-abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
 
 picture-routed-$(1): $(BUILD)/$(1)/final.def
 	HZC_DEF=$(BUILD)/$(1)/final.def HZC_LEFS='$(CELL_LEFS) $(LEFS_$(1))' \
@@ -202,12 +192,66 @@ picture-routed-$(1): $(BUILD)/$(1)/final.def
 	$(VIEW_CMD) flow/scripts/picture.tcl
 endef
 
+# Views for the top, one corner a session from the SDC without its driving cells
+define view_rules
+.PHONY: abstract-$(1)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/scripts/write_views.tcl
+	mkdir -p $(BUILD)/$(1)/views
+	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1)_views.sdc
+	$(foreach corner,slow typical fast,HZC_CORNER=$(corner) HZC_VIEWS=$(BUILD)/$(1)/views HZC_DESIGN=$(1) \
+	  HZC_DB=$(call results,$(1))/6_final.odb HZC_SPEF=$(call results,$(1))/6_final.spef \
+	  HZC_VIEW_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc \
+	  HZC_LIBS='$(VIEW_LIBS_$(corner)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
+	  $(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/views/$(corner).log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/views/$(corner).log; false);)
+
+abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
+endef
+
 VIEW_LIBS_slow := $(VT_LIBS)
+VIEW_LIBS_typical := $(subst _SS_,_TT_,$(VT_LIBS))
 VIEW_LIBS_fast := $(subst _SS_,_FF_,$(VT_LIBS))
 
-$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 .PHONY: route gds abstract
-route: $(foreach level,$(PARTITIONS),route-$(level))
-gds: $(foreach level,$(PARTITIONS),gds-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
 abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
+
+# Utilization, channels and Vt share of the final layouts
+FIGURES_TOP_DEF ?= $(BUILD)/hzc_top/final.def
+FIGURES_BAD := $(BUILD)/figures
+FIGURES_MADE := \# generated by make layout-figures-bad
+FIGURES_LEFS := $(CELL_LEFS) $(foreach level,$(LEVELS),$(LEFS_$(level)))
+figures = python3 scripts/layout_figures.py --out $(1) --lef $(FIGURES_LEFS) \
+  --level hzc_slice $(2) $(BUILD)/hzc_slice/synth/cells.txt \
+  --level hzc_remap $(BUILD)/hzc_remap/final.def $(BUILD)/hzc_remap/synth/cells.txt \
+  --level hzc_top $(3) $(BUILD)/hzc_top/synth/cells.txt
+
+.PHONY: layout-figures layout-figures-bad
+layout-figures:
+	$(call figures,runs/layout_figures.txt,$(BUILD)/hzc_slice/final.def,$(FIGURES_TOP_DEF))
+
+# Each bad copy must fail with its own message: u_slice0 moved 3.24 um north over a 14 um channel,
+# the slice's rows cut to 90% of their sites, and every third slice cell that is not SLVT made SLVT
+layout-figures-bad:
+	mkdir -p $(FIGURES_BAD)
+	awk 'BEGIN { print "$(FIGURES_MADE)" } $$2 == "u_slice0" && $$5 == "FIXED" { $$8 += 3240 } 1' \
+	  $(FIGURES_TOP_DEF) > $(FIGURES_BAD)/channel.def
+	! $(call figures,$(FIGURES_BAD)/channel.txt,$(BUILD)/hzc_slice/final.def,$(FIGURES_BAD)/channel.def) \
+	  > /dev/null
+	grep 'FAILED: hzc_top: channel south of u_slice0 is 14.040 um, over 12 um' $(FIGURES_BAD)/channel.txt
+	awk 'BEGIN { print "$(FIGURES_MADE)" } $$1 == "ROW" { $$8 = int($$8 * 0.9) } 1' \
+	  $(BUILD)/hzc_slice/final.def > $(FIGURES_BAD)/core.def
+	! $(call figures,$(FIGURES_BAD)/core.txt,$(FIGURES_BAD)/core.def,$(FIGURES_TOP_DEF)) > /dev/null
+	grep 'FAILED: hzc_slice: starting utilization .* over 1.0 point from 53%' $(FIGURES_BAD)/core.txt
+	awk 'BEGIN { print "$(FIGURES_MADE)" } \
+	  $$1 == "-" && $$3 ~ /_ASAP7_75t_(L|R)$$/ && $$3 !~ /^(DECAP|FILLER|TAPCELL)/ && ++count % 3 == 0 \
+	  { sub(/_ASAP7_75t_(L|R)$$/, "_ASAP7_75t_SL", $$3) } 1' $(BUILD)/hzc_slice/final.def > $(FIGURES_BAD)/slvt.def
+	! $(call figures,$(FIGURES_BAD)/slvt.txt,$(FIGURES_BAD)/slvt.def,$(FIGURES_TOP_DEF)) > /dev/null
+	grep 'FAILED: hzc_slice: SLVT holds .* over 35%' $(FIGURES_BAD)/slvt.txt
+
+include tools/reset.mk

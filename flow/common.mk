@@ -38,10 +38,11 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree onward, both corners with the macros' typical views in each. The Makefile sets
 # HZC_LATE for these stages only, so floorplan and placement stay at the slow corner.
+HZC_FAST_LIBS ?= $(ADDITIONAL_LIBS)
 ifeq ($(HZC_LATE),1)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(HZC_FAST_LIBS)
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 endif
@@ -53,6 +54,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export HZC_MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export HZC_ROOT_DELAY_LIMIT = 8
 export HZC_MACRO_SETUP_KEEP = 40
 export HZC_HOLD_CELLS = HB*xp67_ASAP7_75t_*
 

@@ -1,10 +1,11 @@
 # Top level: implementation settings
-include = "signoff/hzc_top.limits.toml"
+include = ["signoff/hzc_top.limits.toml", "signoff/hzc_top.bumps.toml"]
 design = "designs/hzc_top.json"
 
 [files]
 synth = "build/hzc_top/synth.v"
-def = "build/hzc_top/placed.def"
+def = "build/hzc_top/final.def"
+gds = "build/hzc_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -14,14 +15,18 @@ sdc = ["constraints/hzc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hzc_top_shift.sdc"]
 
-# Hardened partitions, placed from the abstracts that their own flows write
+# Hardened partitions by the views of their routed layouts, one Liberty file a corner
 [[macro]]
 name = "hzc_remap"
-lef = "build/hzc_remap/abstract/hzc_remap.lef"
+lef = "build/hzc_remap/views/hzc_remap.lef"
+gds = "build/hzc_remap/final.gds"
+lib = { slow = "build/hzc_remap/views/hzc_remap_slow.lib", typical = "build/hzc_remap/views/hzc_remap_typical.lib", fast = "build/hzc_remap/views/hzc_remap_fast.lib" }
 
 [[macro]]
 name = "hzc_slice"
-lef = "build/hzc_slice/abstract/hzc_slice.lef"
+lef = "build/hzc_slice/views/hzc_slice.lef"
+gds = "build/hzc_slice/final.gds"
+lib = { slow = "build/hzc_slice/views/hzc_slice_slow.lib", typical = "build/hzc_slice/views/hzc_slice_typical.lib", fast = "build/hzc_slice/views/hzc_slice_fast.lib" }
 
 # Memories inside the partitions
 [[macro]]
@@ -41,6 +46,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Chain 3 runs through the APB registers on pclk and then the clk registers, so a latch open
+# while pclk is low holds the last pclk bit for the clk flop that follows.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "scan lockup latch between the pclk and clk parts of chain 3"
 
 
 # Scan and test, south, both modes

@@ -2,8 +2,15 @@
 export DESIGN_NAME = hzc_top
 include $(PROJECT_DIR)/flow/common.mk
 
-export ADDITIONAL_LEFS = $(BUILD_DIR)/hzc_remap/abstract/hzc_remap.lef $(BUILD_DIR)/hzc_slice/abstract/hzc_slice.lef
-export ADDITIONAL_LIBS = $(BUILD_DIR)/hzc_remap/abstract/hzc_remap.lib $(BUILD_DIR)/hzc_slice/abstract/hzc_slice.lib
+# Routed partitions by their views, one Liberty file a corner
+HZC_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/$(level)/views/$(level)$(1))
+export ADDITIONAL_LEFS = $(call HZC_VIEWS,.lef)
+export ADDITIONAL_LIBS = $(call HZC_VIEWS,_slow.lib)
+export HZC_FAST_LIBS = $(call HZC_VIEWS,_fast.lib)
+export ADDITIONAL_GDS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/$(level)/final.gds)
+export HZC_PARTITIONS = hzc_remap hzc_slice
+export HZC_CLOCK_PORTS = clk pclk
+export HZC_CLOCK_PORT_BUFFER = BUFx12_ASAP7_75t_L
 
 # Floorplan
 export DIE_AREA = 0 0 443.826 147.420
@@ -20,3 +27,6 @@ export PLACE_DENSITY = 0.60
 
 # Routing
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl

@@ -115,7 +115,13 @@ proc macro_slacks {inst} {
 set setup_keep $::env(HZC_MACRO_SETUP_KEEP)
 set report [open $out/macro_clocks.txt w]
 puts $report "macro tap read_ps setup_ps hold_ps"
+set partition_masters [expr {[info exists ::env(HZC_PARTITIONS)] ? $::env(HZC_PARTITIONS) : {}}]
+set partitions {}
 foreach inst $macros {
+  if {[lsearch -exact $partition_masters [[$inst getMaster] getName]] >= 0} {
+    lappend partitions $inst
+    continue
+  }
   set name [$inst getName]
   set feed [[$inst findITerm clk] getNet]
   while {[llength [$feed getBTerms]] == 0 && [string match sram_clock* [[[driver_of $feed] getInst] getName]]} {
@@ -144,6 +150,12 @@ foreach inst $macros {
 }
 close $report
 puts [exec cat $out/macro_clocks.txt]
+
+# At the top: clock port buffers and the partitions' clock taps
+if {[info exists ::env(HZC_PARTITIONS)]} {
+  source $::env(HZC_SCRIPTS)/partition_clocks.tcl
+}
+
 foreach buffer $chain {
   set_dont_touch $buffer
 }

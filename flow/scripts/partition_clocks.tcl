@@ -1,0 +1,239 @@
+# Top clock: port buffers, then each partition's clock pin tapped from the tree where its registers meet the top's
+
+# A partition's registers sit its insertion delay (the clock tree path of its timing view) past its
+# clock pin, about 160 ps at the slow corner. Each pin's feed starts at the leaf next to the pin and
+# moves up the top's tree while that brings its registers nearer the mean arrival of the top's own
+# registers at both corners. Should they still come late at the root, delay buffers go in ahead of
+# the top's registers.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc register_arrivals {root} {
+  set late {}
+  set early {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] getType] eq "BLOCK"} continue
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+  }
+  set count [llength $late]
+  list [expr {[tcl::mathop::+ {*}$late] / $count}] [expr {[tcl::mathop::+ {*}$early] / $count}] $count
+}
+
+proc view_table {file timing_type} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set table {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+  if {![regexp [string map [list TYPE $timing_type] $table] $text -> template values]} {
+    utl::error FLW 760 "no $timing_type in $file"
+  }
+  set axis {lu_table_template\(NAME\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}
+  if {![regexp [string map [list NAME $template] $axis] $text -> index]} {
+    utl::error FLW 761 "no slew index for $template in $file"
+  }
+  list [split $index ,] [split $values ,]
+}
+
+proc interpolate {table slew} {
+  lassign $table index values
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc view_of {master libs} {
+  foreach lib $libs {
+    if {[string match ${master}_* [file tail $lib]]} {
+      return $lib
+    }
+  }
+  utl::error FLW 762 "no timing view of $master among $libs"
+}
+
+proc partition_arrivals {inst} {
+  set master [[$inst getMaster] getName]
+  set pin [get_pins [$inst getName]/clk]
+  set slew [get_property $pin slew_max]
+  set late [expr {[get_property $pin arrival_max_rise] \
+    + [interpolate [view_table [view_of $master $::env(ADDITIONAL_LIBS)] max_clock_tree_path] $slew]}]
+  set early [expr {[get_property $pin arrival_min_rise] \
+    + [interpolate [view_table [view_of $master $::env(HZC_FAST_LIBS)] min_clock_tree_path] $slew]}]
+  list $late $early
+}
+
+# Clock port buffers. The port's driver (BUFx2 in the constraints) cannot carry the wire to the
+# tree's root, which took 110 ps and left a 300 ps edge, so a strong buffer stands at each pin.
+set port_buffers {}
+if {[info exists ::env(HZC_CLOCK_PORTS)]} {
+  foreach port_name $::env(HZC_CLOCK_PORTS) {
+    set port [$block findBTerm $port_name]
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set y [expr {$y < ([[$block getDieArea] yMax] / 2.0 / $dbu) ? $y + 2.0 : $y - 2.0}]
+    set loads [lmap iterm [clock_loads [$port getNet]] {
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    set buffer [insert_buffer -buffer_cell $::env(HZC_CLOCK_PORT_BUFFER) -load_pins $loads \
+      -location [list $x $y] -buffer_name ${port_name}_port -net_name ${port_name}_port_net]
+    lappend chain $buffer
+    dict set port_buffers $port_name [$block findInst [get_full_name $buffer]]
+  }
+  estimate_parasitics -placement
+}
+
+if {[llength $partitions] > 0} {
+  set root [[[dict get $port_buffers clk] findITerm Y] getNet]
+  set report [open $out/partition_clocks.txt w]
+  foreach inst $partitions {
+    set feed [[$inst findITerm clk] getNet]
+    while {[llength [$feed getBTerms]] == 0 && [string match sram_clock* [[[driver_of $feed] getInst] getName]]} {
+      set first [[driver_of $feed] getInst]
+      set feed [[$first findITerm A] getNet]
+    }
+    set input [$first findITerm A]
+    set tap $feed
+    lassign [register_arrivals $root] top_late top_early
+    lassign [partition_arrivals $inst] late early
+    set error [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+    while {1} {
+      set driver [driver_of $tap]
+      if {$driver eq "NULL"} break
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
+      # The feed's first buffer goes to the tap, so that the trunk carries no long stub
+      set home [$first getLocation]
+      $input connect $upper
+      $first setLocation {*}[[[driver_of $upper] getInst] getLocation]
+      estimate_parasitics -placement
+      lassign [partition_arrivals $inst] late early
+      set new_error [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+      if {$new_error >= $error} {
+        $input connect $tap
+        $first setLocation {*}$home
+        estimate_parasitics -placement
+        lassign [partition_arrivals $inst] late early
+        break
+      }
+      set tap $upper
+      set error $new_error
+    }
+
+    # An early partition gets buffers in its own feed, each about 20 ps at the slow corner
+    set added 0
+    while {$late < $top_late} {
+      set pin [$inst findITerm clk]
+      set net [$pin getNet]
+      lassign [lrange [$pin getAvgXY] end-1 end] pin_x pin_y
+      set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) \
+        -load_pins [get_pins [$inst getName]/clk] -buffer_name sram_clock -net_name sram_clock_net \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {($pin_y / double($dbu)) - 2.0}]]]
+      estimate_parasitics -placement
+      lassign [partition_arrivals $inst] late early
+      set new_error [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+      if {$new_error >= $error} {
+        set buffer [$block findInst [get_full_name $buffer]]
+        set delay_net [[$buffer findITerm Y] getNet]
+        $pin connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        lassign [partition_arrivals $inst] late early
+        break
+      }
+      lappend chain $buffer
+      set error $new_error
+      incr added
+    }
+    puts $report "[$inst getName] tap [$tap getName] feed_buffers $added"
+  }
+
+  # Delay buffers between the clock port and everything but the partitions' feeds
+  set feeds {}
+  foreach iterm [clock_loads $root] {
+    if {[string match sram_clock* [[$iterm getInst] getName]]} {
+      lappend feeds $iterm
+    }
+  }
+  lassign [[dict get $port_buffers clk] getLocation] port_x port_y
+  set port_x [expr {$port_x / double($dbu)}]
+  set port_y [expr {$port_y / double($dbu)}]
+  proc spread {partitions root} {
+    lassign [register_arrivals $root] top_late top_early count
+    set worst 0
+    set lines {}
+    foreach inst $partitions {
+      lassign [partition_arrivals $inst] late early
+      set worst [expr {max($worst, abs($late - $top_late), abs($early - $top_early))}]
+      lappend lines [format "%s slow %.1f fast %.1f" [$inst getName] [expr {$late - $top_late}] \
+        [expr {$early - $top_early}]]
+    }
+    list $worst [format "top registers %d mean slow %.1f fast %.1f" $count $top_late $top_early] $lines
+  }
+  lassign [spread $partitions $root] worst summary lines
+  puts $report "delay_buffers 0 worst_ps [format %.1f $worst]"
+  puts $report $summary
+  puts $report [join $lines \n]
+  set delays 0
+  while {$delays < $::env(HZC_ROOT_DELAY_LIMIT)} {
+    set moved {}
+    set loads {}
+    foreach iterm [clock_loads $root] {
+      if {[lsearch -exact $feeds $iterm] < 0} {
+        lappend moved $iterm
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) -load_pins $loads \
+      -location [list $port_x $port_y] -buffer_name clock_delay -net_name clock_delay_net]
+    estimate_parasitics -placement
+    lassign [spread $partitions $root] new_worst summary lines
+    incr delays
+    puts $report "delay_buffers $delays worst_ps [format %.1f $new_worst]"
+    puts $report $summary
+    puts $report [join $lines \n]
+    if {$new_worst >= $worst} {
+      # One too many: its loads go back onto the port's net and the buffer is deleted
+      set delay_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+      foreach iterm $moved {
+        $iterm connect $root
+      }
+      odb::dbInst_destroy [$block findInst [get_full_name $buffer]]
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      incr delays -1
+      break
+    }
+    set worst $new_worst
+    lappend chain $buffer
+  }
+  puts $report "kept_delay_buffers $delays"
+  close $report
+  puts [exec cat $out/partition_clocks.txt]
+}
