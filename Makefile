@@ -255,3 +255,4 @@ layout-figures-bad:
 	grep 'FAILED: hzc_slice: SLVT holds .* over 35%' $(FIGURES_BAD)/slvt.txt
 
 include tools/reset.mk
+include tools/scan.mk
