@@ -50,7 +50,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS := flow/common.mk \
-  $(addprefix flow/scripts/,macro_place.tcl pins.tcl scan_swap.tcl tapcell.tcl pdn.tcl pdn_top.tcl)
+  $(addprefix flow/scripts/,macro_place.tcl pins.tcl scan_swap.tcl tapcell.tcl)
 PLACE_HOOKS := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
 
 .PHONY: all sizes synth floorplan place check ci-flow clean
@@ -111,10 +111,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 include tools/equivalence.mk
 include tools/sim.mk
 
+# Each level's own grid, and the top's clock and final-report hooks
+$(foreach level,$(BOXES_hzc_top),$(call results,$(level))/2_floorplan.odb): flow/scripts/pdn.tcl
+$(call results,hzc_top)/2_floorplan.odb: flow/scripts/pdn_top.tcl
+
 # The top takes the routed partitions by their views
 $(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
 $(call results,hzc_top)/4_cts.odb: flow/scripts/partition_clocks.tcl
-$(BUILD)/hzc_top/final.def: flow/scripts/final_rc.tcl $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+$(BUILD)/hzc_top/final.def: flow/scripts/final_rc.tcl $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/final.gds)
 
 # Die sizes from the partitions' synthesis, to be copied into their configs by hand
 sizes: $(BUILD)/hzc_slice/synth.v $(BUILD)/hzc_remap/synth.v
@@ -256,3 +260,61 @@ layout-figures-bad:
 
 include tools/reset.mk
 include tools/scan.mk
+
+# Flat timing across the hierarchy
+FLAT_SLICE_OUT ?= $(BUILD)/signoff/hzc_slice
+FLAT_REMAP_OUT ?= $(BUILD)/signoff/hzc_remap
+FLAT_TOP_OUT ?= $(BUILD)/signoff/hzc_top
+FLAT_DEVELOPMENT ?= 0
+FLAT_DIR := $(BUILD)/flat_timing
+FLAT_PLACED := $(FLAT_DIR)/placed
+FLAT_BAD := $(FLAT_DIR)/bad
+FLAT_VIEWS := $(foreach level,hzc_remap hzc_slice,$(BUILD)/$(level)/views/$(level))
+FLAT_RUN = python3 scripts/flat_timing.py --slice $(FLAT_SLICE_OUT) --remap $(FLAT_REMAP_OUT) \
+  --libs '$(VT_LIBS)' --macro-libs '$(foreach macro,$(MACROS_hzc_slice) $(MACROS_hzc_remap),$(LIB_DIR)/$(macro).lib)' \
+  --jobs $(THREADS) --threads 1
+FLAT_PLACED_TOP := --development --top-netlist $(FLAT_PLACED)/hzc_top.v --top-spef $(FLAT_PLACED)/hzc_top.spef
+
+# Before the top is routed, FLAT_DEVELOPMENT=1 times its placed netlist with parasitics estimated
+# from placement. The report says so on its first line.
+ifeq ($(FLAT_DEVELOPMENT),1)
+FLAT_TOP := $(FLAT_PLACED_TOP)
+else
+FLAT_TOP := --top-netlist $(FLAT_TOP_OUT)/layout/final.v --top-spef '$(FLAT_TOP_OUT)/parasitics/{corner}.spef'
+endif
+
+.PHONY: flat-timing flat-timing-bad flat-timing-placed
+flat-timing: $(if $(filter 1,$(FLAT_DEVELOPMENT)),flat-timing-placed)
+	$(FLAT_RUN) $(FLAT_TOP) --out $(FLAT_DIR) --report runs/flat_timing.rst
+
+flat-timing-placed:
+	mkdir -p $(FLAT_PLACED)
+	HZC_DEF=$(BUILD)/hzc_top/placed.def HZC_LEFS='$(CELL_LEFS) $(addsuffix .lef,$(FLAT_VIEWS))' \
+	HZC_LIBS='$(VT_LIBS) $(addsuffix _slow.lib,$(FLAT_VIEWS))' HZC_RC=$(PLATFORM_DIR)/setRC.tcl \
+	HZC_NETLIST=$(FLAT_PLACED)/hzc_top.v HZC_SPEF=$(FLAT_PLACED)/hzc_top.spef \
+	$(CHECK_CMD) scripts/flat_timing_placed.tcl > $(FLAT_PLACED)/placed.log 2>&1 \
+	  || (tail -20 $(FLAT_PLACED)/placed.log; false)
+
+# Each bad input must fail with its own message: u_slice2's rst_n left open in the top, one net
+# taken out of the slice's SPEF, no SPEF of the top outside development mode, and two session
+# reports, one with a garbled line and one with misses, untimed endpoints and a missing derate
+flat-timing-bad: flat-timing-placed
+	mkdir -p $(FLAT_BAD)/slice/layout $(FLAT_BAD)/slice/parasitics
+	sed -f tests/cases/flat_open_port.sed $(FLAT_PLACED)/hzc_top.v > $(FLAT_BAD)/open_port.v
+	! $(FLAT_RUN) $(FLAT_PLACED_TOP) --top-netlist $(FLAT_BAD)/open_port.v --sessions SS:func \
+	  --out $(FLAT_BAD)/open_port --report $(FLAT_BAD)/open_port.rst > $(FLAT_BAD)/open_port.log
+	grep "FLAT FAILED: SS func: partition inputs not connected in the top: u_slice2/rst_n" $(FLAT_BAD)/open_port.log
+	ln -sf $(abspath $(FLAT_SLICE_OUT))/layout/final.v $(FLAT_BAD)/slice/layout/final.v
+	awk -f tests/cases/flat_drop_net.awk $(FLAT_SLICE_OUT)/parasitics/SS.spef > $(FLAT_BAD)/slice/parasitics/SS.spef
+	! $(FLAT_RUN) $(FLAT_PLACED_TOP) --slice $(FLAT_BAD)/slice --sessions SS:func \
+	  --out $(FLAT_BAD)/drop_net --report $(FLAT_BAD)/drop_net.rst > $(FLAT_BAD)/drop_net.log
+	grep "FLAT FAILED: SS func: annotation is incomplete" $(FLAT_BAD)/drop_net.log
+	! $(FLAT_RUN) --top-netlist $(FLAT_PLACED)/hzc_top.v --top-spef '$(FLAT_BAD)/unrouted/{corner}.spef' \
+	  --out $(FLAT_BAD)/unrouted --report $(FLAT_BAD)/unrouted.rst > $(FLAT_BAD)/unrouted.log
+	grep 'FLAT FAILED: missing input .*unrouted/SS.spef.* development mode' $(FLAT_BAD)/unrouted.log
+	! python3 scripts/flat_timing.py --check-report tests/cases/flat_unparsed_report.txt > $(FLAT_BAD)/unparsed.log
+	grep "FLAT FAILED: .* unparsed line 'hold -3.1 missed 2'" $(FLAT_BAD)/unparsed.log
+	! python3 scripts/flat_timing.py --check-report tests/cases/flat_misses_report.txt > $(FLAT_BAD)/misses.log
+	grep 'FLAT FAILED: SS func: setup misses by 12.5 ps on 3 paths' $(FLAT_BAD)/misses.log
+	grep 'FLAT FAILED: SS func: the SDC derates 2 of the 3 typical-only macros' $(FLAT_BAD)/misses.log
+	grep 'FLAT FAILED: SS func: 40 unconstrained endpoints in u_slice1' $(FLAT_BAD)/misses.log

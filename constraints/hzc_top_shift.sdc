@@ -33,6 +33,12 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift holds test_mode high, which keeps both synchronized resets released.
 set_case_analysis 1 [get_ports test_mode]
 
+# With scan_en high every flop takes its scan input, so the functional paths from pclk registers
+# into clk registers carry nothing in shift. Their D pins drop the hold check, which the clk tree,
+# some 200 ps later than pclk's, would otherwise fail. The scan path between the domains enters
+# through a scan input and keeps its check.
+set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical */D] -to [get_clocks clk]
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

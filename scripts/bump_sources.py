@@ -73,9 +73,17 @@ def main():
     for index, row in enumerate(rows):
         net = "VDD" if index % 2 == 0 else "VSS"
         xs = sorted(x for x, _, _ in found[net] if die[0] + PAD / 2 <= x <= die[2] - PAD / 2)
-        # Every second strap of the rail, shifted by one strap on alternate rows of that rail
-        start = (index // 2) % 2
-        for x in xs[start::2]:
+        # The strap nearest each site of a 40 um lattice, shifted by half a pitch on alternate
+        # rows of the rail
+        shift = BUMP_PITCH / 2 if (index // 2) % 2 else 0.0
+        sites = []
+        site = xs[0] + shift
+        while site <= xs[-1]:
+            nearest = min(xs, key=lambda x: abs(x - site))
+            if nearest not in sites:
+                sites.append(nearest)
+            site += BUMP_PITCH
+        for x in sites:
             counts[net] += 1
             for point in range(POINTS):
                 offset = -PAD / 2 + PAD * (point + 0.5) / POINTS

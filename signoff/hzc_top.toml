@@ -116,3 +116,68 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "presetn"
 driver = "BUFx2_ASAP7_75t_R"
 
+
+# APB addresses are byte addresses of 32-bit registers
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the two low address bits are ignored"
+
+# Raw resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_stage1", "u_core_reset.u_stage2", "u_port_reset.u_stage1", "u_port_reset.u_stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_stage1", "u_apb_reset.u_stage2"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through a two-stage synchronizer on pclk"
+
+# The synchronized core reset is followed on pclk, so that a pending APB access can be failed
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.u_stage2"]
+to = ["u_apb_regs.u_core_reset_sync.meta"]
+reason = "core reset state seen by the APB side through two flops on pclk"
+
+# APB to core: request through a synchronizer, the held command qualified by it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.core_req"]
+to = ["u_core_regs.u_req_sync.meta"]
+reason = "request level of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.core_wdata", "u_apb_regs.core_index", "u_apb_regs.core_write", "u_apb_regs.data_hi", "u_apb_regs.data_lo", "u_apb_regs.cfg_addr"]
+reason = "command, address and data are held stable from before the request rises until the acknowledge is seen"
+
+# Core to APB: acknowledge through a synchronizer, the read data qualified by it
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.core_ack"]
+to = ["u_apb_regs.u_ack_sync.meta"]
+reason = "acknowledge level of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.core_rdata"]
+to = ["u_apb_regs.apb_prdata"]
+reason = "read data is held from before the acknowledge rises until the request falls"
+
+# Test controls and the scan path between the domains
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode is held low in functional operation and changes only with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_3"]
+to = ["u_remap.scan_in"]
+reason = "chain 3 passes from the pclk flops through a lockup latch to the remap's chain; it carries data only in shift mode, where both clocks come in phase from the tester's shift clock"

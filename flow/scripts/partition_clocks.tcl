@@ -108,37 +108,116 @@ if {[info exists ::env(HZC_CLOCK_PORTS)]} {
   estimate_parasitics -placement
 }
 
-if {[llength $partitions] > 0} {
-  set root [[[dict get $port_buffers clk] findITerm Y] getNet]
-  set report [open $out/partition_clocks.txt w]
+proc corner_error {inst top_late top_early} {
+  lassign [partition_arrivals $inst] late early
+  list [expr {max(abs($late - $top_late), abs($early - $top_early))}] $late $early
+}
+
+proc report_spread {report partitions root} {
+  lassign [register_arrivals $root] top_late top_early count
+  puts $report [format "top registers %d mean slow %.1f fast %.1f" $count $top_late $top_early]
   foreach inst $partitions {
-    set feed [[$inst findITerm clk] getNet]
-    while {[llength [$feed getBTerms]] == 0 && [string match sram_clock* [[[driver_of $feed] getInst] getName]]} {
-      set first [[driver_of $feed] getInst]
-      set feed [[$first findITerm A] getNet]
-    }
-    set input [$first findITerm A]
-    set tap $feed
-    lassign [register_arrivals $root] top_late top_early
     lassign [partition_arrivals $inst] late early
-    set error [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+    puts $report [format "%s slow %+.1f fast %+.1f" [$inst getName] [expr {$late - $top_late}] \
+      [expr {$early - $top_early}]]
+  }
+}
+
+if {[llength $partitions] > 0} {
+  set port_buffer [dict get $port_buffers clk]
+  set root [[$port_buffer findITerm Y] getNet]
+  set report [open $out/partition_clocks.txt w]
+
+  # Each feed's first buffer, the leaf it hangs on and its place there
+  set feeds {}
+  foreach inst $partitions {
+    set net [[$inst findITerm clk] getNet]
+    while {[llength [$net getBTerms]] == 0 && [string match sram_clock* [[[driver_of $net] getInst] getName]]} {
+      set first [[driver_of $net] getInst]
+      set net [[$first findITerm A] getNet]
+    }
+    dict set feeds [$inst getName] [list $first $net [$first getLocation]]
+  }
+
+  # All feeds at the root first. Where even then a partition comes after the top's registers,
+  # delay buffers go in ahead of those registers until the latest partition meets them.
+  foreach inst $partitions {
+    set first [lindex [dict get $feeds [$inst getName]] 0]
+    [$first findITerm A] connect $root
+    $first setLocation {*}[$port_buffer getLocation]
+  }
+  estimate_parasitics -placement
+  proc lateness {partitions root} {
+    lassign [register_arrivals $root] top_late top_early
+    set worst -1e9
+    foreach inst $partitions {
+      lassign [partition_arrivals $inst] late early
+      set worst [expr {max($worst, $late - $top_late, $early - $top_early)}]
+    }
+    return $worst
+  }
+  set late_by [lateness $partitions $root]
+  puts $report "root taps: latest partition [format %+.1f $late_by] ps"
+  lassign [$port_buffer getLocation] port_x port_y
+  set delays 0
+  while {$late_by > 0 && $delays < $::env(HZC_ROOT_DELAY_LIMIT)} {
+    set moved {}
+    set loads {}
+    foreach iterm [clock_loads $root] {
+      if {![string match sram_clock* [[$iterm getInst] getName]]} {
+        lappend moved $iterm
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) -load_pins $loads \
+      -location [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu) + 1.0}]] \
+      -buffer_name clock_delay -net_name clock_delay_net]
+    estimate_parasitics -placement
+    set new_late_by [lateness $partitions $root]
+    puts $report "delay buffer [expr {$delays + 1}]: latest partition [format %+.1f $new_late_by] ps"
+    if {abs($new_late_by) >= abs($late_by)} {
+      # One too many: its loads go back onto the root and the buffer is deleted
+      set buffer [$block findInst [get_full_name $buffer]]
+      set delay_net [[$buffer findITerm Y] getNet]
+      foreach iterm $moved {
+        $iterm connect $root
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    lappend chain $buffer
+    set late_by $new_late_by
+    incr delays
+  }
+  puts $report "delay_buffers $delays"
+
+  # Then each feed from its leaf up the tree while that brings the partition nearer the top's
+  # mean at both corners. The feed's first buffer goes beside each tap, so that the trunk
+  # carries no long stub.
+  lassign [register_arrivals $root] top_late top_early
+  foreach inst $partitions {
+    lassign [dict get $feeds [$inst getName]] first tap home
+    set input [$first findITerm A]
+    $input connect $tap
+    $first setLocation {*}$home
+    estimate_parasitics -placement
+    set error [lindex [corner_error $inst $top_late $top_early] 0]
     while {1} {
       set driver [driver_of $tap]
       if {$driver eq "NULL"} break
       set upper [[[$driver getInst] findITerm A] getNet]
       if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
-      # The feed's first buffer goes to the tap, so that the trunk carries no long stub
-      set home [$first getLocation]
+      set place [$first getLocation]
       $input connect $upper
       $first setLocation {*}[[[driver_of $upper] getInst] getLocation]
       estimate_parasitics -placement
-      lassign [partition_arrivals $inst] late early
-      set new_error [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+      set new_error [lindex [corner_error $inst $top_late $top_early] 0]
       if {$new_error >= $error} {
         $input connect $tap
-        $first setLocation {*}$home
+        $first setLocation {*}$place
         estimate_parasitics -placement
-        lassign [partition_arrivals $inst] late early
         break
       }
       set tap $upper
@@ -147,7 +226,7 @@ if {[llength $partitions] > 0} {
 
     # An early partition gets buffers in its own feed, each about 20 ps at the slow corner
     set added 0
-    while {$late < $top_late} {
+    while {[lindex [corner_error $inst $top_late $top_early] 1] < $top_late} {
       set pin [$inst findITerm clk]
       set net [$pin getNet]
       lassign [lrange [$pin getAvgXY] end-1 end] pin_x pin_y
@@ -155,8 +234,7 @@ if {[llength $partitions] > 0} {
         -load_pins [get_pins [$inst getName]/clk] -buffer_name sram_clock -net_name sram_clock_net \
         -location [list [expr {$pin_x / double($dbu)}] [expr {($pin_y / double($dbu)) - 2.0}]]]
       estimate_parasitics -placement
-      lassign [partition_arrivals $inst] late early
-      set new_error [expr {max(abs($late - $top_late), abs($early - $top_early))}]
+      set new_error [lindex [corner_error $inst $top_late $top_early] 0]
       if {$new_error >= $error} {
         set buffer [$block findInst [get_full_name $buffer]]
         set delay_net [[$buffer findITerm Y] getNet]
@@ -164,7 +242,6 @@ if {[llength $partitions] > 0} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $delay_net
         estimate_parasitics -placement
-        lassign [partition_arrivals $inst] late early
         break
       }
       lappend chain $buffer
@@ -173,67 +250,7 @@ if {[llength $partitions] > 0} {
     }
     puts $report "[$inst getName] tap [$tap getName] feed_buffers $added"
   }
-
-  # Delay buffers between the clock port and everything but the partitions' feeds
-  set feeds {}
-  foreach iterm [clock_loads $root] {
-    if {[string match sram_clock* [[$iterm getInst] getName]]} {
-      lappend feeds $iterm
-    }
-  }
-  lassign [[dict get $port_buffers clk] getLocation] port_x port_y
-  set port_x [expr {$port_x / double($dbu)}]
-  set port_y [expr {$port_y / double($dbu)}]
-  proc spread {partitions root} {
-    lassign [register_arrivals $root] top_late top_early count
-    set worst 0
-    set lines {}
-    foreach inst $partitions {
-      lassign [partition_arrivals $inst] late early
-      set worst [expr {max($worst, abs($late - $top_late), abs($early - $top_early))}]
-      lappend lines [format "%s slow %.1f fast %.1f" [$inst getName] [expr {$late - $top_late}] \
-        [expr {$early - $top_early}]]
-    }
-    list $worst [format "top registers %d mean slow %.1f fast %.1f" $count $top_late $top_early] $lines
-  }
-  lassign [spread $partitions $root] worst summary lines
-  puts $report "delay_buffers 0 worst_ps [format %.1f $worst]"
-  puts $report $summary
-  puts $report [join $lines \n]
-  set delays 0
-  while {$delays < $::env(HZC_ROOT_DELAY_LIMIT)} {
-    set moved {}
-    set loads {}
-    foreach iterm [clock_loads $root] {
-      if {[lsearch -exact $feeds $iterm] < 0} {
-        lappend moved $iterm
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) -load_pins $loads \
-      -location [list $port_x $port_y] -buffer_name clock_delay -net_name clock_delay_net]
-    estimate_parasitics -placement
-    lassign [spread $partitions $root] new_worst summary lines
-    incr delays
-    puts $report "delay_buffers $delays worst_ps [format %.1f $new_worst]"
-    puts $report $summary
-    puts $report [join $lines \n]
-    if {$new_worst >= $worst} {
-      # One too many: its loads go back onto the port's net and the buffer is deleted
-      set delay_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
-      foreach iterm $moved {
-        $iterm connect $root
-      }
-      odb::dbInst_destroy [$block findInst [get_full_name $buffer]]
-      odb::dbNet_destroy $delay_net
-      estimate_parasitics -placement
-      incr delays -1
-      break
-    }
-    set worst $new_worst
-    lappend chain $buffer
-  }
-  puts $report "kept_delay_buffers $delays"
+  report_spread $report $partitions $root
   close $report
   puts [exec cat $out/partition_clocks.txt]
 }
