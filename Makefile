@@ -141,8 +141,9 @@ ci-flow: place-hzc_slice equiv-hzc_slice equiv-bad-hzc_slice
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
-# Sign-off command: quick checks of every level, and the early run on each placed DEF
-SIGNOFF_QUICK := lock,design,bench,mutants
+# Sign-off command: quick checks of every level, coverage from RTL freeze on, and the early run
+# on each placed DEF
+SIGNOFF_QUICK := lock,design,bench,mutants,coverage
 
 signoff-quick-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_QUICK) -j $(THREADS) --out $(BUILD)/signoff/$*.quick
@@ -155,6 +156,26 @@ include model/model.mk
 # The README's test command
 ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),signoff-quick-$(level))
+
+# Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
+# top's grid, one whole run a level in the order of the hierarchy, then our own checks. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing
+
+.PHONY: signoff bumps
+bumps: $(BUILD)/hzc_top/final.def
+	python3 scripts/bump_sources.py $(BUILD)/hzc_top/final.def $(BUILD)/hzc_top/bumps.toml
+	diff signoff/hzc_top.bumps.toml $(BUILD)/hzc_top/bumps.toml
+
+signoff: gds abstract
+	failed=""; \
+	$(MAKE) bumps || failed="$$failed bumps"; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || failed="$$failed $$script"; done; \
+	if test -n "$$failed"; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
 
 # Clock tree, routing and GDS of every level, both corners from the tree on
 PARTITIONS := hzc_slice hzc_remap
