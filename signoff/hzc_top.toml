@@ -41,8 +41,10 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.v"]
 
+# The stitcher rewires the remap's scan inputs from the top's scan_in ports to the ends of the
+# top's own chain segments, so functional mode holds them at 0 in both netlists.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_remap/scan_in[0]" = 0, "u_remap/scan_in[1]" = 0, "u_remap/scan_in[2]" = 0, "u_remap/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"

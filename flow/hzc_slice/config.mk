@@ -11,6 +11,11 @@ export CORE_AREA = 1.08 1.08 94.392 129.060
 export HZC_HALO = 1.08
 export HZC_PIN_STRIP = 3.0
 
+# With the common M5 offset a VSS strap stood 12 nm from bank 0's pin edge, and its via to the
+# bank's M4 supply pin came within 18 nm of the signal wires there (M4.S.2 at the top). This
+# offset keeps every strap at least 0.87 um from the four pin edges.
+export HZC_M5_OFFSET = 4.81
+
 # Placement
 export PLACE_DENSITY = 0.50
 export HZC_ABSTRACT = 1

@@ -25,6 +25,10 @@ export PDN_TCL = $(HZC_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Clock tree onward. Fast-corner hold into the partitions' input pins lost 18 ps from global to
+# detailed routing and read another 12 ps worse at sign-off than in the flow, so repair keeps 40.
+export HOLD_SLACK_MARGIN = 40
+
 # Routing
 export MAX_ROUTING_LAYER = M7
 

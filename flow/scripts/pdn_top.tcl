@@ -1,5 +1,5 @@
 # Top grid: M1 rails and M2 followpins in the channels, M5 straps to lift them, an M8 and M9 mesh
-# over everything with each rail every 20 um, and the partitions' M6 pins joined to M9
+# over everything with each rail every 8 um, and the partitions' M6 pins joined to M9
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -12,17 +12,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 5
+
+# Each slice draws its 34 mW through the mesh above it. With 1.6 um straps every 20 um a rail
+# the drop at the slices' centres was 2.9%, over the top's 2.5%, so the straps are 2 um wide
+# (the most that M8 and M9 allow) and 8 um apart.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Stacked vias through M6 and M7 take the wider cut pitch of the V6 spacing rule, and those
-# between M8 and M9 the pitch of their own rule, since the default arrays break both.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# between M8 and M9 the pitch of their own rule, since the default arrays break both. M6 and M7
+# may be at most 640 nm wide, so the M6 pads under M8 and the M7 and M8 pads under M9 keep to the
+# minimum width. A minimum M7 pad under M8 would not enclose its V7 (V7.M7.EN.1).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The partitions' M6 straps run east-west like M8, so the M9 straps cross them
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {hzc_remap hzc_slice} \
   -halo "$::env(HZC_HALO) $::env(HZC_HALO) $::env(HZC_HALO) $::env(HZC_HALO)"
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.34 0.08} -min_width_layers {M7 M8}
