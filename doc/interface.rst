@@ -130,7 +130,8 @@ and the sender must hold valid and data until then.
      - out
      - 4
      - south
-     - scan chain outputs
+     - scan chain outputs, defined only in shift mode; in functional use they
+       follow the last flop of each chain and may be unknown after reset
 
 Primitive fields
 ----------------

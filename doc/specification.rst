@@ -463,6 +463,26 @@ flow's constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths
 get hold repair and gated registers stay timed; sign-off's shift mode holds them
 by case analysis.
 
+Each level has its own clock tree. In a partition the SRAM clock pins are taken
+off the clock before the tree is built, since the tree builder would otherwise
+give them a macro tree of their own, and each goes back on the leaf of the
+nearest register through two buffers. It is then moved up the tree, one level
+at a time, while setup into the SRAM keeps 40 ps. The partitions' insertion
+delay at the slow corner is about 160 ps (slice) and 185 ps (remap), as their
+timing views give it.
+
+At the top each clock port drives one ``BUFx12`` beside its pin, and the tree
+is built for the top's own registers. The partition clock pins are sinks with
+their insertion delay: each hangs on a feed of two buffers, and the feed is
+tapped from the level of the top's tree that brings the partition's registers
+nearest the mean arrival of the top's registers at both corners. Since the top's
+own tree is shallower than a partition's, delay buffers stand between the port
+buffer and the register tree, as many as bring the latest partition level with
+the top's registers (four in the first full pass), and an early partition gets
+buffers in its own feed. The top's registers then arrive at about 410 ps (SS)
+and 210 ps (FF), and every partition's registers lie within 25 ps of that mean
+at both corners, inside the port window of 44.6 ps.
+
 Floorplan
 ---------
 
@@ -491,9 +511,10 @@ sits in the north channel over the remap and ``u_slice0``.
 Partitions route signals and their grid on M1 to M6, with pins on M4 and M5.
 The top routes signals on M2 to M7 and its grid on M8 and M9. Partition grids
 use M1 rails, M2 followpins and M5 and M6 straps crossing the SRAMs' M4 supply
-pins. The top's M8 and M9 mesh (1.6 um straps) is fed at bump sites on a 40 um
-pitch for each rail, with rows over the slices' bank band, each bump taken as
-its 16 um pad on the M9 straps. The static IR drop limit of 3% is shared as
+pins. The top's M8 and M9 mesh (2 um straps, each rail every 8 um) is fed at bump
+sites on a 40 um pitch for each rail, in rows 20 um apart that take VDD and VSS
+in turn, with rows over the slices' bank band, each bump taken as its 16 um pad
+on the M9 straps. The static IR drop limit of 3% is shared as
 2.5% for the top and 0.5% for each partition. SRAM power is taken as 5 mW for
 each 256x128, 3 mW for the 256x64 and 1 mW for each 64x28.
 
