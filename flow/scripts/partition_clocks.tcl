@@ -193,9 +193,9 @@ if {[llength $partitions] > 0} {
   }
   puts $report "delay_buffers $delays"
 
-  # Then each feed from its leaf up the tree while that brings the partition nearer the top's
-  # mean at both corners. The feed's first buffer goes beside each tap, so that the trunk
-  # carries no long stub.
+  # Then each feed on the level of the tree, from its leaf up to the root, that brings the
+  # partition nearest the top's mean at both corners. The feed's first buffer goes beside each
+  # tap, so that the trunk carries no long stub.
   lassign [register_arrivals $root] top_late top_early
   foreach inst $partitions {
     lassign [dict get $feeds [$inst getName]] first tap home
@@ -204,25 +204,25 @@ if {[llength $partitions] > 0} {
     $first setLocation {*}$home
     estimate_parasitics -placement
     set error [lindex [corner_error $inst $top_late $top_early] 0]
+    set best [list $tap $home $error]
     while {1} {
       set driver [driver_of $tap]
       if {$driver eq "NULL"} break
       set upper [[[$driver getInst] findITerm A] getNet]
       if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
-      set place [$first getLocation]
       $input connect $upper
       $first setLocation {*}[[[driver_of $upper] getInst] getLocation]
       estimate_parasitics -placement
-      set new_error [lindex [corner_error $inst $top_late $top_early] 0]
-      if {$new_error >= $error} {
-        $input connect $tap
-        $first setLocation {*}$place
-        estimate_parasitics -placement
-        break
+      set error [lindex [corner_error $inst $top_late $top_early] 0]
+      if {$error < [lindex $best 2]} {
+        set best [list $upper [$first getLocation] $error]
       }
       set tap $upper
-      set error $new_error
     }
+    lassign $best tap place error
+    $input connect $tap
+    $first setLocation {*}$place
+    estimate_parasitics -placement
 
     # An early partition gets buffers in its own feed, each about 20 ps at the slow corner
     set added 0

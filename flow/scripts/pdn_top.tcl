@@ -23,12 +23,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # Stacked vias through M6 and M7 take the wider cut pitch of the V6 spacing rule, and those
 # between M8 and M9 the pitch of their own rule, since the default arrays break both. M6 and M7
-# may be at most 640 nm wide, so the M6 pads under M8 and the M7 and M8 pads under M9 keep to the
-# minimum width. A minimum M7 pad under M8 would not enclose its V7 (V7.M7.EN.1).
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -min_width_layers {M6}
+# may be at most 640 nm wide (M6.W.2, M7.W.2), so the stacks under M8 take at most six rows of
+# cuts and those under M9 two columns. Pads of the minimum width held a single V7 cut, which
+# raised the drop at the slices from 2.9% to 4.1%.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The partitions' M6 straps run east-west like M8, so the M9 straps cross them
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {hzc_remap hzc_slice} \
   -halo "$::env(HZC_HALO) $::env(HZC_HALO) $::env(HZC_HALO) $::env(HZC_HALO)"
-add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.34 0.08} -min_width_layers {M7 M8}
+add_pdn_connect -grid partition -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
