@@ -17,15 +17,15 @@ hzc_remap,wire_length_um,42181.6
 hzc_slice,bench_cycles,4331
 hzc_slice,bench_latency_max_cycles,14
 hzc_slice,bench_prims_per_kcycle,750
-hzc_slice,cell_area_um2,848.017
+hzc_slice,cell_area_um2,851.851
 hzc_slice,core_area_um2,11942.1
 hzc_slice,die_area_um2,12424.7
 hzc_slice,excepted_endpoints,0
 hzc_slice,exceptions,2
-hzc_slice,hold_slack_ns,0.001636
+hzc_slice,hold_slack_ns,0.00497
 hzc_slice,period_ns,0.892
-hzc_slice,power_mw,34.1628
-hzc_slice,setup_slack_ns,0.018041
+hzc_slice,power_mw,34.1371
+hzc_slice,setup_slack_ns,0.027415
 hzc_slice,synth_cells,5558
 hzc_slice,timed_endpoints,4395
-hzc_slice,wire_length_um,81179.9
+hzc_slice,wire_length_um,81035.2
