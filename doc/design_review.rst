@@ -117,8 +117,8 @@ run that covers the case; "open" marks a check that does not exist yet.
        the SRAM keeps 40 ps (an early SRAM clock helps hold and the read
        path), delay cells elsewhere, counted as an estimate.
      - fast-corner hold after the tree and after routing in the partitions'
-       runs records (slice 438 hold cells, remap 504; slice sign-off hold
-       +1.6 ps at FF)
+       runs records (slice 523 hold cells, remap 504; sign-off hold at FF
+       +5.0 ps slice, +10.2 ps remap, first full pass record)
    * - R12
      - With partition flops clocked 85 ps after the top's, every ``cmd`` bit
        misses hold by about 55 ps, and the one slice budget cannot be mended
@@ -127,8 +127,9 @@ run that covers the case; "open" marks a check that does not exist yet.
      - Partition registers lie within the port window of the top's mean
        arrival at both corners; the top's tree takes each partition clock pin
        as a sink with its insertion delay.
-     - open: flat timing at both corners with the arrival spread at the
-       partition boundaries
+     - top clock step (partition feeds tapped where their registers meet
+       the top's mean, delay buffers ahead of the top's tree) and flat timing
+       at SS and FF with the arrival of every level (first full pass record)
    * - R13
      - Four 5 mW banks in an 84 x 105 um band give 2.3 W/mm2; with point
        sources at a 40 um bump pitch the top's drop is about 2.4%, over a 2%
@@ -137,7 +138,9 @@ run that covers the case; "open" marks a check that does not exist yet.
      - Bumps taken as 16 um pads on 1.6 um M8 and M9 straps, bump rows over
        the bank band, and the split moved to 2.5% for the top and 0.5% for
        each partition.
-     - open: sign-off IR drop at each level with the bump sites as sources
+     - sign-off IR drop at each level, the top with the bump sites as
+       sources; the partitions meet 0.5%, the top misses 2.5% and stays
+       open (first full pass record)
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
        LESS B at 500 is accepted too and overwrites A if accept skips the
