@@ -478,10 +478,10 @@ tapped from the level of the top's tree that brings the partition's registers
 nearest the mean arrival of the top's registers at both corners. Since the top's
 own tree is shallower than a partition's, delay buffers stand between the port
 buffer and the register tree, as many as bring the latest partition level with
-the top's registers (four in the first full pass), and an early partition gets
-buffers in its own feed. The top's registers then arrive at about 410 ps (SS)
-and 210 ps (FF), and every partition's registers lie within 25 ps of that mean
-at both corners, inside the port window of 44.6 ps.
+the top's registers (two in the first full pass), and an early partition gets
+buffers in its own feed. Timed flat, the top's registers then arrive at about
+396 ps (SS) and 233 ps (FF), and every partition's port registers lie within
+32 ps of that mean at both corners, inside the port window of 44.6 ps.
 
 Floorplan
 ---------
