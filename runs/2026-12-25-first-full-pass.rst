@@ -107,8 +107,11 @@ there. The straps are now 2 um (the most that M8 and M9 allow) every 8 um. The
 first DRC run then found M6 and M7 pads wider than 640 nm in the via stacks
 (M6.W.2, M7.W.2). Pads of the minimum width kept one V7 cut a stack and raised
 the drop to 3.63% and 4.13%. Stacks limited to six rows under M8 and two
-columns under M9 give 2.63% and 2.85%. Splitting the stacks into single cuts
-was tried at the floorplan and gave fewer cuts still, so it was not run.
+columns under M9 give 2.63% and 2.85%. Two more stack variants were built and
+not run through sign-off. Splitting the stacks into single cuts gave fewer cuts
+still. A cut pitch of 80 nm under M9 gave seven columns of V7 and V8, but the
+router's rule for V6 kept its cuts 322 nm apart, and five of them made the M7
+pads 1.32 um wide, over the 640 nm limit.
 
 The DRC run at the top also found M4.S.2 at a slice bank's pin edge, which the
 slice's own run had not sampled: a VSS strap stood 12 nm inside the edge, and
