@@ -110,7 +110,7 @@ the drop to 3.63% and 4.13%. Stacks limited to six rows under M8 and two
 columns under M9 give 2.63% and 2.85%. Two more stack variants were built and
 not run through sign-off. Splitting the stacks into single cuts gave fewer cuts
 still. A cut pitch of 80 nm under M9 gave seven columns of V7 and V8, but the
-router's rule for V6 kept its cuts 322 nm apart, and five of them made the M7
+grid generator kept the V6 cuts 322 nm apart, and five of them made the M7
 pads 1.32 um wide, over the 640 nm limit.
 
 The DRC run at the top also found M4.S.2 at a slice bank's pin edge, which the
