@@ -58,6 +58,22 @@ figures are in ``runs/signoff.csv``.
      - 504
      - 3,044
 
+The last lines of the two runs of this pass::
+
+    SIGNOFF PASS hzc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+    PASS  slack        42 of 42 items passed, 47 s
+    FAIL  ir           0 of 2 items passed, 393 s
+            fail drop/VDD: 2.6263 % (at most 2.5), 18.4 mV at u_slice3 (392.04, 74.877)
+            fail drop/VSS: 2.854 % (at most 2.5), 20 mV at u_slice0 (87.48, 74.493)
+    PASS  drc          3 of 3 items passed, 1015 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF FAIL hzc_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run came before its pending row; with the row, ``ir`` is open. The
+layouts are ``runs/hzc_slice_routed.png``, ``runs/hzc_remap_routed.png`` and
+``runs/hzc_top_routed.png``.
+
 Flat timing (``make flat-timing``, ``runs/flat_timing.rst``) read the three
 runs' netlists and parasitics. Its worst setup is +17.1 ps at SS (``rst_n``
 into ``u_slice1``) and its worst hold +1.4 ps at FF, with no miss in either
@@ -118,6 +134,20 @@ slice's own run had not sampled: a VSS strap stood 12 nm inside the edge, and
 its via to the bank's supply pin came within 18 nm of the signal wires. The
 slice's M5 offset now keeps every strap 0.87 um from the pin edges, and the
 slice was routed and signed off again.
+
+Our own checks
+--------------
+
+``make scan-shift``, ``reset-sim`` and ``layout-figures`` pass on the final
+netlists and DEFs (``runs/scan_shift.txt``, ``runs/reset_sim.txt``,
+``runs/layout_figures.txt``), and each ``-bad`` target was seen to fail as it
+should, for example::
+
+    SCAN FAIL hzc_top chain 3: expected 1029 stages, inverting, measured 1028 stages (1 short)
+    bad: RESET FAIL: apb_pready is x at 58.218 ns (625 failed checks) (exit 1, 0.2 s)
+    FAILED: hzc_top: channel south of u_slice0 is 14.040 um, over 12 um
+    FAILED: hzc_slice: SLVT holds 39.3% of 6696 cells, over 35%
+    FLAT FAILED: SS func: partition inputs not connected in the top: u_slice2/rst_n
 
 Misses and what was not checked
 -------------------------------
