@@ -175,7 +175,7 @@ signoff: gds abstract
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || failed="$$failed $$script"; done; \
 	if test -n "$$failed"; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff passed"
+	echo "make signoff: every step ran to its end; each level's verdict is the last line of its run"
 
 # Clock tree, routing and GDS of every level, both corners from the tree on
 PARTITIONS := hzc_slice hzc_remap

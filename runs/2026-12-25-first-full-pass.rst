@@ -163,6 +163,6 @@ Misses and what was not checked
   verified by the command.
 - ``scan_out`` is unknown after reset in functional use, as the interface now
   states, since each output follows the last flop of its chain.
-- Cells came out at 31,909 after synthesis with the four slices (45,700 placed
+- Cells came out at 31,909 after synthesis with the four slices (45,644 placed
   and routed),
   against the plan's 118,000; the specification carries the measured sizes.
