@@ -135,6 +135,17 @@ its via to the bank's supply pin came within 18 nm of the signal wires. The
 slice's M5 offset now keeps every strap 0.87 um from the pin edges, and the
 slice was routed and signed off again.
 
+``make signoff THREADS=8`` then ran on these layouts at commit 49744ac, with
+every stage up to date: the bump file matched the top's grid, the three
+levels ran whole in turn, and the four scripts passed::
+
+    SIGNOFF PASS hzc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS hzc_remap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN hzc_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+It was not run from a clean checkout, which would take the flow of every level
+from synthesis as well.
+
 Our own checks
 --------------
 
