@@ -118,6 +118,7 @@ $(call results,hzc_top)/2_floorplan.odb: flow/scripts/pdn_top.tcl
 # The top takes the routed partitions by their views
 $(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
 $(call results,hzc_top)/4_cts.odb: flow/scripts/partition_clocks.tcl
+$(call results,hzc_top)/5_route.odb: flow/scripts/hold_eco.tcl
 $(BUILD)/hzc_top/final.def: flow/scripts/final_rc.tcl $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/final.gds)
 
 # Die sizes from the partitions' synthesis, to be copied into their configs by hand

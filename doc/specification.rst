@@ -511,10 +511,10 @@ sits in the north channel over the remap and ``u_slice0``.
 Partitions route signals and their grid on M1 to M6, with pins on M4 and M5.
 The top routes signals on M2 to M7 and its grid on M8 and M9. Partition grids
 use M1 rails, M2 followpins and M5 and M6 straps crossing the SRAMs' M4 supply
-pins. The top's M8 and M9 mesh (2 um straps, each rail every 8 um) is fed at bump
+pins. The top's M8 and M9 mesh (2 um straps, each rail every 6 um) is fed at bump
 sites on a 40 um pitch for each rail, in rows 20 um apart that take VDD and VSS
-in turn, with rows over the slices' bank band, each bump taken as its 16 um pad
-on the M9 straps. The static IR drop limit of 3% is shared as
+in turn, with rows over the slices' bank band. Each bump is taken as its 16 um
+pad, which lies over three M9 straps of its rail. The static IR drop limit of 3% is shared as
 2.5% for the top and 0.5% for each partition. SRAM power is taken as 5 mW for
 each 256x128, 3 mW for the 256x64 and 1 mW for each 64x28.
 

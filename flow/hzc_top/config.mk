@@ -29,8 +29,11 @@ export PLACE_DENSITY = 0.60
 # detailed routing and read another 12 ps worse at sign-off than in the flow, so repair keeps 40.
 export HOLD_SLACK_MARGIN = 40
 
-# Routing
+# Routing, and hold into the partitions' inputs from the routed wires
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
+export HZC_ECO_HOLD_MARGIN = 25
+export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl

@@ -1,5 +1,5 @@
 # Top grid: M1 rails and M2 followpins in the channels, M5 straps to lift them, an M8 and M9 mesh
-# over everything with each rail every 8 um, and the partitions' M6 pins joined to M9
+# over everything with each rail every 6 um, and the partitions' M6 pins joined to M9
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -14,10 +14,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
 # Each slice draws its 34 mW through the mesh above it. With 1.6 um straps every 20 um a rail
-# the drop at the slices' centres was 2.9%, over the top's 2.5%, so the straps are 2 um wide
-# (the most that M8 and M9 allow) and 8 um apart.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 8 -offset 5
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 8 -offset 5
+# the drop at the slices' centres was 2.9%, over the top's 2.5%. The straps are 2 um wide (the
+# most that M8 and M9 allow) and 6 um apart, so that a 16 um bump pad lies over three straps of
+# its rail, at the 1 um spacing that wide M8 and M9 need.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6 -offset 5
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6 -offset 5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -1,0 +1,61 @@
+# Hold on the partitions' inputs, from the routed wires, after detailed routing
+
+# Global routing can only estimate the wires, and there the hold repair into the partitions' pins
+# stops where setup looks short. Sign-off then read up to 11 ps of hold missing on the primitive
+# inputs of the remap. The routed design is extracted here, and each partition input that keeps
+# less than HZC_ECO_HOLD_MARGIN at the fast corner gets delay cells in front of it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The port budgets count from the registers' mean arrival, which the hold cells have moved since
+# the tree was built, so the constraints are read again as sign-off reads them.
+set ::clock_tree_built 1
+source $::env(HZC_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set margin $::env(HZC_ECO_HOLD_MARGIN)
+
+proc short_inputs {block margin} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[sta::is_clock $pin]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack < $margin} {
+        lappend found [list $iterm $pin $slack]
+      }
+    }
+  }
+  return $found
+}
+
+set report [open $::env(HZC_OUT)/hold_eco.txt w]
+set short [short_inputs $block $margin]
+puts $report "inputs under [format %.1f $margin] ps of hold at routing: [llength $short]"
+if {[llength $short] > 0} {
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
+  foreach entry $short {
+    lassign $entry iterm pin slack
+    lassign [lrange [$iterm getAvgXY] end-1 end] x y
+    set cells [expr {$slack < $margin - 10 ? 2 : 1}]
+    for {set i 0} {$i < $cells} {incr i} {
+      insert_buffer -buffer_cell $::env(HZC_ECO_HOLD_CELL) -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 2.0}]] \
+        -buffer_name hold_eco -net_name hold_eco_net
+    }
+    puts $report "[get_full_name $pin] [format %.1f $slack] ps, $cells delay cells"
+  }
+  set_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  puts $report "after: [llength [short_inputs $block $margin]] inputs under the margin"
+}
+close $report
+puts [exec cat $::env(HZC_OUT)/hold_eco.txt]
