@@ -135,12 +135,12 @@ run that covers the case; "open" marks a check that does not exist yet.
        sources at a 40 um bump pitch the top's drop is about 2.4%, over a 2%
        share.
      - medium
-     - Bumps taken as 16 um pads on 1.6 um M8 and M9 straps, bump rows over
-       the bank band, and the split moved to 2.5% for the top and 0.5% for
-       each partition.
+     - Bumps taken as 16 um pads over three 2 um M9 straps of their rail (M8
+       and M9 every 6 um a rail), bump rows over the bank band, and the split
+       moved to 2.5% for the top and 0.5% for each partition.
      - sign-off IR drop at each level, the top with the bump sites as
-       sources; the partitions meet 0.5%, the top misses 2.5% and stays
-       open (first full pass record)
+       sources: slice 0.28%, remap 0.47%, top 1.59% with 2 um M8 and M9
+       straps every 6 um a rail (first full pass record)
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
        LESS B at 500 is accepted too and overwrites A if accept skips the

@@ -11,4 +11,5 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-partitions-signoff-pass,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,6430,62.6,,29.9,0.0,27.7,1069,signoff,175.3,10.2,504,0,0.47,PASS
 2026-12-25-first-full-pass,hzc_slice,5558,653,691.5,27.9,95.472x130.140,52.8,6696,54.6,9.0,27.4,0.0,17.5,653,signoff,180.3,5.0,523,0,0.28,PASS
 2026-12-25-first-full-pass,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5477,62.6,3.6,29.9,0.0,27.7,1069,signoff,175.3,10.2,504,0,0.47,PASS
-2026-12-25-first-full-pass,hzc_top,5497,2072,910.2,1.9,443.826x147.420,,13383,85.6,10.1,12.9,0.0,54.9,2075,signoff,198.2,1.3,3044,0,2.85,FAIL ir
+2026-12-25-first-full-pass-top-first-run,hzc_top,5497,2072,910.2,1.9,443.826x147.420,,13383,85.6,10.1,12.9,0.0,54.9,2075,signoff,198.2,1.3,3044,0,2.85,FAIL ir
+2026-12-25-first-full-pass,hzc_top,5497,2072,910.2,1.9,443.826x147.420,,13564,85.7,10.4,0.2,0.0,57.9,2075,signoff,216.6,3.7,3449,0,1.59,PASS
