@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram7_64x28 = 1.0
+
+# Outline from RTL freeze: the 55% starting utilization gives a die of 25.488 x 130.140 um
+[[goal]]
+figure = "die_area_um2"
+max = 3318

@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 5.0
+
+# Outline from RTL freeze: the 53% starting utilization gives a die of 95.472 x 130.140 um
+[[goal]]
+figure = "die_area_um2"
+max = 12425

@@ -75,3 +75,8 @@ min = 750
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 16
+
+# Outline from RTL freeze: the partitions in a row with their channels, a 3:1 die of 443.826 x 147.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 65430
