@@ -407,5 +407,79 @@ foreach instance $partitions {
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $distance $farthest]
 }
 
+# Context of each partition pin, for the partitions' port budgets
+# Times count from the mean clock arrival of the partition's own registers,
+# late for the maximum and early for the minimum, as its constraints count
+# them. Inputs take the latest arrival at a load inside and the earliest at
+# the driver outside; outputs the earliest setup requirement at the driver
+# inside and the latest hold requirement at a load outside.
+set context [open $out/context.tsv w]
+puts $context [join {instance pin direction late_mean early_mean arrival_max arrival_min required_max required_min} "\t"]
+foreach instance $partitions {
+  set late {}
+  set early {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {![string match $instance/* [get_full_name $pin]]} continue
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+  foreach pin [get_pins $instance/*] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] end] eq "clk"} continue
+    set direction [get_property $pin direction]
+    set inside {}
+    set outside {}
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+      set leaf [$connected next]
+      if {![$leaf is_leaf]} continue
+      set side [expr {[string match $instance/* [get_full_name $leaf]] ? "inside" : "outside"}]
+      lappend $side $leaf
+    }
+    $connected finish
+    set arrival_max ""
+    set arrival_min ""
+    set required_max ""
+    set required_min ""
+    foreach leaf $inside {
+      foreach edge {rise fall} {
+        set arrival [get_property $leaf arrival_max_$edge]
+        set slack [get_property $leaf slack_max_$edge]
+        if {$direction eq "input" && [get_property $leaf direction] eq "input" && [string is double -strict $arrival]} {
+          if {$arrival_max eq "" || $arrival > $arrival_max} { set arrival_max $arrival }
+        }
+        if {$direction eq "output" && [get_property $leaf direction] eq "output"
+            && [string is double -strict $arrival] && [string is double -strict $slack]} {
+          set required [expr {$arrival + $slack}]
+          if {$required_max eq "" || $required < $required_max} { set required_max $required }
+        }
+      }
+    }
+    foreach leaf $outside {
+      foreach edge {rise fall} {
+        set arrival [get_property $leaf arrival_min_$edge]
+        set slack [get_property $leaf slack_min_$edge]
+        if {$direction eq "input" && [get_property $leaf direction] eq "output" && [string is double -strict $arrival]} {
+          if {$arrival_min eq "" || $arrival < $arrival_min} { set arrival_min $arrival }
+        }
+        if {$direction eq "output" && [get_property $leaf direction] eq "input"
+            && [string is double -strict $arrival] && [string is double -strict $slack]} {
+          set required [expr {$arrival - $slack}]
+          if {$required_min eq "" || $required > $required_min} { set required_min $required }
+        }
+      }
+    }
+    set fields [list $instance [lindex [split $name /] end] $direction [format %.1f $late_mean] [format %.1f $early_mean]]
+    foreach value [list $arrival_max $arrival_min $required_max $required_min] {
+      lappend fields [expr {$value eq "" ? "-" : [format %.1f $value]}]
+    }
+    puts $context [join $fields "\t"]
+  }
+}
+close $context
+
 puts $report "end"
 close $report
