@@ -553,3 +553,87 @@ four instances. The remap's primitive inputs are the exception: they come from
 the chip pins through the west buffers, so they get the top's 330 ps plus 70 ps
 for a buffer and the 8 um channel, 400 ps. The timing constraints notes give
 the tables for every port.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice started with 535 ps outside on every port and 0 ps as the minimum.
+Once the whole design was routed, the budgets were set once from its four
+contexts. For each slice pin, flat timing with extracted parasitics gives the
+top's part of the worst path across it, counted from the mean clock arrival of
+that instance's own registers, as the slice's SDC counts its port delays. We
+used flat timing of the first full pass's layouts. The
+late arrival at SS sets the maximum and the early arrival at FF (func and
+shift) the minimum. Each port group takes the worst of ``u_slice0`` to
+``u_slice3``.
+
+The margin is 45 ps on both sides, the port window of 5% of the period. The
+top's clock tree keeps every partition's port registers within that window of
+the top's own, and a later rebuild of the top may move an instance anywhere
+inside it, so a budget with less margin could be broken by the top's tree alone.
+Budgets are rounded outward to 5 ps. Most groups get more room inside the slice
+than before. The results were tightened by 150 ps, because ``u_slice0`` sends
+them about 350 um east to the combiner, and the minimum delay of the command
+inputs and scan outputs goes below zero.
+
+.. list-table:: Cull slice (``hzc_slice``), delays from the slice's mean register arrival
+   :header-rows: 1
+   :widths: 40 8 13 13 13 13
+
+   * - ports
+     - dir
+     - max (ps)
+     - min (ps)
+     - top's part, SS late
+     - top's part, FF early
+   * - ``cmd_op``, ``cmd_addr``, ``cmd_mask``, ``cmd_zmin``, ``cmd_zmax``,
+       ``cmd_rate``
+     - in
+     - 540
+     - -10
+     - 494.1 (``u_slice0``)
+     - 35.5 (``u_slice3``)
+   * - ``res_valid``, ``res_farther``, ``res_nearer``
+     - out
+     - 685
+     - 10
+     - 639.4 (``u_slice0``)
+     - 59.9 (``u_slice2``)
+   * - ``rst_n``
+     - in
+     - 570
+     - 25
+     - 523.5 (``u_slice0``)
+     - 73.6 (``u_slice1``)
+   * - ``scan_en``
+     - in
+     - 480
+     - 45
+     - 434.0 (``u_slice0``)
+     - 93.0 (``u_slice1``)
+   * - ``scan_in``
+     - in
+     - 455
+     - 20
+     - 407.1 (``u_slice1``)
+     - 68.5 (``u_slice0``)
+   * - ``scan_out``
+     - out
+     - 425
+     - -15
+     - 377.9 (``u_slice0``)
+     - 31.9 (``u_slice2``)
+   * - ``test_mode``
+     - in
+     - 455
+     - 45
+     - none (no path)
+     - 45.6 (``u_slice0``)
+
+``test_mode`` is connected but read by nothing in the slice, so it has no path
+and takes the loosest of the other input budgets. For an output, the top's part
+is the cycle less the setup uncertainty less the time that the path needs
+after the pin (late), or the hold uncertainty less the time that it needs
+before the pin (early). The slice rebudget run record gives the flat slack of each group before and
+after.
+

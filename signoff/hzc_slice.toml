@@ -15,13 +15,39 @@ sdc = ["constraints/hzc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/hzc_slice_shift.sdc"]
 
-# Partition budgets: every port is registered on both sides
+# Partition budgets from the worst of the four contexts in flat timing, with 45 ps of margin
+# (derived in the specification, section on constraints and budgets). The first entry is
+# the loosest of them, and every group then tightens it.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.535]
-output_ns = [0.0, 0.535]
+input_ns = [0.045, 0.455]
+output_ns = [0.010, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [-0.010, 0.540]
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.010, 0.685]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.025, 0.570]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.045, 0.480]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.020, 0.455]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [-0.015, 0.425]
 
 [[macro]]
 name = "fakeram_256x128"
