@@ -138,14 +138,17 @@ proc remove_if_idle {inst} {
 # Stitching from scan_in[k] along the order to scan_out[k]
 set file [open $::env(HZC_SCAN_ORDER) w]
 puts $file "chain\tposition\tinstance\tclock\tx_um\ty_um"
-# A port that the RTL ties low may have no buffer of its own, and every switching port needs one
-proc port_buffer {block port from chain} {
+# A port that the RTL ties low or leaves unread may have no buffer of its own, and every switching
+# port needs one
+proc port_buffer {block port from chain {kind scan_out}} {
   set master [[ord::get_db] findMaster $::env(HZC_SCAN_OUT_BUFFER)]
-  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
-  set net [odb::dbNet_create $block "scan_out_buffer_${chain}_out"]
+  set buffer [odb::dbInst_create $block $master "${kind}_buffer_$chain"]
+  set net [odb::dbNet_create $block "${kind}_buffer_${chain}_out"]
   [$buffer findITerm A] connect $from
   [$buffer findITerm Y] connect $net
-  $port connect $net
+  if {$kind eq "scan_out"} {
+    $port connect $net
+  }
   set pin [[lindex [$port getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -161,6 +164,9 @@ foreach entry $orders {
   set loads [lmap iterm [$from getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set from [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  } elseif {[llength $loads] == 0} {
+    port_buffer $block [$block findBTerm "scan_in\[$chain\]"] $from $chain scan_in
+    set from [$block findNet "scan_in_buffer_${chain}_out"]
   }
 
   # At the top the port feeds the first partition's chain, which then follows the top segment
