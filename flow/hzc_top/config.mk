@@ -25,14 +25,19 @@ export PDN_TCL = $(HZC_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
-# Clock tree onward. Fast-corner hold into the partitions' input pins lost 18 ps from global to
-# detailed routing and read another 12 ps worse at sign-off than in the flow, so repair keeps 40.
-export HOLD_SLACK_MARGIN = 40
+# Clock tree onward. With the remap's feed repeated, a top repaired to 20 ps on estimated wires
+# kept 13.5 ps at sign-off, and the flow's final hold slack exceeded sign-off's by 7.0 ps at the
+# 99th percentile of endpoints (hold cell census of the trial run with these margins).
+export HOLD_SLACK_MARGIN = 20
 
-# Routing, and hold into the partitions' inputs from the routed wires
+# Repeaters on a partition's clock feed, so that a long feed tracks the tree across corners
+export HZC_CLOCK_FEED_SPACING = 90
+
+# Routing, and hold into the partitions' inputs from the routed wires. The largest excess of the
+# flow's hold slack over sign-off's on the routed top was 12.8 ps, at a partition input.
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
-export HZC_ECO_HOLD_MARGIN = 25
+export HZC_ECO_HOLD_MARGIN = 15
 export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 # Final report

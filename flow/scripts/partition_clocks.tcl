@@ -87,6 +87,49 @@ proc partition_arrivals {inst} {
   list $late $early
 }
 
+# Repeaters on a feed's long wire. The first buffer of a feed stands at its tap and the last at the
+# partition's pin, which can be 270 um apart. Unrepeated, that wire's delay hardly scales with the
+# corner while the tree's buffers do, so the partition drifts from the top's registers between the
+# slow and fast corners. Buffers every HZC_CLOCK_FEED_SPACING along the wire keep it a tree path.
+proc feed_repeaters {first} {
+  set net [[$first findITerm Y] getNet]
+  while {1} {
+    set loads [clock_loads $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match clock_feed* [$inst getName]]} break
+    set next [[$inst findITerm Y] getNet]
+    foreach iterm [clock_loads $next] {
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $next
+  }
+  set loads [clock_loads $net]
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$first getLocation] from_x from_y
+  lassign [lrange [$load getAvgXY] end-1 end] to_x to_y
+  set run_x [expr {($to_x - $from_x) / double($dbu)}]
+  set run_y [expr {($to_y - $from_y) / double($dbu)}]
+  set length [expr {abs($run_x) + abs($run_y)}]
+  set count [expr {int(ceil($length / $::env(HZC_CLOCK_FEED_SPACING))) - 1}]
+  set pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
+  for {set i $count} {$i >= 1} {incr i -1} {
+    # Along x first, then y, as the router will run the wire
+    set along [expr {$length * $i / ($count + 1.0)}]
+    set x [expr {$from_x / double($dbu) + ($run_x < 0 ? -1 : 1) * min($along, abs($run_x))}]
+    set y [expr {$from_y / double($dbu) + ($run_y < 0 ? -1 : 1) * max(0.0, $along - abs($run_x))}]
+    set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_feed -net_name clock_feed_net]
+    set pins [list [get_pins [get_full_name $buffer]/A]]
+  }
+  return [expr {max($count, 0)}]
+}
+
 # Clock port buffers. The port's driver (BUFx2 in the constraints) cannot carry the wire to the
 # tree's root, which took 110 ps and left a 300 ps edge, so a strong buffer stands at each pin.
 set port_buffers {}
@@ -132,7 +175,8 @@ if {[llength $partitions] > 0} {
   set feeds {}
   foreach inst $partitions {
     set net [[$inst findITerm clk] getNet]
-    while {[llength [$net getBTerms]] == 0 && [string match sram_clock* [[[driver_of $net] getInst] getName]]} {
+    while {[llength [$net getBTerms]] == 0
+           && [regexp {^(sram_clock|clock_feed)} [[[driver_of $net] getInst] getName]]} {
       set first [[driver_of $net] getInst]
       set net [[$first findITerm A] getNet]
     }
@@ -145,6 +189,7 @@ if {[llength $partitions] > 0} {
     set first [lindex [dict get $feeds [$inst getName]] 0]
     [$first findITerm A] connect $root
     $first setLocation {*}[$port_buffer getLocation]
+    feed_repeaters $first
   }
   estimate_parasitics -placement
   proc lateness {partitions root} {
@@ -202,6 +247,7 @@ if {[llength $partitions] > 0} {
     set input [$first findITerm A]
     $input connect $tap
     $first setLocation {*}$home
+    feed_repeaters $first
     estimate_parasitics -placement
     set error [lindex [corner_error $inst $top_late $top_early] 0]
     set best [list $tap $home $error]
@@ -212,6 +258,7 @@ if {[llength $partitions] > 0} {
       if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
       $input connect $upper
       $first setLocation {*}[[[driver_of $upper] getInst] getLocation]
+      feed_repeaters $first
       estimate_parasitics -placement
       set error [lindex [corner_error $inst $top_late $top_early] 0]
       if {$error < [lindex $best 2]} {
@@ -222,6 +269,7 @@ if {[llength $partitions] > 0} {
     lassign $best tap place error
     $input connect $tap
     $first setLocation {*}$place
+    set repeaters [feed_repeaters $first]
     estimate_parasitics -placement
 
     # An early partition gets buffers in its own feed, each about 20 ps at the slow corner
@@ -248,7 +296,7 @@ if {[llength $partitions] > 0} {
       set error $new_error
       incr added
     }
-    puts $report "[$inst getName] tap [$tap getName] feed_buffers $added"
+    puts $report "[$inst getName] tap [$tap getName] repeaters $repeaters feed_buffers $added"
   }
   report_spread $report $partitions $root
   close $report
