@@ -33,7 +33,6 @@ export HZC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export HZC_SCAN_ORDER = $(BUILD_DIR)/$(DESIGN_NAME)/scan_chains.tsv
 export POST_DETAIL_PLACE_TCL = $(HZC_SCRIPTS)/place_report.tcl
 export HZC_OUT = $(BUILD_DIR)/$(DESIGN_NAME)
-export HZC_ABSTRACT = 0
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree onward, both corners with the macros' typical views in each. The Makefile sets

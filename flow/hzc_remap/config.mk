@@ -22,7 +22,6 @@ export HZC_M6_PITCH = 1.35
 
 # Placement
 export PLACE_DENSITY = 0.60
-export HZC_ABSTRACT = 1
 
 # The request and configuration pins need every M5 track at the east end of the south edge
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

@@ -18,7 +18,6 @@ export HZC_M5_OFFSET = 4.81
 
 # Placement
 export PLACE_DENSITY = 0.50
-export HZC_ABSTRACT = 1
 
 # Routing
 export MAX_ROUTING_LAYER = M6

@@ -81,11 +81,6 @@ puts $summary "cells [llength [$block getInsts]]"
 close $summary
 
 write_def $out/placed.def
-if {$::env(HZC_ABSTRACT)} {
-  file mkdir $out/abstract
-  write_abstract_lef -bloat_occupied_layers $out/abstract/$::env(DESIGN_NAME).lef
-  write_timing_model -library_name $::env(DESIGN_NAME) $out/abstract/$::env(DESIGN_NAME).lib
-}
 
 # No constraint that matches nothing. The SDC is read once more, last, to catch its warnings.
 with_output_to_variable warnings { read_sdc $::env(HZC_SDC) }
