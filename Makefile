@@ -159,8 +159,8 @@ ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-earl
   $(foreach level,$(LEVELS),signoff-quick-$(level))
 
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
-# top's grid, one whole run a level in the order of the hierarchy, then our own checks. Every
-# step runs, and the target fails at the end if any of them failed.
+# top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our
+# own checks. Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing
 
 .PHONY: signoff bumps
@@ -174,6 +174,7 @@ signoff: gds abstract
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) views || failed="$$failed views"; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || failed="$$failed $$script"; done; \
 	if test -n "$$failed"; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran to its end; each level's verdict is the last line of its run"
@@ -218,19 +219,26 @@ picture-routed-$(1): $(BUILD)/$(1)/final.def
 	$(VIEW_CMD) flow/scripts/picture.tcl
 endef
 
+# The router's view sessions of level $(1), one corner a session, on 6_final.odb and 6_final.spef
+# of results folder $(2), into folder $(3), from SDC $(4) without its driving cells, with the
+# partitions' views of the same corner from $(5)/PARTITION. A failed session stops the recipe.
+define view_sessions
+grep -v set_driving_cell $(4) > $(3)/$(1)_views.sdc || exit 1; \
+$(foreach corner,slow typical fast,HZC_CORNER=$(corner) HZC_VIEWS=$(3) HZC_DESIGN=$(1) \
+  HZC_DB=$(2)/6_final.odb HZC_SPEF=$(2)/6_final.spef HZC_VIEW_SDC=$(3)/$(1)_views.sdc \
+  HZC_LIBS='$(VIEW_LIBS_$(corner)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib) \
+    $(foreach level,$(BOXES_$(1)),$(5)/$(level)/$(level)_$(corner).lib)' \
+  $(PNR_CMD) flow/scripts/write_views.tcl > $(3)/$(corner).log 2>&1 \
+  || { tail -20 $(3)/$(corner).log; exit 1; };)
+endef
+
 # Views for the top, one corner a session from the SDC without its driving cells
 define view_rules
 .PHONY: abstract-$(1)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/final.def flow/scripts/write_views.tcl
 	mkdir -p $(BUILD)/$(1)/views
-	grep -v set_driving_cell $(SDC_$(1)) > $(BUILD)/$(1)/views/$(1)_views.sdc
-	$(foreach corner,slow typical fast,HZC_CORNER=$(corner) HZC_VIEWS=$(BUILD)/$(1)/views HZC_DESIGN=$(1) \
-	  HZC_DB=$(call results,$(1))/6_final.odb HZC_SPEF=$(call results,$(1))/6_final.spef \
-	  HZC_VIEW_SDC=$(BUILD)/$(1)/views/$(1)_views.sdc \
-	  HZC_LIBS='$(VIEW_LIBS_$(corner)) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
-	  $(PNR_CMD) flow/scripts/write_views.tcl > $(BUILD)/$(1)/views/$(corner).log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/views/$(corner).log; false);)
+	$(call view_sessions,$(1),$(call results,$(1)),$(BUILD)/$(1)/views,$(SDC_$(1)))
 
 abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
@@ -246,6 +254,49 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 route: $(foreach level,$(LEVELS),route-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
 abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
+
+# Hand-off views of every level in build/views/LEVEL (GDS, LEF, Liberty a corner, netlist, SPEF a
+# corner, SDC a mode and MANIFEST.rst), from the final databases and the whole sign-off runs that
+# make signoff leaves. Nothing here rebuilds a layout: scripts/views.py fails on a missing input,
+# or on one that is not what the level's sign-off run read, and leaves no MANIFEST. The
+# partitions' LEF and Liberty are those of make abstract; the top's come from view sessions on its
+# final database with the partitions' views of the same corner (logs in build/views/sessions).
+# VIEWS_FROM (with VIEWS_RESULTS, the results folder below each level, % for its name),
+# VIEWS_SIGNOFF and VIEWS_SDC point it at another copy of the build, VIEWS_DIR elsewhere.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_FROM ?= $(BUILD)
+VIEWS_RESULTS ?= results/asap7/%/base
+VIEWS_SIGNOFF ?= $(BUILD)/signoff
+VIEWS_SDC ?= constraints
+VIEWS_SESSIONS = $(VIEWS_DIR)/sessions
+views_results = $(VIEWS_FROM)/$(1)/$(subst %,$(1),$(VIEWS_RESULTS))
+
+# Arguments of scripts/views.py for level $(1), whose LEF, Liberty and their SDC are in folder $(2)
+views_args = --level $(1) --out $(VIEWS_DIR)/$(1) --gds $(VIEWS_FROM)/$(1)/final.gds \
+  --netlist $(VIEWS_FROM)/$(1)/final.v --final-def $(VIEWS_FROM)/$(1)/final.def \
+  --flow-def $(call views_results,$(1))/6_final.def --flow-netlist $(call views_results,$(1))/6_final.v \
+  --lef $(2)/$(1).lef $(foreach corner,slow typical fast,--lib $(corner)=$(2)/$(1)_$(corner).lib) \
+  --view-sdc $(2)/$(1)_views.sdc --signoff $(VIEWS_SIGNOFF)/$(1) \
+  $(foreach corner,SS TT FF,--spef $(corner)=$(VIEWS_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
+  $(foreach mode,func shift,--sdc $(mode)=$(VIEWS_SDC)/$(1)_$(mode).sdc)
+VIEWS_TOP_ARGS = $(call views_args,hzc_top,$(VIEWS_SESSIONS)/hzc_top) --made views \
+  --sessions $(VIEWS_SESSIONS)/hzc_top $(foreach level,$(BOXES_hzc_top),--part $(VIEWS_DIR)/$(level)) \
+  --input $(call views_results,hzc_top)/6_final.odb --input $(call views_results,hzc_top)/6_final.spef
+
+.PHONY: views $(foreach level,$(LEVELS),views-$(level))
+views: $(foreach level,$(LEVELS),views-$(level))
+
+# A partition's run also removes the old views of the level built on its views
+$(foreach level,$(PARTITIONS),views-$(level)): views-%:
+	python3 scripts/views.py write $(call views_args,$*,$(VIEWS_FROM)/$*/views) --made abstract \
+	  $(foreach level,$(LEVELS),$(if $(filter $*,$(BOXES_$(level))),--stale $(VIEWS_DIR)/$(level)))
+
+views-hzc_top: $(foreach level,$(BOXES_hzc_top),views-$(level))
+	python3 scripts/views.py check $(VIEWS_TOP_ARGS)
+	mkdir -p $(VIEWS_SESSIONS)/hzc_top
+	rm -f $(VIEWS_SESSIONS)/hzc_top/hzc_top*
+	$(call view_sessions,hzc_top,$(call views_results,hzc_top),$(VIEWS_SESSIONS)/hzc_top,$(VIEWS_SDC)/hzc_top_func.sdc,$(VIEWS_DIR))
+	python3 scripts/views.py write $(VIEWS_TOP_ARGS)
 
 # Utilization, channels and Vt share of the final layouts
 FIGURES_TOP_DEF ?= $(BUILD)/hzc_top/final.def
@@ -340,3 +391,66 @@ flat-timing-bad: flat-timing-placed
 	grep 'FLAT FAILED: SS func: setup misses by 12.5 ps on 3 paths' $(FLAT_BAD)/misses.log
 	grep 'FLAT FAILED: SS func: the SDC derates 2 of the 3 typical-only macros' $(FLAT_BAD)/misses.log
 	grep 'FLAT FAILED: SS func: 40 unconstrained endpoints in u_slice1' $(FLAT_BAD)/misses.log
+
+# Hold cells of each level's final netlist: the endpoints they protect, the share that is margin
+# at FF, and the flow's hold slack against sign-off's on the same netlist. Paths take {level}, and
+# the SDC {mode}; HOLD_* point it at another copy of the runs, HOLD_LABEL goes on the record's
+# first line.
+HOLD_NETLIST ?= $(BUILD)/signoff/{level}/layout/final.v
+HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/{level}/parasitics/FF.spef
+HOLD_FLOW_SPEF ?= $(BUILD)/{level}/results/asap7/{level}/base/6_final.spef
+HOLD_VIEWS ?= $(BUILD)/{level}/views/{level}_fast.lib
+HOLD_SDC ?= constraints/{level}_{mode}.sdc
+HOLD_DIR ?= $(BUILD)/hold_census
+HOLD_REPORT ?= runs/hold_census.rst
+HOLD_LABEL ?=
+HOLD_BAD := $(HOLD_DIR)/bad
+HOLD_RUN = python3 scripts/hold_census.py --netlist '$(HOLD_NETLIST)' --signoff-spef '$(HOLD_SIGNOFF_SPEF)' \
+  --flow-spef '$(HOLD_FLOW_SPEF)' --views '$(HOLD_VIEWS)' --sdc '$(HOLD_SDC)' --libs '$(VT_LIBS)' \
+  --macro-libs '$(foreach macro,$(MACROS_hzc_slice) $(MACROS_hzc_remap),$(LIB_DIR)/$(macro).lib)' \
+  --jobs 4 --threads 1
+
+.PHONY: hold-census hold-census-bad
+hold-census:
+	$(HOLD_RUN) --out $(HOLD_DIR) --report $(HOLD_REPORT) $(if $(HOLD_LABEL),--label '$(HOLD_LABEL)')
+
+# Each bad input must fail with its own message and leave no record: sign-off SPEFs that do not
+# exist, and a session report with a garbled line
+hold-census-bad:
+	mkdir -p $(HOLD_BAD)
+	rm -f $(HOLD_BAD)/missing.rst
+	! $(HOLD_RUN) --signoff-spef '$(HOLD_BAD)/missing/{level}/FF.spef' \
+	  --out $(HOLD_BAD)/missing --report $(HOLD_BAD)/missing.rst > $(HOLD_BAD)/missing.log
+	grep 'HOLD FAILED: missing input .*missing/hzc_slice/FF.spef' $(HOLD_BAD)/missing.log
+	test ! -e $(HOLD_BAD)/missing.rst
+	! python3 scripts/hold_census.py --check-report tests/cases/hold_unparsed_report.txt > $(HOLD_BAD)/unparsed.log
+	grep "HOLD FAILED: .* unparsed line 'path u_bank2.u_ram/wd_in\[89\] slack 41.0'" $(HOLD_BAD)/unparsed.log
+
+# Clock insertion delay and skew of the whole hierarchy read flat, at SS, TT and FF, from the same
+# sign-off runs as flat timing. CLOCK_* point it at other copies of those runs.
+CLOCK_SLICE_OUT ?= $(FLAT_SLICE_OUT)
+CLOCK_REMAP_OUT ?= $(FLAT_REMAP_OUT)
+CLOCK_TOP_OUT ?= $(FLAT_TOP_OUT)
+CLOCK_DIR ?= $(BUILD)/clock_report
+CLOCK_REPORT ?= runs/clock_report.rst
+CLOCK_BAD := $(CLOCK_DIR)/bad
+CLOCK_RUN = python3 scripts/clock_report.py --slice $(CLOCK_SLICE_OUT) --remap $(CLOCK_REMAP_OUT) \
+  --libs '$(VT_LIBS)' --macro-libs '$(foreach macro,$(MACROS_hzc_slice) $(MACROS_hzc_remap),$(LIB_DIR)/$(macro).lib)' \
+  --sdc constraints/hzc_top_func.sdc --jobs 3 --threads 1
+
+.PHONY: clock-report clock-report-bad
+clock-report:
+	$(CLOCK_RUN) --top-netlist $(CLOCK_TOP_OUT)/layout/final.v --top-spef '$(CLOCK_TOP_OUT)/parasitics/{corner}.spef' \
+	  --out $(CLOCK_DIR) --report $(CLOCK_REPORT)
+
+# Each bad input must fail with its own message: a top SPEF that does not exist, and a session
+# report with a garbled line
+clock-report-bad:
+	mkdir -p $(CLOCK_BAD)
+	rm -f $(CLOCK_BAD)/missing.rst
+	! $(CLOCK_RUN) --top-netlist $(CLOCK_TOP_OUT)/layout/final.v --top-spef '$(CLOCK_BAD)/missing/{corner}.spef' \
+	  --out $(CLOCK_BAD)/missing --report $(CLOCK_BAD)/missing.rst > $(CLOCK_BAD)/missing.log
+	grep 'CLOCK FAILED: missing input .*missing/SS.spef' $(CLOCK_BAD)/missing.log
+	test ! -e $(CLOCK_BAD)/missing.rst
+	! python3 scripts/clock_report.py --check-report tests/cases/clock_unparsed_report.txt > $(CLOCK_BAD)/unparsed.log
+	grep "CLOCK FAILED: .* unparsed line 'level clk u_slice0 73 390.8 402.0'" $(CLOCK_BAD)/unparsed.log
