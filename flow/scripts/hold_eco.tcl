@@ -12,7 +12,17 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $::env(HZC_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Extraction alone leaves timing on the earlier wire estimates, and without the routed wires the
+# remap's primitive inputs looked about 12 ps shorter on hold than in the final report. The routed
+# parasitics reach timing through a SPEF written and read back.
+proc extracted {} {
+  set spef $::env(RESULTS_DIR)/5_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+extracted
 set margin $::env(HZC_ECO_HOLD_MARGIN)
 
 proc short_inputs {block margin} {
@@ -54,7 +64,7 @@ if {[llength $short] > 0} {
   check_placement
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extracted
   puts $report "after: [llength [short_inputs $block $margin]] inputs under the margin"
 }
 close $report
