@@ -161,7 +161,7 @@ ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-earl
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
 # top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our
 # own checks. Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing
+SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing slice-budget
 
 .PHONY: signoff bumps
 bumps: $(BUILD)/hzc_top/final.def
@@ -391,6 +391,19 @@ flat-timing-bad: flat-timing-placed
 	grep 'FLAT FAILED: SS func: setup misses by 12.5 ps on 3 paths' $(FLAT_BAD)/misses.log
 	grep 'FLAT FAILED: SS func: the SDC derates 2 of the 3 typical-only macros' $(FLAT_BAD)/misses.log
 	grep 'FLAT FAILED: SS func: 40 unconstrained endpoints in u_slice1' $(FLAT_BAD)/misses.log
+
+# The slice's budgets against its four contexts in the last flat timing run: the top's part of
+# every port group must stay inside the budget, and a budget 100 ps too tight must fail
+.PHONY: slice-budget slice-budget-bad
+slice-budget:
+	python3 scripts/slice_budget.py --before $(FLAT_DIR) --before-config signoff/hzc_slice.toml \
+	  --after $(FLAT_DIR) --after-config signoff/hzc_slice.toml --report $(BUILD)/slice_budget.rst
+
+slice-budget-bad:
+	! python3 scripts/slice_budget.py --before $(FLAT_DIR) --before-config signoff/hzc_slice.toml \
+	  --after $(FLAT_DIR) --after-config tests/cases/slice_budget_tight.toml \
+	  --report $(BUILD)/slice_budget_bad.rst > $(BUILD)/slice_budget_bad.log
+	grep "BUDGET FAILED: res: the top takes .* over the 585 ps budget" $(BUILD)/slice_budget_bad.log
 
 # Hold cells of each level's final netlist: the endpoints they protect, the share that is margin
 # at FF, and the flow's hold slack against sign-off's on the same netlist. Paths take {level}, and

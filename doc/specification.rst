@@ -630,6 +630,13 @@ inputs and scan outputs goes below zero.
      - none (no path)
      - 45.6 (``u_slice0``)
 
+A chain's scan output feeds the next slice's scan input, so the top's part of
+``scan_in`` holds the previous slice's own path to its ``scan_out``. The two
+budgets were measured against the slices as built and add up to more than the
+cycle (425 + 455 ps), so a slice that used its whole allowance on both could
+break them. These paths shift at 100 MHz, and in functional mode flat timing
+gives them 285 ps of setup slack.
+
 ``test_mode`` is connected but read by nothing in the slice, so it has no path
 and takes the loosest of the other input budgets. For an output, the top's part
 is the cycle less the setup uncertainty less the time that the path needs
