@@ -17,31 +17,31 @@ hzc_remap,wire_length_um,42181.6
 hzc_slice,bench_cycles,4331
 hzc_slice,bench_latency_max_cycles,14
 hzc_slice,bench_prims_per_kcycle,750
-hzc_slice,cell_area_um2,851.851
+hzc_slice,cell_area_um2,877.833
 hzc_slice,core_area_um2,11942.1
 hzc_slice,die_area_um2,12424.7
 hzc_slice,excepted_endpoints,0
 hzc_slice,exceptions,2
-hzc_slice,hold_slack_ns,0.00497
+hzc_slice,hold_slack_ns,0.007912
 hzc_slice,period_ns,0.892
-hzc_slice,power_mw,34.1371
-hzc_slice,setup_slack_ns,0.027415
-hzc_slice,synth_cells,5558
+hzc_slice,power_mw,34.1491
+hzc_slice,setup_slack_ns,0.023588
+hzc_slice,synth_cells,5537
 hzc_slice,timed_endpoints,4395
-hzc_slice,wire_length_um,81035.2
+hzc_slice,wire_length_um,81831.8
 hzc_top,bench_cycles,4331
 hzc_top,bench_latency_max_cycles,14
 hzc_top,bench_prims_per_kcycle,750
-hzc_top,cell_area_um2,1756.57
+hzc_top,cell_area_um2,1661.11
 hzc_top,core_area_um2,64156.4
 hzc_top,die_area_um2,65428.8
 hzc_top,excepted_endpoints,863
 hzc_top,exceptions,15
-hzc_top,hold_slack_ns,0.00372
+hzc_top,hold_slack_ns,0.007355
 hzc_top,max_delays_ns,10.892
 hzc_top,period_ns,0.892
-hzc_top,power_mw,164.539
-hzc_top,setup_slack_ns,0.000212
+hzc_top,power_mw,164.591
+hzc_top,setup_slack_ns,0.049065
 hzc_top,synth_cells,5497
 hzc_top,timed_endpoints,11553
-hzc_top,wire_length_um,155984
+hzc_top,wire_length_um,145609
