@@ -89,7 +89,9 @@ run that covers the case; "open" marks a check that does not exist yet.
      - medium
      - The flow's SDC leaves both free; only sign-off's shift mode holds them.
      - ``signoff run --early`` on each level's placed database in CI (shift
-       mode at the fast corner); shift hold after the tree is open
+       mode at the fast corner); after the tree, the whole sign-off runs of
+       release 1.0 in shift mode at SS, TT and FF (worst hold +7.9 ps slice,
+       +10.1 ps remap, +7.4 ps top)
    * - R9
      - Under an APB reset alone the action has already been taken; a core
        reset of 8 ns clears the acknowledge before ``pclk`` sees it and the
