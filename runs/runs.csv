@@ -13,3 +13,6 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-first-full-pass,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5477,62.6,3.6,29.9,0.0,27.7,1069,signoff,175.3,10.2,504,0,0.47,PASS
 2026-12-25-first-full-pass-top-first-run,hzc_top,5497,2072,910.2,1.9,443.826x147.420,,13383,85.6,10.1,12.9,0.0,54.9,2075,signoff,198.2,1.3,3044,0,2.85,FAIL ir
 2026-12-25-first-full-pass,hzc_top,5497,2072,910.2,1.9,443.826x147.420,,13564,85.7,10.4,0.2,0.0,57.9,2075,signoff,216.6,3.7,3449,0,1.59,PASS
+2026-12-25-release-1.0,hzc_slice,5537,653,688.8,24.4,95.472x130.140,52.8,6991,54.8,7.1,23.6,0.0,16.9,653,signoff,117.0,7.9,495,0,0.28,PASS
+2026-12-25-release-1.0,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5479,62.7,4.0,31.9,0.0,29.5,1069,signoff,168.1,10.1,481,0,0.47,PASS
+2026-12-25-release-1.0,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,12415,85.5,10.2,49.1,0.0,31.8,2075,signoff,231.9,7.4,2491,0,1.59,PASS
