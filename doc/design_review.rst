@@ -119,8 +119,9 @@ run that covers the case; "open" marks a check that does not exist yet.
        the SRAM keeps 40 ps (an early SRAM clock helps hold and the read
        path), delay cells elsewhere, counted as an estimate.
      - fast-corner hold after the tree and after routing in the partitions'
-       runs records (slice 523 hold cells, remap 504; sign-off hold at FF
-       +5.0 ps slice, +10.2 ps remap, first full pass record)
+       runs records; the hold cell census of release 1.0 counts 387 of the
+       slice's 567 hold cells on SRAM inputs (sign-off hold at FF +7.9 ps
+       slice, +10.1 ps remap, release record)
    * - R12
      - With partition flops clocked 85 ps after the top's, every ``cmd`` bit
        misses hold by about 55 ps, and the one slice budget cannot be mended
@@ -131,7 +132,8 @@ run that covers the case; "open" marks a check that does not exist yet.
        as a sink with its insertion delay.
      - top clock step (partition feeds tapped where their registers meet
        the top's mean, delay buffers ahead of the top's tree) and flat timing
-       at SS and FF with the arrival of every level (first full pass record)
+       at SS and FF with the arrival of every level (release 1.0: port
+       registers within 17.9 ps of the top's mean)
    * - R13
      - Four 5 mW banks in an 84 x 105 um band give 2.3 W/mm2; with point
        sources at a 40 um bump pitch the top's drop is about 2.4%, over a 2%

@@ -475,13 +475,17 @@ At the top each clock port drives one ``BUFx12`` beside its pin, and the tree
 is built for the top's own registers. The partition clock pins are sinks with
 their insertion delay: each hangs on a feed of two buffers, and the feed is
 tapped from the level of the top's tree that brings the partition's registers
-nearest the mean arrival of the top's registers at both corners. Since the top's
-own tree is shallower than a partition's, delay buffers stand between the port
-buffer and the register tree, as many as bring the latest partition level with
-the top's registers (two in the first full pass), and an early partition gets
-buffers in its own feed. Timed flat, the top's registers then arrive at about
-396 ps (SS) and 233 ps (FF), and every partition's port registers lie within
-32 ps of that mean at both corners, inside the port window of 44.6 ps.
+nearest the mean arrival of the top's registers at both corners. A feed gets a
+repeater every 90 um, so that a long one scales with the corner as the tree's
+buffers do. The remap's runs 274 um from the port with three repeaters; left
+unrepeated it put the remap 9 ps early at SS and 18 ps late at FF, which cost
+its primitive inputs both setup and hold. Since the top's own tree is
+shallower than a partition's, delay buffers stand between the port buffer and
+the register tree, as many as bring the latest partition level with the top's
+registers (three in release 1.0), and an early partition gets buffers in its
+own feed. Timed flat, the top's registers then arrive at about 421 ps (SS) and
+246 ps (FF), and every partition's port registers lie within 18 ps of that
+mean at both corners, inside the port window of 44.6 ps.
 
 Floorplan
 ---------
@@ -533,8 +537,8 @@ taken off the clock before the tree is built and hung on the register tree
 after it, each through two buffers, and each SRAM's pair is moved up the tree
 while setup into that SRAM keeps 40 ps. An early SRAM clock covers most of the
 input hold and also gives its read data more of the cycle; delay cells take
-the rest, and they are counted in the runs records (438 in the slice and 504
-in the remap after routing, an estimate on typical-only views).
+the rest, and they are counted in the runs records (495 in the slice and 481
+in the remap after routing in release 1.0, an estimate on typical-only views).
 
 The primitive port leaves 313 ps for a path from ``prim_valid`` to
 ``prim_ready``, so ``prim_ready`` comes from a register and no such path exists.
