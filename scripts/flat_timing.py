@@ -274,7 +274,27 @@ def slack_text(value):
     return "none" if value is None else f"{value:.1f}"
 
 
-def write_rst(path, args, runs, reports, joined, unread, problems, failures):
+def worst_path(folder, check):
+    """Start, end and slack of the first path in a session's setup.rpt or hold.rpt."""
+    path = os.path.join(folder, f"{check}.rpt")
+    if not os.path.isfile(path):
+        raise Failure(f"{path}: no report")
+    start = end = slack = None
+    with open(path) as handle:
+        for line in handle:
+            if start is None and line.startswith("Startpoint: "):
+                start = line.split(maxsplit=1)[1].strip()
+            elif end is None and line.startswith("Endpoint: "):
+                end = line.split(maxsplit=1)[1].strip()
+            elif slack is None and re.search(r"slack \((MET|VIOLATED)\)", line):
+                slack = number(line.split()[0], path)
+                break
+    if None in (start, end, slack):
+        raise Failure(f"{path}: no worst path")
+    return start, end, slack
+
+
+def write_rst(path, args, runs, reports, joined, unread, problems, failures, worst=None):
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     sources = (f"{args.slice}, {args.remap}, {args.top_netlist}, {args.top_spef}, "
                f"{args.sdc} and the ASAP7 libraries of the flow")
@@ -322,8 +342,17 @@ def write_rst(path, args, runs, reports, joined, unread, problems, failures):
     lines += ["Sessions", "--------", ""]
     lines += table(["session", "time (s)", "memory (GB)", "setup (ps)", "misses", "hold (ps)", "misses",
                     "result"], rows)
-    lines += ["The worst ten paths of each check are in setup.rpt and hold.rpt of the session's folder "
-              f"under {args.out}.", ""]
+    if worst:
+        lines += ["Worst paths", "-----------", "",
+                  "The worst path of each check in each session, slack in ps. The worst ten are in setup.rpt "
+                  f"and hold.rpt of the session's folder under {args.out}.", ""]
+        lines += table(["session", "check", "slack (ps)", "startpoint", "endpoint"],
+                       [[" ".join(session), check, f"{slack:.1f}", f"``{start}``", f"``{end}``"]
+                        for (session, check), (start, end, slack) in worst.items()])
+        lines += [""]
+    else:
+        lines += ["The worst ten paths of each check are in setup.rpt and hold.rpt of the session's folder "
+                  f"under {args.out}.", ""]
 
     if done:
         lines += ["Clock arrival", "-------------", "",
@@ -531,7 +560,15 @@ def main():
         reports[session] = report
         problems += judge(reports[session])
 
-    write_rst(args.report, args, runs, reports, joined, unread, problems, failures)
+    worst = {}
+    for session in reports:
+        for check in ("setup", "hold"):
+            try:
+                worst[(session, check)] = worst_path(runs[session]["folder"], check)
+            except Failure as error:
+                failures.append(f"{' '.join(session)}: {error}")
+
+    write_rst(args.report, args, runs, reports, joined, unread, problems, failures, worst)
 
     for session, entry in runs.items():
         print(f"{' '.join(session)}: {entry['seconds']:.0f} s, exit {entry['code']}")
