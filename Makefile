@@ -7,6 +7,7 @@ THREADS ?= 4
 SIGNOFF_DIR := /opt/signoff
 
 include tools/flow.mk
+include flow/spares.mk
 
 # Sources
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -51,7 +52,8 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_HOOKS := flow/common.mk \
   $(addprefix flow/scripts/,macro_place.tcl pins.tcl scan_swap.tcl tapcell.tcl)
-PLACE_HOOKS := $(addprefix flow/scripts/,scan_stitch.tcl place_report.tcl)
+PLACE_HOOKS := flow/spares.mk \
+  $(addprefix flow/scripts/,global_place_hooks.tcl scan_stitch.tcl spare_cells.tcl place_report.tcl)
 
 .PHONY: all sizes synth floorplan place check ci-flow clean
 all: place
@@ -155,13 +157,14 @@ signoff-early-%: $(BUILD)/%/placed.def
 include model/model.mk
 
 # The README's test command
-ci: tools-present sim ci-flow place check $(foreach level,$(LEVELS),signoff-early-$(level)) \
+ci: tools-present sim ci-flow place check spare-report-placed $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),signoff-quick-$(level))
 
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
 # top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our
 # own checks. Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing slice-budget
+SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing slice-budget clock-report hold-census \
+  spare-report spare-pictures
 
 .PHONY: signoff bumps
 bumps: $(BUILD)/hzc_top/final.def
@@ -467,3 +470,73 @@ clock-report-bad:
 	test ! -e $(CLOCK_BAD)/missing.rst
 	! python3 scripts/clock_report.py --check-report tests/cases/clock_unparsed_report.txt > $(CLOCK_BAD)/unparsed.log
 	grep "CLOCK FAILED: .* unparsed line 'level clk u_slice0 73 390.8 402.0'" $(CLOCK_BAD)/unparsed.log
+
+# Setup slack of the register-to-register endpoints of each routed level at the slow corner, from
+# which the spare cell distance is derived (specification, spare cells)
+.PHONY: path-slack
+path-slack: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	$(foreach level,$(LEVELS),HZC_DB=$(call results,$(level))/6_final.odb HZC_SDC=$(SDC_$(level)) \
+	  HZC_SPEF=$(call results,$(level))/6_final.spef HZC_OUT=$(BUILD)/$(level)/path_slack.txt \
+	  HZC_LIBS='$(VT_LIBS) $(foreach macro,$(MACROS_$(level)),$(LIB_DIR)/$(macro).lib) \
+	    $(foreach box,$(BOXES_$(level)),$(BUILD)/$(box)/views/$(box)_slow.lib)' \
+	  $(PNR_CMD) scripts/path_slack.tcl > $(BUILD)/$(level)/path_slack.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(level)/path_slack.log; exit 1; };)
+	$(foreach level,$(LEVELS),echo $(level); cat $(BUILD)/$(level)/path_slack.txt;)
+
+# Spare cell groups of each level against the group list that detailed placement wrote: contents,
+# ties, open outputs, place, distance from the logic and area, with a picture of each level. The
+# placed variant runs in CI on the placed DEFs. SPARE_FROM points it at another copy of the build.
+SPARE_FROM ?= $(BUILD)
+SPARE_DIR := $(BUILD)/spare_report
+SPARE_BAD := $(SPARE_DIR)/bad
+SPARE_SLICE := $(SPARE_FROM)/hzc_slice
+SPARE_TIES := $(word 1,$(HZC_SPARE_TIE_LOW)) $(word 1,$(HZC_SPARE_TIE_HIGH))
+
+# Report of level $(1) on DEF $(2), netlist option $(3) and group list $(4) at distance $(5), into $(6)
+spare_report = python3 scripts/spare_report.py --level $(1) --def $(2) $(3) --lef $(CELL_LEFS) $(LEFS_$(1)) \
+  --groups $(4) --recipe $(HZC_SPARE_CELLS) --ties $(SPARE_TIES) --distance $(5) --report $(6)
+spare_final = $(call spare_report,$(1),$(SPARE_FROM)/$(1)/final.def,--netlist $(SPARE_FROM)/$(1)/final.v \
+  --cells $(SPARE_FROM)/$(1)/spare_cells.tsv,$(SPARE_FROM)/$(1)/spare_groups.tsv,$(SPARE_DISTANCE_$(1)),$(2))
+spare_bad = ! $(call spare_report,hzc_slice,$(1),--netlist $(SPARE_SLICE)/final.v --cells $(SPARE_SLICE)/spare_cells.tsv,\
+  $(2),$(3),$(SPARE_BAD)/$(4).rst) > $(SPARE_BAD)/$(4).log
+
+.PHONY: spare-report spare-report-placed spare-report-bad spare-pictures
+spare-report:
+	failed=""; \
+	$(foreach level,$(LEVELS),$(call spare_final,$(level),runs/$(level)_spares.rst) || failed="$$failed $(level)";) \
+	test -z "$$failed" || { echo "spare report failed:$$failed"; exit 1; }
+
+spare-report-placed:
+	mkdir -p $(SPARE_DIR)
+	$(foreach level,$(LEVELS),$(call spare_report,$(level),$(BUILD)/$(level)/placed.def,--cells $(BUILD)/$(level)/spare_cells.tsv,\
+	  $(BUILD)/$(level)/spare_groups.tsv,$(SPARE_DISTANCE_$(level)),$(SPARE_DIR)/$(level)_placed.rst) &&) true
+
+# Each bad copy of the slice must fail with its own message: group spare_g001 deleted, a spare output
+# driving a real net, a spare input moved off its tie, a tie net reaching a real pin, a spare cell of
+# the wrong master, a spare moved, a limit of 5 um, and a garbled line in the group list
+spare-report-bad:
+	mkdir -p $(SPARE_BAD)
+	awk -f tests/cases/spare_drop_group.awk $(SPARE_SLICE)/final.def $(SPARE_SLICE)/final.def > $(SPARE_BAD)/drop_group.def
+	$(foreach edit,output_load input_off_tie tie_reach wrong_master moved,\
+	  awk -f tests/cases/spare_$(edit).awk $(SPARE_SLICE)/final.def > $(SPARE_BAD)/$(edit).def &&) true
+	sed -f tests/cases/spare_plan_unparsed.sed $(SPARE_SLICE)/spare_groups.tsv > $(SPARE_BAD)/plan_unparsed.tsv
+	$(foreach edit,drop_group output_load input_off_tie tie_reach wrong_master moved,$(call spare_bad,\
+	  $(SPARE_BAD)/$(edit).def,$(SPARE_SLICE)/spare_groups.tsv,$(SPARE_DISTANCE_hzc_slice),$(edit)) &&) true
+	$(call spare_bad,$(SPARE_SLICE)/final.def,$(SPARE_SLICE)/spare_groups.tsv,5,tight)
+	$(call spare_bad,$(SPARE_SLICE)/final.def,$(SPARE_BAD)/plan_unparsed.tsv,$(SPARE_DISTANCE_hzc_slice),plan_unparsed)
+	grep 'SPARE FAILED: hzc_slice: group spare_g001 of the plan is missing from the DEF' $(SPARE_BAD)/drop_group.log
+	grep 'SPARE FAILED: hzc_slice: spare output spare_g001_nand2x1_0/Y loads ' $(SPARE_BAD)/output_load.log
+	grep 'SPARE FAILED: hzc_slice: netlist and DEF disagree on spare_g001_nand2x1_0/Y' $(SPARE_BAD)/output_load.log
+	grep 'SPARE FAILED: hzc_slice: spare input spare_g001_nand2x1_1/A is untied: on net ' $(SPARE_BAD)/input_off_tie.log
+	grep 'SPARE FAILED: hzc_slice: tie net spare_g001_low of group spare_g001 reaches ' $(SPARE_BAD)/tie_reach.log
+	grep 'SPARE FAILED: hzc_slice: group spare_g001 holds 3 NAND2x1_ASAP7_75t_L where the recipe has 2' \
+	  $(SPARE_BAD)/wrong_master.log
+	grep 'SPARE FAILED: hzc_slice: spare cell spare_g001_nand2x1_0 moved after placement' $(SPARE_BAD)/moved.log
+	grep 'SPARE FAILED: hzc_slice: .* logic cells lie over 5 um from every spare group, the furthest ' $(SPARE_BAD)/tight.log
+	grep "SPARE FAILED: hzc_slice: input not read: .*plan_unparsed.tsv:3: unparsed line 'spare_g001 " \
+	  $(SPARE_BAD)/plan_unparsed.log
+
+spare-pictures:
+	$(foreach level,$(LEVELS),python3 scripts/spare_picture.py --def $(SPARE_FROM)/$(level)/final.def \
+	  --lef $(CELL_LEFS) $(LEFS_$(level)) --groups $(SPARE_FROM)/$(level)/spare_groups.tsv \
+	  --distance $(SPARE_DISTANCE_$(level)) --out runs/$(level)_spares.png &&) true

@@ -648,3 +648,163 @@ after the pin (late), or the hold uncertainty less the time that it needs
 before the pin (early). The slice rebudget run record gives the flat slack of each group before and
 after.
 
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a fix found after the masks are made
+can be done in the metal and via layers alone. The spares sit in groups spread
+over the standard-cell area. Each group is sized for the changes that a late
+fix here usually needs: a gate or two in a decode or verdict path, an inverted
+or qualified enable, a new register bit with reset, or a hold fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - cell
+     - count
+     - use
+   * - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 2 each
+     - a term added to or taken out of a decode, a qualified enable
+   * - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 1 each
+     - an and-or term in one stage, an enable with an override
+   * - ``INVx2`` (LVT)
+     - 2
+     - an inverted enable or polarity fix
+   * - ``BUFx4`` (LVT)
+     - 1
+     - a repeater on a moved net, or a stronger driver
+   * - ``XOR2x1``, ``XNOR2x1`` (LVT)
+     - 1 each
+     - a compare or parity bit, a conditional inversion
+   * - ``SDFHx1`` (RVT)
+     - 1
+     - a new register bit, stitched into a scan chain by metal; a
+       synchronous reset goes through a NOR2 in front of it, as in the
+       design's own registers
+   * - ``DFFASRHQNx1`` (RVT)
+     - 1
+     - a register bit with an asynchronous reset, like the reset synchronizers
+   * - ``HB1xp67`` (RVT)
+     - 2
+     - hold fixes, about 17 ps each at FF and 36 ps at SS
+   * - ``TIELOx1``, ``TIEHIx1`` (RVT)
+     - 1 each
+     - the group's tie cells
+
+A group is 17 cells, 7.78 um of row and 2.10 um2. The gates are LVT, because
+a fix usually lands on a path that was already short of time. The flops are RVT
+like the design's registers, and the delay cells RVT because they are wanted
+slow. Every type is one that the flow places. ``SDFHx1`` and ``HB1xp67`` match
+the don't-use patterns, which keep them out of synthesis and timing repair,
+but the scan swap places the first for every register and hold repair the
+second, so both are in the routed design.
+
+Every input is tied to the group's ``TIELOx1``, except the ``SETN`` pin of
+``DFFASRHQNx1``, which goes to ``TIEHIx1``. That flop is then held in reset,
+and every spare has a known output. Outputs are left open. The gates, the ties
+and the two tie nets are marked don't-touch, so no repair step removes, resizes
+or buffers them. The two flops are not marked, because the clock tree builder
+stops on a don't-touch flop. Their clock pins are tied low, so the tree builder
+finds no sink there, and no timing path starts or ends at them, which leaves
+repair nothing to change. The spare flops are not on the scan chains, because
+the chains are stitched before the spares are placed.
+
+Distance
+~~~~~~~~
+
+An ECO reaches a spare by adding wire to and from its group. With the nearest
+group at Manhattan distance d, a spare gate put into a net adds its own delay
+and about 2d of wire, d driven by the old driver and d by the spare. With a
+driver of resistance R, wire of r and c per um and the gate's intrinsic delay
+t0, the added delay is about
+
+   t0 + 2 R c d + r c d^2
+
+At SS a ``NAND2x1`` drives with about R = 5.07 kOhm (the slope of its delay
+table between 23 and 46 fF) and has t0 = 14.8 ps at its own input load. The
+flow's signal wire is r = 32.3 Ohm/um and c = 0.173 fF/um, so the added delay
+is 14.8 + 1.754 d + 0.00559 d^2 ps, with 5% more for the late derate.
+
+A typical register-to-register path of each level is taken as the median setup
+slack of the register data pins at SS on the routed release 1.0 levels
+(``make path-slack``, flow parasitics). That path should keep its slack after
+the ECO, which gives the largest distance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - level
+     - median slack (ps)
+     - distance from slack (um)
+     - distance used (um)
+   * - ``hzc_slice``
+     - 87.0
+     - 34.9
+     - 35
+   * - ``hzc_remap``
+     - 341.7
+     - 126
+     - 50
+   * - ``hzc_top``
+     - 520.7
+     - 208
+     - 50
+
+The distance is capped at 50 um. The slice's registers leave little slack, so
+its groups stand closer.
+
+Spreading
+~~~~~~~~~
+
+The groups are placed after global placement and scan stitching. The core is
+cut into 30 um tiles, and each tile that holds at least 20 um2 of logic gets a
+group at the area-weighted centre of that logic. The group goes to the spot
+with the least placed cell width under it, among rows up to four rows away and
+starts up to three group widths to either side. After that, wherever a logic
+cell still lies further than the level's distance from every group, the
+furthest such cell gets a group of its own, until none is left. A group takes
+three rows of at most 3 um each, so it fits the 6 um channels of the top.
+Detailed placement then legalises the groups with the rest, and every spare is
+fixed there, so that no later step moves it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 18 18 18
+
+   * - level
+     - groups
+     - spare cells
+     - spare area (um2)
+     - logic area (um2)
+     - share
+   * - ``hzc_slice``
+     - 12
+     - 204
+     - 25.2
+     - 843.4
+     - 3.0%
+   * - ``hzc_remap``
+     - 4
+     - 68
+     - 8.4
+     - 790.5
+     - 1.1%
+   * - ``hzc_top``
+     - 21
+     - 357
+     - 44.1
+     - 1,635.7
+     - 2.7%
+
+With four slices the whole design holds 73 groups (1,241 spare cells). The
+remap needs only four groups to keep its logic within 50 um, which comes to
+the low end of the usual 1% to 4%. The top's logic lies in narrow channels
+around the partitions, so it needs more groups for its area, and the slice's
+shorter distance does the same there. The spare cell report gives each
+level's groups and the furthest logic cell from them, and the spares are
+counted apart from the function's cells in every cell figure of this document.

@@ -24,7 +24,7 @@ export HZC_PIN_STRIP_DENSITY = 50
 export HZC_PIN_TRACKS = 2
 
 # Placement
-export POST_GLOBAL_PLACE_TCL = $(HZC_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HZC_SCRIPTS)/global_place_hooks.tcl
 export HZC_SYNC_FIRST = *meta*
 export HZC_SCAN_EN_FANOUT = 16
 export HZC_SCAN_EN_BUFFER = BUFx8_ASAP7_75t_L
@@ -32,6 +32,11 @@ export HZC_LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 export HZC_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
 export HZC_SCAN_ORDER = $(BUILD_DIR)/$(DESIGN_NAME)/scan_chains.tsv
 export POST_DETAIL_PLACE_TCL = $(HZC_SCRIPTS)/place_report.tcl
+
+# Spare cell groups, each level at its own distance
+include $(PROJECT_DIR)/flow/spares.mk
+export HZC_SPARE_CELLS HZC_SPARE_TIE_LOW HZC_SPARE_TIE_HIGH HZC_SPARE_ROW_WIDTH HZC_SPARE_TILE HZC_SPARE_TILE_LOGIC
+export HZC_SPARE_DISTANCE = $(SPARE_DISTANCE_$(DESIGN_NAME))
 export HZC_OUT = $(BUILD_DIR)/$(DESIGN_NAME)
 export SKIP_REPORT_METRICS = 1
 

@@ -77,9 +77,10 @@ if {$utilization < $least || $utilization > 70} {
   pass [format "utilization %s %.1f%%" $what $utilization]
 }
 
-# SLVT at most 35% of the standard cells
+# SLVT at most 35% of the standard cells, spares apart
 set counts {L 0 R 0 SL 0}
 foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} continue
   if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
     dict incr counts $vt
   }
@@ -376,9 +377,10 @@ proc reach {net depth} {
   return $found
 }
 
-# Every flop but the reset synchronizers' is a scan flop on one of four chains
+# Every flop but the reset synchronizers' and the spares' is a scan flop on one of four chains
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0

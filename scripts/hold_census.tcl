@@ -166,10 +166,12 @@ set behind [dict create]
 if {$census} {
   # Hold cells: the flow's hold* and hold_eco* buffers and delay cells, and the
   # HB delay cells of any name. A hold* instance that is no buffer (the remap's
-  # own hold register) is listed apart.
+  # own hold register) is listed apart. Spare delay cells drive nothing and are
+  # no hold cells.
   set hold [dict create]
   foreach instance [get_cells *] {
     set name [get_full_name $instance]
+    if {[string match spare_g* $name]} continue
     set master [get_property $instance ref_name]
     set library [$instance liberty_cell]
     set buffer [expr {$library ne "NULL" && [$library is_buffer]}]

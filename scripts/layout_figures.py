@@ -230,7 +230,10 @@ def measure(layout, masters, path):
         match = VT_SUFFIX.search(master)
         if not match:
             raise Unreadable(f"{path}: {master} is neither a block nor a cell of one of the three Vt")
-        if kind == "CORE WELLTAP" or kind.startswith("ENDCAP"):
+        if component["name"].startswith("spare_g"):
+            areas["spare"] += area
+            vt["spare"] += 1
+        elif kind == "CORE WELLTAP" or kind.startswith("ENDCAP"):
             areas["tap"] += area
         elif kind == "CORE SPACER":
             areas["decap" if master.startswith("DECAP") else "fill"] += area
@@ -321,22 +324,23 @@ def main():
     if levels:
         # Utilization
         lines.append("Utilization: standard cells and macros over the core, in um2 and percent. The starting "
-                     "figure takes the synthesized cells, the final one the placed cells and taps.")
+                     "figure takes the synthesized cells, the final one the placed cells, spare cells and "
+                     "taps.")
         lines.append(f"The starting figure must lie within {args.tolerance:.1f} point of the target, about one "
                      f"{WIDTH_STEP} um step of the core width in the narrowest partition (step column).")
         lines.append("")
         lines.append(f"{'level':10} {'core':>9} {'synth':>8} {'macros':>9} {'start':>6} {'target':>6} "
-                     f"{'step':>5} {'cells':>8} {'taps':>6} {'decap':>7} {'fill':>6} {'final':>6}")
+                     f"{'step':>5} {'cells':>8} {'spare':>6} {'taps':>6} {'decap':>7} {'fill':>6} {'final':>6}")
         for name, level in levels.items():
             x0, y0, x1, y1 = level["core"]
             core = (x1 - x0) * (y1 - y0)
             areas = level["areas"]
             start = 100 * (level["synthesized"] + areas["macro"]) / core
-            final = 100 * (areas["cell"] + areas["tap"] + areas["macro"]) / core
+            final = 100 * (areas["cell"] + areas["spare"] + areas["tap"] + areas["macro"]) / core
             target = STARTING_UTILIZATION.get(name)
             step = start * WIDTH_STEP / (x1 - x0)
             lines.append(f"{name:10} {core:9.1f} {level['synthesized']:8.1f} {areas['macro']:9.1f} "
-                         f"{start:6.1f} {target if target else '-':>6} {step:5.2f} {areas['cell']:8.1f} "
+                         f"{start:6.1f} {target if target else '-':>6} {step:5.2f} {areas['cell']:8.1f} {areas['spare']:6.1f} "
                          f"{areas['tap']:6.1f} {areas['decap']:7.1f} {areas['fill']:6.1f} {final:6.1f}")
             if target is not None and abs(start - target) > args.tolerance:
                 fail(f"{name}: starting utilization {start:.1f}% lies over {args.tolerance:.1f} point "
@@ -377,9 +381,9 @@ def main():
             return counts
 
         lines.append("Vt share of the standard cells, without fill, decap, tap and end cap cells (LEF classes "
-                     "CORE SPACER, CORE WELLTAP and ENDCAP).")
+                     "CORE SPACER, CORE WELLTAP and ENDCAP) and without the spare cells, which are counted apart.")
         lines.append("")
-        lines.append(f"{'level':22} {'cells':>7} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'SLVT %':>7}")
+        lines.append(f"{'level':22} {'cells':>7} {'LVT':>7} {'RVT':>7} {'SLVT':>7} {'SLVT %':>7} {'spares':>7}")
         tops = [name for name in levels if not any(block["master"] == name for other in levels.values()
                                                    for block in other["blocks"])]
         rows = [(name, levels[name]["vt"], True) for name in levels]
@@ -387,9 +391,10 @@ def main():
             if any(block["master"] in levels for block in levels[name]["blocks"]):
                 rows.append((f"{name} hierarchy", hierarchy(name), False))
         for label, counts, judged in rows:
-            total = sum(counts.values())
+            total = counts["L"] + counts["R"] + counts["SL"]
             share = 100 * counts["SL"] / total if total else 0.0
-            lines.append(f"{label:22} {total:7} {counts['L']:7} {counts['R']:7} {counts['SL']:7} {share:7.1f}")
+            lines.append(f"{label:22} {total:7} {counts['L']:7} {counts['R']:7} {counts['SL']:7} {share:7.1f} "
+                         f"{counts['spare']:7}")
             if not total:
                 fail(f"{label}: no standard cells")
             elif judged and share > args.max_slvt:

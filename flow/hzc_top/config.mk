@@ -33,12 +33,19 @@ export HOLD_SLACK_MARGIN = 20
 # Repeaters on a partition's clock feed, so that a long feed tracks the tree across corners
 export HZC_CLOCK_FEED_SPACING = 90
 
-# Routing, and hold into the partitions' inputs from the routed wires. The largest excess of the
-# flow's hold slack over sign-off's on the routed top was 12.8 ps, at a partition input.
+# Routing, and hold into the partitions' inputs from the routed wires. The flow's hold slack on a
+# routed top exceeded sign-off's by up to 17.0 ps at release 1.0 (u_remap/scan_in[2]) and 13.9 ps
+# on the first top with spares (u_remap/req_hold), so the margin covers the larger with 1 ps over.
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
-export HZC_ECO_HOLD_MARGIN = 15
+export HZC_ECO_HOLD_MARGIN = 18
 export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+
+# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. The
+# flow's setup slack on that top was about 10 ps under sign-off's, so 5 ps kept is enough.
+export HZC_ECO_HOLD_STEP = 17
+export HZC_ECO_SETUP_STEP = 36
+export HZC_ECO_SETUP_KEEP = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl

@@ -8,7 +8,9 @@ foreach corner $::env(CORNERS) {
 set counts {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} $master]} {
+  if {[string match spare_g* [$inst getName]]} {
+    dict incr counts spare_cells
+  } elseif {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} $master]} {
     dict incr counts hold_cells
   } elseif {[string match FILLER* $master] || [string match DECAP* $master]} {
     dict incr counts fill_cells

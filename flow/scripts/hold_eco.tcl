@@ -42,6 +42,13 @@ proc short_inputs {block margin} {
   return $found
 }
 
+# Each short input gets as many delay cells as bring it to the margin at the fast corner, but only as
+# many as its setup slack at the slow corner can pay for while keeping HZC_ECO_SETUP_KEEP. The primitive
+# inputs of the remap are short both ways, and two cells that sign-off did not need cost one of them
+# 17 ps of setup.
+set hold_step $::env(HZC_ECO_HOLD_STEP)
+set setup_step $::env(HZC_ECO_SETUP_STEP)
+set setup_keep $::env(HZC_ECO_SETUP_KEEP)
 set report [open $::env(HZC_OUT)/hold_eco.txt w]
 set short [short_inputs $block $margin]
 puts $report "inputs under [format %.1f $margin] ps of hold at routing: [llength $short]"
@@ -50,14 +57,18 @@ if {[llength $short] > 0} {
   unset_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
   foreach entry $short {
     lassign $entry iterm pin slack
+    set setup [get_property $pin slack_max]
+    set wanted [expr {int(ceil(($margin - $slack) / $hold_step))}]
+    set affordable [expr {max(0, int(floor(($setup - $setup_keep) / $setup_step)))}]
+    set cells [expr {min($wanted, $affordable)}]
     lassign [lrange [$iterm getAvgXY] end-1 end] x y
-    set cells [expr {$slack < $margin - 10 ? 2 : 1}]
     for {set i 0} {$i < $cells} {incr i} {
       insert_buffer -buffer_cell $::env(HZC_ECO_HOLD_CELL) -load_pins $pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 2.0}]] \
         -buffer_name hold_eco -net_name hold_eco_net
     }
-    puts $report "[get_full_name $pin] [format %.1f $slack] ps, $cells delay cells"
+    puts $report [format "%s hold %.1f ps setup %.1f ps, %d of %d delay cells" \
+      [get_full_name $pin] $slack $setup $cells $wanted]
   }
   set_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
   detailed_placement

@@ -6,6 +6,40 @@ set out $::env(HZC_OUT)
 file mkdir $out
 set failures {}
 
+# Spare cells stay where detailed placement put them, so that no later step moves them. Each spare
+# and each group's centre are written down as placed, and the spare cell report holds the final
+# layout to them.
+set spares 0
+set boxes {}
+set cells [open $out/spare_cells.tsv w]
+puts $cells "instance\tmaster\tx_um\ty_um"
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g\d+)_} [$inst getName] -> group]} continue
+  $inst setPlacementStatus FIRM
+  incr spares
+  set box [$inst getBBox]
+  puts $cells [format "%s\t%s\t%.4f\t%.4f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  if {![dict exists $boxes $group]} {
+    dict set boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+  }
+  lassign [dict get $boxes $group] x_low y_low x_high y_high count
+  dict set boxes $group [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+    [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}] [expr {$count + 1}]]
+}
+close $cells
+if {$spares == 0} {
+  lappend failures "no spare cells"
+}
+set plan [open $out/spare_groups.tsv w]
+puts $plan "group\tx_um\ty_um\tcells"
+foreach group [lsort [dict keys $boxes]] {
+  lassign [dict get $boxes $group] x_low y_low x_high y_high count
+  puts $plan [format "%s\t%.4f\t%.4f\t%d" $group [expr {($x_low + $x_high) / 2.0 / $dbu}] \
+    [expr {($y_low + $y_high) / 2.0 / $dbu}] $count]
+}
+close $plan
+
 # Every endpoint timed
 with_output_to_variable unconstrained { check_setup -unconstrained_endpoints }
 set unconstrained [string trim $unconstrained]
@@ -77,7 +111,8 @@ set summary [open $out/placed_timing.txt w]
 puts $summary "wns_ps [format %.1f [worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [worst_slack -min]]"
-puts $summary "cells [llength [$block getInsts]]"
+puts $summary "cells [expr {[llength [$block getInsts]] - $spares}]"
+puts $summary "spare_cells $spares"
 close $summary
 
 write_def $out/placed.def
