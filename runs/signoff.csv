@@ -2,46 +2,46 @@ name,figure,value
 hzc_remap,bench_cycles,4331
 hzc_remap,bench_latency_max_cycles,14
 hzc_remap,bench_prims_per_kcycle,750
-hzc_remap,cell_area_um2,788.705
+hzc_remap,cell_area_um2,798.853
 hzc_remap,core_area_um2,2985.52
 hzc_remap,die_area_um2,3317.01
 hzc_remap,excepted_endpoints,0
 hzc_remap,exceptions,2
-hzc_remap,hold_slack_ns,0.010197
+hzc_remap,hold_slack_ns,0.009703
 hzc_remap,period_ns,0.892
-hzc_remap,power_mw,24.6364
-hzc_remap,setup_slack_ns,0.029932
+hzc_remap,power_mw,24.6658
+hzc_remap,setup_slack_ns,0.035718
 hzc_remap,synth_cells,4203
 hzc_remap,timed_endpoints,6262
-hzc_remap,wire_length_um,42181.6
+hzc_remap,wire_length_um,43110.3
 hzc_slice,bench_cycles,4331
 hzc_slice,bench_latency_max_cycles,14
 hzc_slice,bench_prims_per_kcycle,750
-hzc_slice,cell_area_um2,877.833
+hzc_slice,cell_area_um2,868.618
 hzc_slice,core_area_um2,11942.1
 hzc_slice,die_area_um2,12424.7
 hzc_slice,excepted_endpoints,0
 hzc_slice,exceptions,2
-hzc_slice,hold_slack_ns,0.007912
+hzc_slice,hold_slack_ns,0.010211
 hzc_slice,period_ns,0.892
-hzc_slice,power_mw,34.1491
-hzc_slice,setup_slack_ns,0.023588
+hzc_slice,power_mw,34.1367
+hzc_slice,setup_slack_ns,0.018495
 hzc_slice,synth_cells,5537
 hzc_slice,timed_endpoints,4395
-hzc_slice,wire_length_um,81831.8
+hzc_slice,wire_length_um,80979.1
 hzc_top,bench_cycles,4331
 hzc_top,bench_latency_max_cycles,14
 hzc_top,bench_prims_per_kcycle,750
-hzc_top,cell_area_um2,1661.11
+hzc_top,cell_area_um2,1680.86
 hzc_top,core_area_um2,64156.4
 hzc_top,die_area_um2,65428.8
 hzc_top,excepted_endpoints,863
 hzc_top,exceptions,15
-hzc_top,hold_slack_ns,0.007355
+hzc_top,hold_slack_ns,0.007558
 hzc_top,max_delays_ns,10.892
 hzc_top,period_ns,0.892
-hzc_top,power_mw,164.591
-hzc_top,setup_slack_ns,0.049065
+hzc_top,power_mw,164.522
+hzc_top,setup_slack_ns,0.013869
 hzc_top,synth_cells,5497
 hzc_top,timed_endpoints,11553
-hzc_top,wire_length_um,145609
+hzc_top,wire_length_um,148402
