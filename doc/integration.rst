@@ -620,6 +620,47 @@ the setup phase. Index:
      - R
      - core
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells for a fix in the metal and via
+layers alone: 12 groups in each slice, 4 in the remap and 21 in the top's
+channels, 73 in the whole design (run: *Spare cells*). A group holds two
+``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1`` and an ``OAI21x1``, two
+``INVx2``, a ``BUFx4``, an ``XOR2x1`` and an ``XNOR2x1`` (all LVT), an
+``SDFHx1`` scan flop, a ``DFFASRHQNx1`` flop with asynchronous set and reset,
+two ``HB1xp67`` delay cells, and its own ``TIELOx1`` and ``TIEHIx1`` (RVT). The
+specification (spare cells) gives the reasons and the sizing.
+
+No placed logic cell lies more than 35 um (slice) or 50 um (remap, top) from
+the centre of a group, Manhattan distance. The spare cell report of each level
+(``runs/hzc_slice_spares.rst``, ``runs/hzc_remap_spares.rst`` and
+``runs/hzc_top_spares.rst``) lists the groups with their centres in the
+level's own coordinates, and the pictures beside them show where they are.
+All five partitions are placed R0, so in the top a partition's groups lie at
+its origin plus those coordinates (``u_remap`` at 8.208, 10.8 um and
+``u_slice0`` to ``u_slice3`` at x = 39.744, 141.264, 242.784 and 344.304 um,
+y = 10.8 um).
+
+The cells of group N are named ``spare_gNNN_<cell>_<k>`` (for example
+``spare_g007_nand2x1_1``). Their inputs are on the group's nets
+``spare_gNNN_low`` and ``spare_gNNN_high``, and their outputs are open.
+Only ``SETN`` of the ``DFFASRHQNx1`` is on the high net, so that flop is held
+in reset. Both flops have their clock and data tied low and are on no scan
+chain.
+
+An ECO takes a spare by cutting its inputs off the tie net, wiring them and
+its output into the changed logic, and routing those nets again. With the
+router, that is an incremental global route, the pin changes, removal of the
+wires of every net whose pins changed, the end of the incremental route and a
+detailed route, on the final database. A new register takes the ``SDFHx1``,
+with its clock from the nearest leaf of the clock tree, a synchronous reset
+through a spare ``NOR2x1`` as in the design's own registers, and its scan
+input and output spliced into the chain between two neighbouring flops. Its
+hold then needs checking at FF, and the group's ``HB1xp67`` cells serve for
+that. A spare in a partition is reached through the partition's own layout,
+and the partition's views must be written again for the top.
+
 Known limits
 ------------
 

@@ -146,6 +146,7 @@ PATTERNS = [
     ("derated", r"derated_macros (\d+) instances (\d+)"),
     ("slack", r"(setup|hold) (\S+) misses (\d+)"),
     ("untimed", r"(unclocked|unconstrained) (\S+) (\d+)"),
+    ("spare", r"spare_unclocked (\S+) (\d+)"),
     ("boundary", r"boundary (\S+) (\S+) (input|output) (\d+) "
                  r"(?:none - -|(\S+) (\S+) (\S+)) (?:none - -|(\S+) (\S+) (\S+))"),
     ("arrival", r"arrival (clk|pclk) (\S+) (\d+) (\S+) (\S+) (\S+)"),
@@ -165,8 +166,8 @@ def number(text, path):
 def parse(path):
     if not os.path.isfile(path):
         raise Failure(f"{path}: no report")
-    report = {"reference": {}, "unclocked": {}, "unconstrained": {}, "boundary": [], "arrival": {},
-              "port_registers": {}}
+    report = {"reference": {}, "unclocked": {}, "unconstrained": {}, "spare_unclocked": {}, "boundary": [],
+              "arrival": {}, "port_registers": {}}
     with open(path) as handle:
         lines = handle.read().splitlines()
     for line in lines:
@@ -196,6 +197,8 @@ def parse(path):
             report[values[0]] = (number(values[1], path), int(values[2]))
         elif kind == "untimed":
             report[values[0]][values[1]] = int(values[2])
+        elif kind == "spare":
+            report["spare_unclocked"][values[0]] = int(values[1])
         elif kind == "boundary":
             setup = None if values[4] is None else number(values[4], path)
             hold = None if values[7] is None else number(values[7], path)
@@ -214,7 +217,7 @@ def parse(path):
             report["end"] = True
     missing = [key for key in ("session", "period", "unloaded", "derated", "setup", "hold", "window", "end")
                if key not in report]
-    missing += [f"{key} count of {level}" for key in ("unclocked", "unconstrained")
+    missing += [f"{key} count of {level}" for key in ("unclocked", "unconstrained", "spare_unclocked")
                 for level in ["top"] + PARTITIONS if level not in report[key]]
     missing += [f"reference {clock}" for clock in ("clk", "pclk") if clock not in report["reference"]]
     missing += [f"arrival of {level}" for level in ["top"] + PARTITIONS if ("clk", level) not in report["arrival"]]
@@ -318,6 +321,10 @@ def write_rst(path, args, runs, reports, joined, unread, problems, failures, wor
     if done and all(not any(reports[s]["unclocked"].values()) and not any(reports[s]["unconstrained"].values())
                     for s in done):
         text += " Every register has a clock and every endpoint is constrained."
+    if done:
+        spares = max(sum(reports[s]["spare_unclocked"].values()) for s in done)
+        text += (f" The {spares} clock pins of the spare flops, which are tied low, are counted apart in every "
+                 f"session and are no miss.")
     lines += [text, ""]
 
     rows = []

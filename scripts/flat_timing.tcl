@@ -278,12 +278,24 @@ dict for {section names} $listed {
   foreach instance $partitions {
     dict set levels $instance 0
   }
+  set spares $levels
   foreach name $names {
     set level [lindex [split $name /] 0]
-    dict incr levels [expr {[dict exists $levels $level] ? $level : "top"}]
+    set level [expr {[dict exists $levels $level] ? $level : "top"}]
+    # Spare flops have their clock tied low, and are counted apart
+    if {$section eq "unclocked" && [string match spare_g* [lindex [split $name /] end-1]]} {
+      dict incr spares $level
+    } else {
+      dict incr levels $level
+    }
   }
   dict for {level count} $levels {
     puts $report "$section $level $count"
+  }
+  if {$section eq "unclocked"} {
+    dict for {level count} $spares {
+      puts $report "spare_unclocked $level $count"
+    }
   }
 }
 

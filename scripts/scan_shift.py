@@ -464,7 +464,9 @@ def trace_level(level, netlists, model_files, orders):
             compare_order(module_name, chain, segment["own"], written[chain], orders[module_name])
     for module_name in {name for name, _ in tracer.segments}:
         view = tracer.view(module_name)
-        flops = {instance for instance, cell in view.cells.items() if SCAN_FLOP.match(cell)}
+        # Spare flops are placed after stitching and stay off the chains
+        flops = {instance for instance, cell in view.cells.items()
+                 if SCAN_FLOP.match(cell) and not instance.startswith("spare_g")}
         chained = [flop for (name, _), segment in tracer.segments.items() if name == module_name
                    for flop in segment["own"]]
         missing = sorted(flops - set(chained))

@@ -371,6 +371,16 @@ if {[llength $block_pins] > 0} {
   $branch setLocation [$port_box xMin] [expr {[[$block getCoreArea] yMin] + 2 * [$block getDbUnitsPerMicron]}]
   $branch setPlacementStatus PLACED
   build_tree $block $branch_net $block_pins 2 $tree_buffer 0 scan_en_partition_tree
+
+  # Placement repair otherwise rebuffers the whole scan_en network as one and hangs the partition
+  # pins on the registers' tree again, up to 13 buffers deep, which took 497 ps of the slice's
+  # 480 ps budget. The branch is kept as built.
+  foreach inst [$block getInsts] {
+    if {[string match scan_en_partition* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+  }
 }
 utl::info FLW 737 "scan_en drives [llength $order] scan enables through a buffer tree"
 
