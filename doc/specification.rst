@@ -708,7 +708,7 @@ Every input is tied to the group's ``TIELOx1``, except the ``SETN`` pin of
 and every spare has a known output. Outputs are left open. The gates, the ties
 and the two tie nets are marked don't-touch, so no repair step removes, resizes
 or buffers them. The two flops are not marked, because the clock tree builder
-stops on a don't-touch flop. Their clock pins are tied low, so the tree builder
+can stop on a don't-touch flop (not tried here). Their clock pins are tied low, so the tree builder
 finds no sink there, and no timing path starts or ends at them, which leaves
 repair nothing to change. The spare flops are not on the scan chains, because
 the chains are stitched before the spares are placed.
