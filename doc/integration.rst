@@ -3,7 +3,7 @@ Grebe-HZC integration
 
 This page is for the team that places Grebe-HZC (``hzc_top``) in the GPU. It
 gives the outline, the pins, the clocks, resets, scan and power, the port
-budgets and the known limits of release 1.0.
+budgets, the spare cells and the known limits of release 1.1.
 What the ports and registers do is specified in the interface document
 (*Grebe-HZC interface*). Every figure names the run that made it; the runs are
 listed by title at the end with their files.
@@ -28,7 +28,7 @@ Outline
      - signals on M2 to M7, supply mesh on M8 and M9, supply pins on M9;
        the partitions use M1 to M6 beneath themselves
    * - source
-     - final DEF of the top in *Release 1.0* (SHA-256 ``87019ff80d5b...``,
+     - final DEF of the top in *Release 1.1* (SHA-256 ``cd95b5916aff...``,
        the DEF that the top's sign-off run read)
 
 Pins
@@ -200,66 +200,67 @@ parasitics of the release's sign-off runs.
    * - ``clk``
      - SS
      - 5,640
-     - 402.9
-     - 420.5
-     - 440.0
-     - 37.1
-     - 15.5
-     - 420.8
+     - 380.1
+     - 402.2
+     - 424.7
+     - 44.6
+     - 26.3
+     - 396.9
    * - ``clk``
      - TT
      - 5,640
+     - 278.4
      - 296.1
-     - 309.6
-     - 325.1
-     - 29.0
-     - 12.3
-     - 309.7
+     - 315.6
+     - 37.2
+     - 22.3
+     - 292.2
    * - ``clk``
      - FF
      - 5,640
-     - 234.7
-     - 246.1
-     - 259.2
-     - 24.5
-     - 10.7
-     - 246.1
+     - 219.1
+     - 235.3
+     - 253.4
+     - 34.3
+     - 19.9
+     - 232.0
    * - ``pclk``
      - SS
      - 122
-     - 225.9
-     - 227.6
-     - 229.5
-     - 3.6
+     - 218.8
+     - 225.2
+     - 229.2
+     - 10.4
      - top only
-     - 227.6
+     - 225.2
    * - ``pclk``
      - TT
      - 122
-     - 165.5
-     - 169.6
-     - 173.6
-     - 8.1
+     - 159.8
+     - 167.1
+     - 170.8
+     - 11.0
      - top only
-     - 169.6
+     - 167.1
    * - ``pclk``
      - FF
      - 122
-     - 131.0
-     - 136.2
-     - 141.8
-     - 10.8
+     - 126.0
+     - 133.8
+     - 137.9
+     - 11.9
      - top only
-     - 136.2
+     - 133.8
 
-Every partition's mean lies within 8.7 ps of the top's own mean at every
-corner, and every partition's port registers within 17.9 ps of it, inside the
-port window of 44.6 ps (*Flat timing*). The per-level figures are in *Clock
-insertion and skew*. The port budgets below count from the top's own mean
-(last column), so the GPU's registers at the ports should be clocked that long
-after the edge at the ``clk`` or ``pclk`` port. To the chip's tree the ``clk``
-port is a sink with an insertion delay of 420.8 ps (SS), 309.7 ps (TT) and
-246.1 ps (FF). A tree that clocks those registers earlier or later takes the
+Every partition's mean lies within 19.9 ps of the top's own mean at every
+corner (the remap is the latest), and every partition's port registers within
+27.3 ps of it, inside the port window of 44.6 ps (*Flat timing*). The per-level
+figures are in *Clock insertion and skew*. The port budgets below count from
+the top's own mean (last column), so the GPU's registers at the ports should be
+clocked that long after the edge at the ``clk`` or ``pclk`` port. To the chip's
+tree the ``clk``
+port is a sink with an insertion delay of 396.9 ps (SS), 292.2 ps (TT) and
+232.0 ps (FF). A tree that clocks those registers earlier or later takes the
 difference from the budgets.
 
 Resets
@@ -356,7 +357,7 @@ follows the last flop of its chain and may be unknown after reset; tie
 ``scan_en``, ``test_mode`` and ``scan_in`` low and leave ``scan_out``
 unobserved. Capture cycles and shift timing with delays were not simulated;
 shift timing is signed off in the sign-off runs' shift mode (*Release
-1.0*).
+1.1*).
 
 Power
 -----
@@ -424,7 +425,7 @@ top and 0.5% for each partition. Each level was analysed alone with ideal
 supplies: the partitions at their M6 supply pins, the top at the bump sites,
 drawing each partition's whole current at the strap over its centre. A cell in
 a partition sees the drop of the top and of its partition together (run:
-*Release 1.0*).
+*Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +450,7 @@ a partition sees the drop of the top and of its partition together (run:
 Power on the sustained workload (bench ``+test=workload``), at the typical
 corner in functional mode, with activity from a simulation without cell delays,
 so glitches are left out. The figures are those of the sign-off runs (run:
-*Release 1.0*; the totals are in the sign-off figures table). Each SRAM
+*Release 1.1*; the totals are in the sign-off figures table). Each SRAM
 counts with what its typical-only Liberty view states plus the specification's
 estimate for it (5 mW a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM
 part, over nine tenths of the total, is an estimate.
@@ -465,9 +466,9 @@ part, over nine tenths of the total, is an estimate.
      - in all
    * - ``hzc_slice``
      - 4
-     - 34.15 mW
+     - 34.14 mW
      - 32.64 mW: 12.64 + 20 (4 x 5)
-     - 136.60 mW
+     - 136.55 mW
    * - ``hzc_remap``
      - 1
      - 24.67 mW
@@ -475,14 +476,14 @@ part, over nine tenths of the total, is an estimate.
      - 24.67 mW
    * - top's own logic
      - 1
-     - 3.33 mW
+     - 3.59 mW
      - none
-     - 3.33 mW
+     - 3.59 mW
    * - ``hzc_top``
      -
      -
      - 153.29 mW
-     - 164.59 mW
+     - 164.81 mW
 
 Port budgets
 ------------
@@ -564,9 +565,9 @@ section *Top budgets*:
      - 892 and 10,000 to the synchronizer
      - no check
 
-For example, with the top's mean at 420.8 ps (SS), 309.7 ps (TT) and
-246.1 ps (FF) after the ``clk`` port's edge (see Clocks), a ``prim_data`` bit
-must reach its pin by 330 ps after that mean (750.8, 639.7 and 576.1 ps after
+For example, with the top's mean at 396.9 ps (SS), 292.2 ps (TT) and
+232.0 ps (FF) after the ``clk`` port's edge (see Clocks), a ``prim_data`` bit
+must reach its pin by 330 ps after that mean (726.9, 622.2 and 562.0 ps after
 the port's edge), and must not change before the mean itself.
 
 Slice (``hzc_slice``): one set of budgets for all four instances, counted from
@@ -670,16 +671,23 @@ Known limits
   the latency of 14 cycles (at most 16) hold for the stated pattern of the
   sustained workload: primitives of one window offered every cycle, one merge
   update every eighth cycle and ``verdict_ready`` always high (run: *Release
-  1.0*, bench ``+test=workload``). Primitives of more windows, markers,
+  1.1*, bench ``+test=workload``). Primitives of more windows, markers,
   clears, sweeps and verdict back-pressure lower it.
 - The SRAMs have typical views only. Every figure that rests on them is an
   estimate: timing into and out of the SRAMs (10% derate each way), the hold
   cells on their inputs, their power and the IR drop that this power causes.
 - Each level has one extraction for all corners; the corners differ by their
   libraries alone.
-- Hold margins are small: the top's worst hold slack is +7.4 ps at sign-off
-  (a primitive input of the remap), and flat timing gives +7.5 ps. Setup has
-  +49.1 ps at the top and +23.6 ps flat (runs: *Release 1.0*, *Flat timing*).
+- Hold margins are small: the top's worst hold slack is +12.3 ps at sign-off,
+  and flat timing gives +10.2 ps. Setup has +22.3 ps at the top (a primitive
+  input of the remap, whose inputs leave about 50 ps between setup and hold)
+  and +18.5 ps flat (runs: *Release 1.1*, *Flat timing*).
+- Two slice budgets are not kept by the top as built: it takes 579.0 ps of the
+  570 ps ``rst_n`` budget at ``u_slice2``, and gives 6.4 ps early after
+  ``res_nearer`` of ``u_slice2`` against the 10 ps minimum. Flat timing through
+  both passes (+80.6 ps setup, +50.5 ps hold), but a slice that used the whole
+  of either budget would not be covered (*Slice port budgets*, release run).
+- No ECO has been made with the spare cells yet.
 - DRC runs on sampled windows at each level. The release drew further windows
   until the draws added up to each die's window count, and found nothing, but
   draws may overlap (*DRC over the whole die*).
@@ -687,7 +695,7 @@ Known limits
 Runs
 ----
 
-The runs cited here are the run records *Release 1.0*, *Slice rebudget*,
+The runs cited here are the run records *Release 1.1*, *Spare cells*, *Slice rebudget*,
 *DRC over the whole die*, *Flat timing* and *Clock insertion and skew* in
 ``runs/``, together with the sign-off figures table, the scan shift summary,
 the reset simulation record and the layout figures, which ``make signoff``

@@ -792,14 +792,14 @@ fixed there, so that no later step moves it.
      - 4
      - 68
      - 8.4
-     - 790.5
+     - 790.4
      - 1.1%
    * - ``hzc_top``
      - 21
      - 357
      - 44.1
-     - 1,635.7
-     - 2.7%
+     - 1,680.8
+     - 2.6%
 
 With four slices the whole design holds 73 groups (1,241 spare cells). The
 remap needs only four groups to keep its logic within 50 um, which comes to

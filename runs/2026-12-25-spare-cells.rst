@@ -42,8 +42,8 @@ SS on the routed release 1.0 levels (``make path-slack``):
      - 520.7
      - 50
      - 21
-     - 44.1 um2, 2.7%
-     - 47.9 um
+     - 44.1 um2, 2.6%
+     - 47.6 um
 
 The share is the spare area over the level's logic cell area. The figures of
 the last two columns are those of the spare cell reports of the release run.
@@ -80,12 +80,12 @@ sign-off's, spares included; hold cells are the flow's final count.
      - 481 / 520
      - 24.64 / 24.67
    * - top
-     - +49.1 / TOPSETUP
-     - +7.4 / TOPHOLD
-     - 1.59% / TOPIR
-     - 1,661.1 / TOPAREA
+     - +49.1 / +22.3
+     - +7.4 / +12.3
+     - 1.21%, 1.59% / 1.21%, 1.59%
+     - 1,661.1 / 1,725.4
      - 2,491 / 2,511
-     - 164.6 / TOPPOWER
+     - 164.6 / 164.8
 
 The slice's worst setup path is still the bank read into the merge column
 (``u_bank2.u_ram`` to ``merge_word[20]``), 5 ps shorter after a different
@@ -132,6 +132,9 @@ What went wrong on the way
   tried and dropped: by the time of the hook the reset is already buffered,
   the branch caught one net with one pin, and the flow's setup fell to
   -53.9 ps.
+- The hold census of the released top gives the flow's hold slack over
+  sign-off's as +1.4 ps on average, +6.7 ps at the 99th percentile and
+  +13.7 ps at most (``u_slice0/cmd_zmin[3]``), inside the 18 ps margin.
 - Two budget misses remain and stand in ``signoff/pending``. The top takes
   579.0 ps of the 570 ps ``rst_n`` budget at ``u_slice2``, because repair
   rebuffers the synchronized reset with its register loads and leaves that

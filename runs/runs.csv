@@ -16,3 +16,8 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-release-1.0,hzc_slice,5537,653,688.8,24.4,95.472x130.140,52.8,6991,54.8,7.1,23.6,0.0,16.9,653,signoff,117.0,7.9,495,0,0.28,PASS
 2026-12-25-release-1.0,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5479,62.7,4.0,31.9,0.0,29.5,1069,signoff,168.1,10.1,481,0,0.47,PASS
 2026-12-25-release-1.0,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,12415,85.5,10.2,49.1,0.0,31.8,2075,signoff,231.9,7.4,2491,0,1.59,PASS
+2026-12-25-spare-cells-first-top,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,,,,21.5,0.0,,2075,signoff timing,,-0.6,2277,,,FAIL slack
+2026-12-25-spare-cells-margin-18,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,,,,13.9,0.0,26.3,2075,signoff,246.0,7.6,2290,0,,FAIL levels
+2026-12-25-release-1.1,hzc_slice,5537,653,688.8,24.4,95.472x130.140,52.8,6603,54.8,12.3,18.5,0.0,16.1,653,signoff,117.0,10.2,495,0,0.28,PASS
+2026-12-25-release-1.1,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5511,63.0,4.0,35.7,0.0,26.5,1069,signoff,170.4,9.7,520,0,0.47,PASS
+2026-12-25-release-1.1,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,12663,85.6,11.5,22.3,0.0,50.7,2075,signoff,228.3,12.3,2511,0,1.59,PASS
