@@ -648,6 +648,13 @@ after the pin (late), or the hold uncertainty less the time that it needs
 before the pin (early). The slice rebudget run record gives the flat slack of each group before and
 after.
 
+The top of release 1.1, laid out again with its spare cells, keeps these
+budgets but two. It takes 579.0 ps of the 570 ps ``rst_n`` budget and gives
+6.4 ps early after ``res_nearer`` against the 10 ps minimum, both at
+``u_slice2``, while flat timing through them keeps +80.6 ps of setup and
++50.5 ps of hold (release run). The 45 ps margin was not enough for a top laid
+out again, and both misses stand open.
+
 
 Spare cells
 -----------
