@@ -425,8 +425,84 @@ foreach instance $partitions {
 # them. Inputs take the latest arrival at a load inside and the earliest at
 # the driver outside; outputs the earliest setup requirement at the driver
 # inside and the latest hold requirement at a load outside.
-set context [open $out/context.tsv w]
-puts $context [join {instance pin direction late_mean early_mean arrival_max arrival_min required_max required_min} "\t"]
+# The first four figures count every clock and every endpoint. The clk_
+# columns count only paths launched (inputs) or captured (outputs) by clk,
+# and outputs only paths that end outside every partition, since a path into
+# another partition is judged at that partition's input. partition_ends
+# counts the clk endpoints inside a partition that an output reaches.
+
+# Launch clock of a path, from its tag such as "12 default ^max clk ^ clk_src
+# clk ...". No other accessor gives it. Clock network and unclocked paths give
+# an empty name, and a tag we cannot read ends the session.
+proc launch_clock {path} {
+  set tag [$path tag]
+  if {![regexp {^\d+ \S+ [\^v](?:max|min) (?:unclocked|(\S+) [\^v]( \(clock prop\))?)(?: |$)} $tag \
+        -> clock network]} {
+    fail "cannot read the launch clock of the path tag '$tag'"
+  }
+  expr {$network eq "" ? $clock : ""}
+}
+
+proc clk_arrival {leaf side} {
+  set found ""
+  foreach vertex [$leaf vertices] {
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[launch_clock $path] ne "clk"} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+          set found $time
+        }
+      }
+      $paths finish
+    }
+  }
+  return $found
+}
+
+# Required time at one of the given leaf pins over the clk paths through an
+# output, with the endpoints inside partitions counted apart. Each edge at the
+# pin is searched on its own, because an endpoint keeps only its worst path.
+proc clk_required {pin leaves side partitions} {
+  set found ""
+  set inside {}
+  foreach edge {rise fall} {
+    set ends [find_timing_paths -${edge}_through $pin -to [get_clocks clk] -path_delay $side \
+                -group_path_count 1000000 -endpoint_path_count 1]
+    foreach end $ends {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      if {[lindex [split $endpoint /] 0] in $partitions} {
+        dict set inside $endpoint 1
+        continue
+      }
+      set slack [get_property $end slack]
+      set crossed 0
+      foreach point [get_property $end points] {
+        if {[get_full_name [get_property $point pin]] ni $leaves} continue
+        set crossed 1
+        set arrival [get_property $point arrival]
+        set time [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+        if {$found eq "" || ($side eq "max" ? $time < $found : $time > $found)} {
+          set found $time
+        }
+      }
+      if {!$crossed} {
+        fail "the $side path through [get_full_name $pin] to $endpoint passes none of [join $leaves { }]"
+      }
+    }
+  }
+  return [list $found [dict size $inside]]
+}
+
+proc tenth {value} {
+  expr {$value eq "" ? "-" : [format %.1f $value]}
+}
+
+# All vertex figures are read before the first search of this section,
+# because a search with -through leaves its own paths on the vertices.
+set rows {}
 foreach instance $partitions {
   set late {}
   set early {}
@@ -456,6 +532,10 @@ foreach instance $partitions {
     set arrival_min ""
     set required_max ""
     set required_min ""
+    set clk_arrival_max ""
+    set clk_arrival_min ""
+    set drivers {}
+    set loads {}
     foreach leaf $inside {
       foreach edge {rise fall} {
         set arrival [get_property $leaf arrival_max_$edge]
@@ -468,6 +548,13 @@ foreach instance $partitions {
           set required [expr {$arrival + $slack}]
           if {$required_max eq "" || $required < $required_max} { set required_max $required }
         }
+      }
+      if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
+        set time [clk_arrival $leaf max]
+        if {$time ne "" && ($clk_arrival_max eq "" || $time > $clk_arrival_max)} { set clk_arrival_max $time }
+      }
+      if {[get_property $leaf direction] eq "output"} {
+        lappend drivers [get_full_name $leaf]
       }
     }
     foreach leaf $outside {
@@ -483,13 +570,37 @@ foreach instance $partitions {
           if {$required_min eq "" || $required > $required_min} { set required_min $required }
         }
       }
+      if {$direction eq "input" && [get_property $leaf direction] eq "output"} {
+        set time [clk_arrival $leaf min]
+        if {$time ne "" && ($clk_arrival_min eq "" || $time < $clk_arrival_min)} { set clk_arrival_min $time }
+      }
+      if {[get_property $leaf direction] eq "input"} {
+        lappend loads [get_full_name $leaf]
+      }
     }
     set fields [list $instance [lindex [split $name /] end] $direction [format %.1f $late_mean] [format %.1f $early_mean]]
-    foreach value [list $arrival_max $arrival_min $required_max $required_min] {
-      lappend fields [expr {$value eq "" ? "-" : [format %.1f $value]}]
+    foreach value [list $arrival_max $arrival_min $required_max $required_min $clk_arrival_max $clk_arrival_min] {
+      lappend fields [tenth $value]
     }
-    puts $context [join $fields "\t"]
+    lappend rows [list $pin $direction $drivers $loads $fields]
   }
+}
+
+# Outputs through their paths
+set context [open $out/context.tsv w]
+puts $context [join {instance pin direction late_mean early_mean arrival_max arrival_min required_max required_min
+                     clk_arrival_max clk_arrival_min clk_required_max clk_required_min
+                     partition_ends_max partition_ends_min} "\t"]
+foreach row $rows {
+  lassign $row pin direction drivers loads fields
+  if {$direction eq "output"} {
+    lassign [clk_required $pin $drivers max $partitions] required_max ends_max
+    lassign [clk_required $pin $loads min $partitions] required_min ends_min
+    lappend fields [tenth $required_max] [tenth $required_min] $ends_max $ends_min
+  } else {
+    lappend fields - - - -
+  }
+  puts $context [join $fields "\t"]
 }
 close $context
 
