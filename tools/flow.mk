@@ -22,8 +22,9 @@ tools-present:
 	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@test -d $(FLOW_HOME) || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
 
-# The router's own settings of a level, sourced after its floorplan
+# The router's own settings of a level, sourced after its floorplan and before its clock tree
 PNR_SETTINGS_hzc_top = $(CURDIR)/tools/pnr_top.tcl
+PNR_LATE_SETTINGS_hzc_top = $(CURDIR)/tools/pnr_top_route.tcl
 
 # Partition views are written by laypnr outside the stock flow
 PNR_CMD = $(PNR_EXE) -threads $(THREADS) -exit
