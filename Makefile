@@ -47,13 +47,15 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
   PROJECT_DIR=$(CURDIR) BUILD_DIR=$(BUILD_DIR) HZC_SDC=$(abspath $(SDC_$(1))) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS) HZC_TOOL_SETTINGS=$(PNR_SETTINGS_$(1)) \
+  HZC_TOOL_LATE_SETTINGS=$(PNR_LATE_SETTINGS_$(1)) \
   -o $(abspath $(call results,$(1)))/1_2_yosys.v -o $(abspath $(call results,$(1)))/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS := flow/common.mk \
   $(addprefix flow/scripts/,macro_place.tcl pins.tcl scan_swap.tcl tapcell.tcl)
 PLACE_HOOKS := flow/spares.mk \
-  $(addprefix flow/scripts/,global_place_hooks.tcl scan_stitch.tcl spare_cells.tcl place_report.tcl)
+  $(addprefix flow/scripts/,global_place_hooks.tcl scan_stitch.tcl spare_cells.tcl place_report.tcl \
+    partition_branches.tcl budget_report.tcl)
 
 .PHONY: all sizes synth floorplan place check ci-flow clean
 all: place
@@ -115,11 +117,25 @@ include tools/sim.mk
 
 # Each level's own grid, and the top's clock and final-report hooks
 $(foreach level,$(BOXES_hzc_top),$(call results,$(level))/2_floorplan.odb): flow/scripts/pdn.tcl
-$(call results,hzc_top)/2_floorplan.odb: flow/scripts/pdn_top.tcl
+$(call results,hzc_top)/2_floorplan.odb: flow/scripts/pdn_top.tcl $(PNR_SETTINGS_hzc_top)
 
-# The top takes the routed partitions by their views
-$(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top)
-$(call results,hzc_top)/4_cts.odb: flow/scripts/partition_clocks.tcl
+# The top takes the routed partitions by their views, and its flow times their ports by budget
+# views, whose arcs are the port budgets of each partition's sign-off configuration
+include flow/budget.mk
+BUDGET_VIEWS := $(foreach level,$(BOXES_hzc_top),$(foreach corner,slow fast,$(BUILD)/hzc_top/budget/$(level)_$(corner).lib))
+$(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top) $(BUDGET_VIEWS)
+
+$(BUILD)/hzc_top/budget/%.lib: $(LEFS_hzc_top) scripts/budget_views.py scripts/port_budgets.py $(SDC_hzc_top) flow/budget.mk \
+    $(foreach level,$(BOXES_hzc_top),signoff/$(level).toml)
+	mkdir -p $(@D)
+	level=$$(echo $* | sed 's/_[a-z]*$$//'); \
+	python3 scripts/budget_views.py --lib $(BUILD)/$$level/views/$*.lib \
+	  --clock $(BUILD)/$$level/views/$*_clock.txt --config signoff/$$level.toml --sdc $(SDC_hzc_top) \
+	  --margin-late $(BUDGET_VIEW_MARGIN_LATE) --margin-early $(BUDGET_VIEW_MARGIN_EARLY) \
+	  --real '$(BUDGET_VIEW_REAL)' --side $(if $(filter %_slow,$*),late,early) \
+	  --out $@ --table $(BUILD)/hzc_top/budget/$$level.tsv
+
+$(call results,hzc_top)/4_cts.odb: flow/scripts/partition_clocks.tcl $(PNR_LATE_SETTINGS_hzc_top)
 $(call results,hzc_top)/5_route.odb: flow/scripts/hold_eco.tcl
 $(BUILD)/hzc_top/final.def: flow/scripts/final_rc.tcl $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/final.gds)
 
@@ -163,7 +179,7 @@ ci: tools-present sim ci-flow place check spare-report-placed $(foreach level,$(
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
 # top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our
 # own checks. Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing slice-budget clock-report hold-census \
+SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing partition-budget clock-report hold-census \
   spare-report spare-pictures
 
 .PHONY: signoff bumps
@@ -187,7 +203,7 @@ PARTITIONS := hzc_slice hzc_remap
 late = $(call orfs,$(1)) HZC_LATE=1
 CTS_HOOKS := $(addprefix flow/scripts/,clock_prepare.tcl clock_repair.tcl)
 ROUTE_HOOKS := flow/scripts/route_report.tcl
-FINAL_HOOKS := flow/scripts/final_summary.tcl
+FINAL_HOOKS := flow/scripts/final_summary.tcl flow/scripts/budget_report.tcl
 
 define late_rules
 .PHONY: cts-$(1) grt-$(1) route-$(1) gds-$(1) picture-routed-$(1)
@@ -395,18 +411,41 @@ flat-timing-bad: flat-timing-placed
 	grep 'FLAT FAILED: SS func: the SDC derates 2 of the 3 typical-only macros' $(FLAT_BAD)/misses.log
 	grep 'FLAT FAILED: SS func: 40 unconstrained endpoints in u_slice1' $(FLAT_BAD)/misses.log
 
-# The slice's budgets against its four contexts in the last flat timing run: the top's part of
-# every port group must stay inside the budget, and a budget 100 ps too tight must fail
-.PHONY: slice-budget slice-budget-bad
-slice-budget:
-	python3 scripts/slice_budget.py --before $(FLAT_DIR) --before-config signoff/hzc_slice.toml \
-	  --after $(FLAT_DIR) --after-config signoff/hzc_slice.toml --report $(BUILD)/slice_budget.rst
+# The partitions' port budgets against their contexts in the last flat timing run: the top's part
+# of every port group must keep each budget by the stated margins. A slice budget 100 ps too tight
+# on res, a remap budget too tight on cfg and a cut line in a copy of the SS context must each fail.
+# The margins come from the flow's estimates against flat timing on the routed tops of release 1.2.
+# Within 50 ps of a budget's edge the flow read every group later (late) or earlier (early) than
+# flat timing, by 4 to 33 ps, and further from the edge up to 17.6 ps the other way (res late,
+# 144 ps inside). 10 ps is kept on both sides.
+BUDGET_MARGIN_LATE ?= 10
+BUDGET_MARGIN_EARLY ?= 10
+BUDGET_BAD := $(BUILD)/partition_budget_bad
+budget_run = python3 scripts/partition_budget.py --flat $(1) --sdc constraints/hzc_top_func.sdc \
+  --level hzc_slice $(2) u_slice0,u_slice1,u_slice2,u_slice3 --level hzc_remap $(3) u_remap \
+  --margin-late $(BUDGET_MARGIN_LATE) --margin-early $(BUDGET_MARGIN_EARLY)
 
-slice-budget-bad:
-	! python3 scripts/slice_budget.py --before $(FLAT_DIR) --before-config signoff/hzc_slice.toml \
-	  --after $(FLAT_DIR) --after-config tests/cases/slice_budget_tight.toml \
-	  --report $(BUILD)/slice_budget_bad.rst > $(BUILD)/slice_budget_bad.log
-	grep "BUDGET FAILED: res: the top takes .* over the 585 ps budget" $(BUILD)/slice_budget_bad.log
+.PHONY: partition-budget partition-budget-bad
+partition-budget:
+	$(call budget_run,$(FLAT_DIR),signoff/hzc_slice.toml,signoff/hzc_remap.toml) \
+	  --report $(BUILD)/partition_budget.rst
+
+partition-budget-bad:
+	rm -rf $(BUDGET_BAD)
+	mkdir -p $(BUDGET_BAD)/cut_line/SS_func
+	! $(call budget_run,$(FLAT_DIR),tests/cases/partition_budget_slice_tight.toml,signoff/hzc_remap.toml) \
+	  --report $(BUDGET_BAD)/slice_tight.rst > $(BUDGET_BAD)/slice_tight.log
+	grep "BUDGET FAILED: hzc_slice res: output late part .* over 585 ps" $(BUDGET_BAD)/slice_tight.log
+	! $(call budget_run,$(FLAT_DIR),signoff/hzc_slice.toml,tests/cases/partition_budget_remap_tight.toml) \
+	  --report $(BUDGET_BAD)/remap_tight.rst > $(BUDGET_BAD)/remap_tight.log
+	grep "BUDGET FAILED: hzc_remap cfg: output late part .* over 335 ps" $(BUDGET_BAD)/remap_tight.log
+	cp $(FLAT_DIR)/SS_func/report.txt $(BUDGET_BAD)/cut_line/SS_func/
+	awk -f tests/cases/partition_budget_cut_line.awk $(FLAT_DIR)/SS_func/context.tsv \
+	  > $(BUDGET_BAD)/cut_line/SS_func/context.tsv
+	ln -s $(abspath $(FLAT_DIR))/FF_func $(abspath $(FLAT_DIR))/FF_shift $(BUDGET_BAD)/cut_line/
+	! $(call budget_run,$(BUDGET_BAD)/cut_line,signoff/hzc_slice.toml,signoff/hzc_remap.toml) \
+	  --report $(BUDGET_BAD)/cut_line.rst > $(BUDGET_BAD)/cut_line.log
+	grep "BUDGET FAILED: .*/SS_func/context.tsv: line 40: unparsed line" $(BUDGET_BAD)/cut_line.log
 
 # Hold cells of each level's final netlist: the endpoints they protect, the share that is margin
 # at FF, and the flow's hold slack against sign-off's on the same netlist. Paths take {level}, and

@@ -2,11 +2,16 @@
 export DESIGN_NAME = hzc_top
 include $(PROJECT_DIR)/flow/common.mk
 
-# Routed partitions by their views, one Liberty file a corner
+# Routed partitions by their LEF, and timed by budget views: each port arc is the partition's
+# budget for that port, so that every stage repairs the top to the budgets and not to the views'
+# looser arcs. Flat timing then checks the real views' arcs.
 HZC_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/$(level)/views/$(level)$(1))
+HZC_BUDGET_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/hzc_top/budget/$(level)$(1))
 export ADDITIONAL_LEFS = $(call HZC_VIEWS,.lef)
-export ADDITIONAL_LIBS = $(call HZC_VIEWS,_slow.lib)
-export HZC_FAST_LIBS = $(call HZC_VIEWS,_fast.lib)
+export ADDITIONAL_LIBS = $(call HZC_BUDGET_VIEWS,_slow.lib)
+export HZC_FAST_LIBS = $(call HZC_BUDGET_VIEWS,_fast.lib)
+export HZC_BUDGET_TABLES = $(call HZC_BUDGET_VIEWS,.tsv)
+export HZC_CLOCK_MEANS = $(call HZC_VIEWS,_slow_clock.txt) $(call HZC_VIEWS,_fast_clock.txt)
 export ADDITIONAL_GDS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/$(level)/final.gds)
 export HZC_PARTITIONS = hzc_remap hzc_slice
 export HZC_CLOCK_PORTS = clk pclk
@@ -25,6 +30,11 @@ export PDN_TCL = $(HZC_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
+# The partitions' rst_n pins share the top's synchronized reset, which repair otherwise buffers as
+# one net with its 375 loads in the top
+export HZC_BRANCH_PINS = rst_n
+export HZC_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
+
 # Clock tree onward. With the remap's feed repeated, a top repaired to 20 ps on estimated wires
 # kept 13.5 ps at sign-off, and the flow's final hold slack exceeded sign-off's by 7.0 ps at the
 # 99th percentile of endpoints (hold cell census of the trial run with these margins).
@@ -39,13 +49,17 @@ export HZC_CLOCK_FEED_SPACING = 90
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
 export HZC_ECO_HOLD_MARGIN = 18
-export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
-# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. The
-# flow's setup slack on that top was about 10 ps under sign-off's, so 5 ps kept is enough.
-export HZC_ECO_HOLD_STEP = 17
-export HZC_ECO_SETUP_STEP = 36
-export HZC_ECO_SETUP_KEEP = 5
+# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. Timed
+# by budget views, the flow reads a partition input's late part 20 to 57 ps over flat timing's, and
+# the step's own extraction reads about 12 ps less setup again. The remap's primitive inputs are the
+# only ones short of hold after routing, and their budget leaves about 70 ps between the corners:
+# one HB1xp67 there left flat timing 7 ps early and 28 ps late, so they take one HB2xp67, paid for
+# down to -35 ps of the step's setup slack (about 10 ps inside the budget in flat timing).
+export HZC_ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
+export HZC_ECO_HOLD_STEP = 25
+export HZC_ECO_SETUP_STEP = 50
+export HZC_ECO_SETUP_KEEP = -35
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl

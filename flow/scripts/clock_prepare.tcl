@@ -1,5 +1,10 @@
 # Before the clock tree: the SRAM clock pins taken off the clock
 
+# The router's own settings for this level from here on, if any
+if {[info exists ::env(HZC_TOOL_LATE_SETTINGS)] && $::env(HZC_TOOL_LATE_SETTINGS) ne ""} {
+  source $::env(HZC_TOOL_LATE_SETTINGS)
+}
+
 # The tree builder would give the SRAMs a macro tree of their own, clocked far from the flops.
 # Their clock pins come off the net here and go back onto a leaf of the register tree afterwards.
 set ::hzc_macro_clocks {}

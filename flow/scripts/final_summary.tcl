@@ -35,6 +35,12 @@ dict for {kind count} $counts {
 close $summary
 puts [exec cat $::env(HZC_OUT)/final_timing.txt]
 
+# Partition budgets at the top
+if {[info exists ::env(HZC_BUDGET_TABLES)]} {
+  source $::env(HZC_SCRIPTS)/budget_report.tcl
+  budget_report routed
+}
+
 set reports $::env(REPORTS_DIR)
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \

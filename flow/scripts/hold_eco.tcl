@@ -34,8 +34,10 @@ proc short_inputs {block margin} {
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       if {[sta::is_clock $pin]} continue
       set slack [get_property $pin slack_min]
-      if {$slack < $margin} {
+      if {$slack < $margin && ![[$iterm getNet] isDoNotTouch]} {
         lappend found [list $iterm $pin $slack]
+      } elseif {$slack < $margin} {
+        lappend ::kept_inputs [list [get_full_name $pin] $slack]
       }
     }
   }
@@ -50,8 +52,14 @@ set hold_step $::env(HZC_ECO_HOLD_STEP)
 set setup_step $::env(HZC_ECO_SETUP_STEP)
 set setup_keep $::env(HZC_ECO_SETUP_KEEP)
 set report [open $::env(HZC_OUT)/hold_eco.txt w]
+set ::kept_inputs {}
 set short [short_inputs $block $margin]
 puts $report "inputs under [format %.1f $margin] ps of hold at routing: [llength $short]"
+
+# Branches kept as built, such as the partitions' scan_en and rst_n, take no delay cells
+foreach entry $::kept_inputs {
+  puts $report [format "%s hold %.1f ps on a net kept as built, no delay cells" {*}$entry]
+}
 if {[llength $short] > 0} {
   global_route -start_incremental
   unset_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]

@@ -76,14 +76,34 @@ proc view_of {master libs} {
   utl::error FLW 762 "no timing view of $master among $libs"
 }
 
+# Mean clock arrival at a partition's registers past its clock pin, from its view sessions
+proc clock_mean {master corner key} {
+  foreach file $::env(HZC_CLOCK_MEANS) {
+    if {[file tail $file] ne "${master}_${corner}_clock.txt"} continue
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^$key (\\S+)$" $text -> value]} {
+      utl::error FLW 763 "no $key in $file"
+    }
+    return $value
+  }
+  utl::error FLW 764 "no clock arrival file of $master at $corner among $::env(HZC_CLOCK_MEANS)"
+}
+
+# The partition's registers count at their mean, as its port budgets do. The views' clock tree
+# paths give the latest and the earliest register, which set the partition early at the slow corner
+# and late at the fast one by half their spread, and only their change with the pin's slew is taken.
 proc partition_arrivals {inst} {
   set master [[$inst getMaster] getName]
   set pin [get_pins [$inst getName]/clk]
   set slew [get_property $pin slew_max]
-  set late [expr {[get_property $pin arrival_max_rise] \
-    + [interpolate [view_table [view_of $master $::env(ADDITIONAL_LIBS)] max_clock_tree_path] $slew]}]
-  set early [expr {[get_property $pin arrival_min_rise] \
-    + [interpolate [view_table [view_of $master $::env(HZC_FAST_LIBS)] min_clock_tree_path] $slew]}]
+  set late_table [view_table [view_of $master $::env(ADDITIONAL_LIBS)] max_clock_tree_path]
+  set early_table [view_table [view_of $master $::env(HZC_FAST_LIBS)] min_clock_tree_path]
+  set late [expr {[get_property $pin arrival_max_rise] + [clock_mean $master slow late_mean] \
+    + [interpolate $late_table $slew] - [interpolate $late_table 0]}]
+  set early [expr {[get_property $pin arrival_min_rise] + [clock_mean $master fast early_mean] \
+    + [interpolate $early_table $slew] - [interpolate $early_table 0]}]
   list $late $early
 }
 

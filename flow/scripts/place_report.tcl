@@ -115,6 +115,12 @@ puts $summary "cells [expr {[llength [$block getInsts]] - $spares}]"
 puts $summary "spare_cells $spares"
 close $summary
 
+# Partition budgets at the top
+if {[info exists ::env(HZC_BUDGET_TABLES)]} {
+  source $::env(HZC_SCRIPTS)/budget_report.tcl
+  budget_report placed
+}
+
 write_def $out/placed.def
 
 # No constraint that matches nothing. The SDC is read once more, last, to catch its warnings.

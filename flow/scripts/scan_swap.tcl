@@ -3,6 +3,11 @@
 # SI is left open here and stitched by location after global placement.
 
 set block [ord::get_db_block]
+
+# The router's own settings for this level, if any
+if {[info exists ::env(HZC_TOOL_SETTINGS)] && $::env(HZC_TOOL_SETTINGS) ne ""} {
+  source $::env(HZC_TOOL_SETTINGS)
+}
 set db [ord::get_db]
 
 set scan_en [$block findBTerm scan_en]
