@@ -414,12 +414,13 @@ flat-timing-bad: flat-timing-placed
 # The partitions' port budgets against their contexts in the last flat timing run: the top's part
 # of every port group must keep each budget by the stated margins. A slice budget 100 ps too tight
 # on res, a remap budget too tight on cfg and a cut line in a copy of the SS context must each fail.
-# The margins come from the flow's estimates against flat timing on the routed tops of release 1.2.
-# Within 50 ps of a budget's edge the flow read every group later (late) or earlier (early) than
-# flat timing, by 4 to 33 ps, and further from the edge up to 17.6 ps the other way (res late,
-# 144 ps inside). 10 ps is kept on both sides.
-BUDGET_MARGIN_LATE ?= 10
-BUDGET_MARGIN_EARLY ?= 10
+# The margins are the most by which flat timing came out worse than the flow's own estimate at a
+# group within 50 ps of its budget, on the tops of release 1.2 timed by budget views: 11.9 ps late
+# (prim_ready of the remap). Early, flat timing was never worse there, and 2 ps are kept. Further
+# from the edge it was up to 17.6 ps worse late (res, 144 ps inside) and 16.0 ps early (req inputs,
+# 121 ps inside).
+BUDGET_MARGIN_LATE ?= 12
+BUDGET_MARGIN_EARLY ?= 2
 BUDGET_BAD := $(BUILD)/partition_budget_bad
 budget_run = python3 scripts/partition_budget.py --flat $(1) --sdc constraints/hzc_top_func.sdc \
   --level hzc_slice $(2) u_slice0,u_slice1,u_slice2,u_slice3 --level hzc_remap $(3) u_remap \

@@ -1,13 +1,12 @@
 # Settings of the budget views by which the top's flow times its partitions
 
-# The flow's timing at partition inputs read 25 to 53 ps later than flat timing's (late) and 2 to
-# 59 ps earlier (early) on the first top timed by budget views, since its setup and hold checks at a
-# partition's clock pin take the clock feed's OCV that flat timing's mean arrivals leave out. At
-# outputs it read up to 10.4 ps earlier than flat timing late (cfg_busy, whose load is a clock-gate
-# enable that flat timing times with the gate's own arc) and 1.6 ps later early (res_nearer). The
-# outputs' late arcs keep that much inside each budget, and the hold repair's 18 to 20 ps cover
-# the early side.
-BUDGET_VIEW_MARGIN_LATE := 11
+# On the tops of release 1.2 timed by budget views, the flow read the late part at partition inputs
+# 20 to 57 ps over flat timing and the early part 2 to 59 ps under it, since its setup and hold
+# checks at a partition's clock pin take the clock feed's OCV that flat timing's mean arrivals
+# leave out. At outputs within 50 ps of a budget it read the late part up to 11.9 ps under flat
+# timing (prim_ready), so the outputs' late arcs keep 12 ps inside each maximum. The hold repair's
+# 18 to 20 ps cover the early side, where flat timing was never worse near a budget.
+BUDGET_VIEW_MARGIN_LATE := 12
 BUDGET_VIEW_MARGIN_EARLY := 0
 
 # Scan outputs keep their own arcs. The scan stitch chains three slices' and the remap's scan

@@ -52,14 +52,14 @@ export HZC_ECO_HOLD_MARGIN = 18
 
 # The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. Timed
 # by budget views, the flow reads a partition input's late part 20 to 57 ps over flat timing's, and
-# the step's own extraction reads about 12 ps less setup again. The remap's primitive inputs are the
-# only ones short of hold after routing, and their budget leaves about 70 ps between the corners:
-# one HB1xp67 there left flat timing 7 ps early and 28 ps late, so they take one HB2xp67, paid for
-# down to -35 ps of the step's setup slack (about 10 ps inside the budget in flat timing).
-export HZC_ECO_HOLD_CELL = HB2xp67_ASAP7_75t_R
-export HZC_ECO_HOLD_STEP = 25
-export HZC_ECO_SETUP_STEP = 50
-export HZC_ECO_SETUP_KEEP = -35
+# 33 to 41 ps at the remap's primitive inputs, the only ones short of hold after routing
+# (flow/budget.mk). A delay cell may take the flow's setup slack there to -25 ps, which left flat
+# timing 28 ps inside their 400 ps budget and 7 ps above their 0 ps minimum. An HB2xp67 instead
+# gave 6 ps and 14 ps: its 7 ps more at FF cost 22 ps at SS.
+export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export HZC_ECO_HOLD_STEP = 17
+export HZC_ECO_SETUP_STEP = 36
+export HZC_ECO_SETUP_KEEP = -25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl

@@ -88,6 +88,14 @@ foreach name [lsort [dict keys $roots]] {
     }
     [$copy findITerm [[$driver getMTerm] getName]] connect $branch_net
     set anchor $driver_inst
+
+    # The nets into the copy are kept too. Left free, repair rebuilt the one from the reset's AND
+    # gate into a chain of 13 inverters along the top's reset tree, and the copy came 622 ps late.
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
   } else {
     set copy [odb::dbInst_create $block $branch_buffer $prefix]
     [$copy findITerm A] connect $net
