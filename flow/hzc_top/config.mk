@@ -35,9 +35,11 @@ export PLACE_DENSITY = 0.60
 export HZC_BRANCH_PINS = rst_n
 export HZC_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
 
-# Clock tree onward. With the remap's feed repeated, a top repaired to 20 ps on estimated wires
-# kept 13.5 ps at sign-off, and the flow's final hold slack exceeded sign-off's by 7.0 ps at the
-# 99th percentile of endpoints (hold cell census of the trial run with these margins).
+# Clock tree onward. On the top held to the partition budgets, the flow's final hold slack exceeded
+# sign-off's by 1.9 ps on average, 12.3 ps at the 99th percentile of endpoints and 24.2 ps at most
+# (a tap register, which sign-off still holds), and sign-off's worst hold was 2.1 ps at a clock-gate
+# enable that the flow read 7.3 ps better (hold cell census). 20 ps covers all but the few largest,
+# and every endpoint past it keeps positive hold at sign-off.
 export HOLD_SLACK_MARGIN = 20
 
 # Repeaters on a partition's clock feed, so that a long feed tracks the tree across corners
@@ -46,6 +48,8 @@ export HZC_CLOCK_FEED_SPACING = 90
 # Routing, and hold into the partitions' inputs from the routed wires. The flow's hold slack on a
 # routed top exceeded sign-off's by up to 17.0 ps at release 1.0 (u_remap/scan_in[2]) and 13.9 ps
 # on the first top with spares (u_remap/req_hold), so the margin covers the larger with 1 ps over.
+# Since the budget views the flow reads these inputs' early side 2 to 59 ps under flat timing, so
+# the margin keeps more than that at the budgets' edge.
 export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
 export HZC_ECO_HOLD_MARGIN = 18
