@@ -3,7 +3,7 @@ Grebe-HZC integration
 
 This page is for the team that places Grebe-HZC (``hzc_top``) in the GPU. It
 gives the outline, the pins, the clocks, resets, scan and power, the port
-budgets, the spare cells and the known limits of release 1.1.
+budgets, the spare cells and the known limits of release 1.2.
 What the ports and registers do is specified in the interface document
 (*Grebe-HZC interface*). Every figure names the run that made it; the runs are
 listed by title at the end with their files.
@@ -28,7 +28,7 @@ Outline
      - signals on M2 to M7, supply mesh on M8 and M9, supply pins on M9;
        the partitions use M1 to M6 beneath themselves
    * - source
-     - final DEF of the top in *Release 1.1* (SHA-256 ``cd95b5916aff...``,
+     - final DEF of the top in *Release 1.2* (SHA-256 ``b9798f08943b...``,
        the DEF that the top's sign-off run read)
 
 Pins
@@ -200,67 +200,68 @@ parasitics of the release's sign-off runs.
    * - ``clk``
      - SS
      - 5,640
-     - 380.1
-     - 402.2
-     - 424.7
-     - 44.6
-     - 26.3
-     - 396.9
+     - 404.9
+     - 431.8
+     - 463.8
+     - 58.9
+     - 39.2
+     - 431.3
    * - ``clk``
      - TT
      - 5,640
-     - 278.4
-     - 296.1
-     - 315.6
-     - 37.2
-     - 22.3
-     - 292.2
+     - 295.2
+     - 317.6
+     - 340.6
+     - 45.4
+     - 30.0
+     - 317.3
    * - ``clk``
      - FF
      - 5,640
-     - 219.1
-     - 235.3
-     - 253.4
-     - 34.3
-     - 19.9
-     - 232.0
+     - 231.8
+     - 252.0
+     - 273.5
+     - 41.7
+     - 28.2
+     - 251.9
    * - ``pclk``
      - SS
      - 122
-     - 218.8
-     - 225.2
-     - 229.2
-     - 10.4
+     - 219.2
+     - 222.1
+     - 225.0
+     - 5.8
      - top only
-     - 225.2
+     - 222.1
    * - ``pclk``
      - TT
      - 122
      - 159.8
-     - 167.1
-     - 170.8
-     - 11.0
+     - 164.8
+     - 168.3
+     - 8.5
      - top only
-     - 167.1
+     - 164.8
    * - ``pclk``
      - FF
      - 122
      - 126.0
-     - 133.8
-     - 137.9
-     - 11.9
+     - 131.8
+     - 136.5
+     - 10.5
      - top only
-     - 133.8
+     - 131.8
 
-Every partition's mean lies within 19.9 ps of the top's own mean at every
-corner (the remap is the latest), and every partition's port registers within
-27.3 ps of it, inside the port window of 44.6 ps (*Flat timing*). The per-level
+Every partition's mean lies within 23.3 ps of the top's own mean at every
+corner (``u_slice0`` at SS is the furthest), and every partition's port
+registers within 29.8 ps of it, inside the port window of 44.6 ps (*Flat
+timing*). The per-level
 figures are in *Clock insertion and skew*. The port budgets below count from
 the top's own mean (last column), so the GPU's registers at the ports should be
 clocked that long after the edge at the ``clk`` or ``pclk`` port. To the chip's
 tree the ``clk``
-port is a sink with an insertion delay of 396.9 ps (SS), 292.2 ps (TT) and
-232.0 ps (FF). A tree that clocks those registers earlier or later takes the
+port is a sink with an insertion delay of 431.3 ps (SS), 317.3 ps (TT) and
+251.9 ps (FF). A tree that clocks those registers earlier or later takes the
 difference from the budgets.
 
 Resets
@@ -302,6 +303,11 @@ interface*, section *Resets*.
 From reset, ``prim_ready``, ``upd_ready``, ``apb_pready``, ``verdict_valid``
 and ``apb_pslverr`` were never unknown on the RTL or the final netlists, with
 both resets at their minimum lengths (run: the reset simulation record).
+
+Inside the top, the synchronized ``clk`` reset drives the partitions'
+``rst_n`` pins through a copy of its last gate and a buffer tree of their own,
+kept as built, apart from the 375 cells of the top that it also resets. The
+logic and the release timing at the ports are the same as in release 1.1.
 
 Scan
 ----
@@ -357,7 +363,7 @@ follows the last flop of its chain and may be unknown after reset; tie
 ``scan_en``, ``test_mode`` and ``scan_in`` low and leave ``scan_out``
 unobserved. Capture cycles and shift timing with delays were not simulated;
 shift timing is signed off in the sign-off runs' shift mode (*Release
-1.1*).
+1.2*).
 
 Power
 -----
@@ -425,7 +431,7 @@ top and 0.5% for each partition. Each level was analysed alone with ideal
 supplies: the partitions at their M6 supply pins, the top at the bump sites,
 drawing each partition's whole current at the strap over its centre. A cell in
 a partition sees the drop of the top and of its partition together (run:
-*Release 1.1*).
+*Release 1.2*).
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +456,7 @@ a partition sees the drop of the top and of its partition together (run:
 Power on the sustained workload (bench ``+test=workload``), at the typical
 corner in functional mode, with activity from a simulation without cell delays,
 so glitches are left out. The figures are those of the sign-off runs (run:
-*Release 1.1*; the totals are in the sign-off figures table). Each SRAM
+*Release 1.2*; the totals are in the sign-off figures table). Each SRAM
 counts with what its typical-only Liberty view states plus the specification's
 estimate for it (5 mW a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM
 part, over nine tenths of the total, is an estimate.
@@ -476,14 +482,14 @@ part, over nine tenths of the total, is an estimate.
      - 24.67 mW
    * - top's own logic
      - 1
-     - 3.59 mW
+     - 2.97 mW
      - none
-     - 3.59 mW
+     - 2.97 mW
    * - ``hzc_top``
      -
      -
      - 153.29 mW
-     - 164.81 mW
+     - 164.19 mW
 
 Port budgets
 ------------
@@ -565,9 +571,9 @@ section *Top budgets*:
      - 892 and 10,000 to the synchronizer
      - no check
 
-For example, with the top's mean at 396.9 ps (SS), 292.2 ps (TT) and
-232.0 ps (FF) after the ``clk`` port's edge (see Clocks), a ``prim_data`` bit
-must reach its pin by 330 ps after that mean (726.9, 622.2 and 562.0 ps after
+For example, with the top's mean at 431.3 ps (SS), 317.3 ps (TT) and
+251.9 ps (FF) after the ``clk`` port's edge (see Clocks), a ``prim_data`` bit
+must reach its pin by 330 ps after that mean (761.3, 647.3 and 581.9 ps after
 the port's edge), and must not change before the mean itself.
 
 Slice (``hzc_slice``): one set of budgets for all four instances, counted from
@@ -579,6 +585,67 @@ which the top's tree keeps every partition, rounded outward to 5 ps. The table
 is in the specification, section *Constraints and budgets*, and the record is
 *Slice rebudget*. The slice's budgets bind the top's layout, not the GPU.
 Nothing at the top's ports changes with them.
+
+Remap (``hzc_remap``): 535 ps outside and 0 ps as the minimum on every port,
+except the primitive inputs, which come from the chip pins through the west
+buffers and get the top's 330 ps plus 70 ps, 400 ps.
+
+Since release 1.2 the top's flow times the partitions by these budgets rather
+than by their views, and flat timing of the release checks every port group
+of the four slice instances and the remap. Each group keeps its budget by at
+least 12 ps late and 2 ps early, the most by which flat timing came out worse
+than the flow's own figures near a budget on the tops of release 1.2 (run:
+*Partition budgets at the top*). The tightest groups in the release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 16 15 15
+
+   * - group
+     - dir
+     - late part (ps)
+     - max (ps)
+     - early part (ps)
+     - min (ps)
+   * - remap ``prim_valid``, ``prim_data``
+     - in
+     - 375.9
+     - 400
+     - 7.4
+     - 0
+   * - remap ``cfg_busy``
+     - out
+     - 517.2
+     - 535
+     - 108.0
+     - 0
+   * - remap ``req_*``
+     - out
+     - 502.3
+     - 535
+     - 59.2
+     - 0
+   * - slice ``res_*``
+     - out
+     - 647.9
+     - 685
+     - 86.7
+     - 10
+   * - slice ``scan_en``
+     - in
+     - 351.2
+     - 480
+     - 90.5
+     - 45
+   * - slice ``test_mode``
+     - in
+     - none
+     - 455
+     - 77.8
+     - 45
+
+The whole table is ``build/partition_budget.rst`` of the release run
+(``make partition-budget``).
 
 APB registers
 -------------
@@ -625,8 +692,8 @@ Spare cells
 -----------
 
 Every level carries groups of spare cells for a fix in the metal and via
-layers alone: 12 groups in each slice, 4 in the remap and 21 in the top's
-channels, 73 in the whole design (run: *Spare cells*). A group holds two
+layers alone: 12 groups in each slice, 4 in the remap and 20 in the top's
+channels, 72 in the whole design (runs: *Spare cells*, *Release 1.2*). A group holds two
 ``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1`` and an ``OAI21x1``, two
 ``INVx2``, a ``BUFx4``, an ``XOR2x1`` and an ``XNOR2x1`` (all LVT), an
 ``SDFHx1`` scan flop, a ``DFFASRHQNx1`` flop with asynchronous set and reset,
@@ -671,22 +738,23 @@ Known limits
   the latency of 14 cycles (at most 16) hold for the stated pattern of the
   sustained workload: primitives of one window offered every cycle, one merge
   update every eighth cycle and ``verdict_ready`` always high (run: *Release
-  1.1*, bench ``+test=workload``). Primitives of more windows, markers,
+  1.2*, bench ``+test=workload``). Primitives of more windows, markers,
   clears, sweeps and verdict back-pressure lower it.
 - The SRAMs have typical views only. Every figure that rests on them is an
   estimate: timing into and out of the SRAMs (10% derate each way), the hold
   cells on their inputs, their power and the IR drop that this power causes.
 - Each level has one extraction for all corners; the corners differ by their
   libraries alone.
-- Hold margins are small: the top's worst hold slack is +12.3 ps at sign-off,
-  and flat timing gives +10.2 ps. Setup has +22.3 ps at the top (a primitive
-  input of the remap, whose inputs leave about 50 ps between setup and hold)
-  and +18.5 ps flat (runs: *Release 1.1*, *Flat timing*).
-- Two slice budgets are not kept by the top as built: it takes 579.0 ps of the
-  570 ps ``rst_n`` budget at ``u_slice2``, and gives 6.4 ps early after
-  ``res_nearer`` of ``u_slice2`` against the 10 ps minimum. Flat timing through
-  both passes (+80.6 ps setup, +50.5 ps hold), but a slice that used the whole
-  of either budget would not be covered (*Slice port budgets*, release run).
+- Hold margins are small: the top's worst hold slack is +2.1 ps at sign-off
+  and in flat timing, at the clock-gate enable of ``u_core_regs`` in shift
+  mode, and +6.8 ps flat in functional mode. Setup has +32.1 ps at the top and
+  +18.5 ps flat, inside a slice (runs: *Release 1.2*, *Flat timing*).
+- The remap's primitive inputs keep their budget with the least room: 24.1 ps
+  late and 7.4 ps early. Their 400 ps budget leaves the top about 70 ps for
+  its buffer and wire, and each input carries one delay cell for the early
+  side.
+- The top's nets over the partitions have no noise cures from the router, and
+  no crosstalk is analysed.
 - No ECO has been made with the spare cells yet.
 - DRC runs on sampled windows at each level. The release drew further windows
   until the draws added up to each die's window count, and found nothing, but
@@ -695,8 +763,9 @@ Known limits
 Runs
 ----
 
-The runs cited here are the run records *Release 1.1*, *Spare cells*, *Slice rebudget*,
-*DRC over the whole die*, *Flat timing* and *Clock insertion and skew* in
+The runs cited here are the run records *Release 1.2*, *Partition budgets at
+the top*, *Spare cells*, *Slice rebudget*, *DRC over the whole die*, *Flat
+timing* and *Clock insertion and skew* in
 ``runs/``, together with the sign-off figures table, the scan shift summary,
 the reset simulation record and the layout figures, which ``make signoff``
 writes there.

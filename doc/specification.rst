@@ -453,6 +453,13 @@ Each ready output is its register ANDed with the synchronized reset. The core
 reset is also synchronized into the ``pclk`` domain, so that a pending access
 can end with PSLVERR.
 
+At the top, the synchronized core reset reaches 375 cells of the top and the
+``rst_n`` pins of the five partitions. The partitions' pins hang on a copy of
+the reset's last gate with a buffer tree of their own, which the layout keeps
+as built, so that repair cannot hang them deep in the top's own reset tree.
+This is a layout measure: the logic, and so the reset release latency, stay as
+above and as the interface states them.
+
 The modes are ``func`` and ``shift``. In shift, ``clk`` and ``pclk`` run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, the clock gates are
 transparent, and every chain shifts through muxed-D scan flops (``SDFHx1``,
@@ -483,9 +490,9 @@ its primitive inputs both setup and hold. Since the top's own tree is
 shallower than a partition's, delay buffers stand between the port buffer and
 the register tree, as many as bring the latest partition level with the top's
 registers (three in release 1.0), and an early partition gets buffers in its
-own feed. Timed flat, the top's registers then arrive at about 421 ps (SS) and
-246 ps (FF), and every partition's port registers lie within 18 ps of that
-mean at both corners, inside the port window of 44.6 ps.
+own feed. Timed flat, the top's registers then arrive at about 431 ps (SS) and
+252 ps (FF) in release 1.2, and every partition's port registers lie within
+30 ps of that mean at both corners, inside the port window of 44.6 ps.
 
 Floorplan
 ---------
@@ -648,12 +655,42 @@ after the pin (late), or the hold uncertainty less the time that it needs
 before the pin (early). The slice rebudget run record gives the flat slack of each group before and
 after.
 
-The top of release 1.1, laid out again with its spare cells, keeps these
-budgets but two. It takes 579.0 ps of the 570 ps ``rst_n`` budget and gives
-6.4 ps early after ``res_nearer`` against the 10 ps minimum, both at
-``u_slice2``, while flat timing through them keeps +80.6 ps of setup and
-+50.5 ps of hold (release run). The 45 ps margin was not enough for a top laid
-out again, and both misses stand open.
+The top of release 1.1, laid out again with its spare cells, kept these
+budgets but two: it took 579.0 ps of the 570 ps ``rst_n`` budget and gave
+6.4 ps early after ``res_nearer`` against the 10 ps minimum. The 45 ps margin
+was not enough for a top laid out again, so since release 1.2 the top's own
+flow holds every partition budget (below).
+
+How the top keeps the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow times each partition by a budget view: the partition's timing
+view with every port arc set from its budgets, the late side at SS and the
+early side at FF. A pin then has zero slack at its budget's edge, so placement,
+the tree's repair, global routing and the hold step after routing all work to
+the budgets rather than to the partition as built. The partitions' scan
+outputs keep their own arcs, because a scan output's budget and the next
+slice's scan input budget add up to more than the cycle (above). The flow
+reports the top's part of every port group after placement and after routing,
+as estimates.
+
+Flat timing with the partitions' own netlists then checks each group, at the
+slice's four instances and the remap's one. Paths launched or captured by
+another clock do not count, and a path from one partition into another is
+judged at the receiving input. A group must keep its budget by 12 ps late and
+2 ps early. These margins are the most by which flat timing came out worse
+than the flow's own estimate near a budget's edge on the tops that led to
+release 1.2 (11.9 ps, at the remap's ``prim_ready``, late; never, early). The
+flow reads partition inputs later and earlier than flat timing does, because
+its checks at a partition's clock pin take the OCV of the clock feed, which the
+budgets' mean arrivals leave out.
+
+The remap's primitive inputs are the closest. Their 400 ps budget leaves the
+top about 70 ps for its buffer and wire after the 330 ps input delay, and the
+0 ps minimum has to hold at FF as well. The top's clock step aligns each
+partition by its registers' mean arrival, as the budgets count, and the hold
+step after routing puts one ``HB1xp67`` on each primitive input. The release
+run's figures are in the README and the release record.
 
 
 Spare cells
@@ -802,13 +839,15 @@ fixed there, so that no later step moves it.
      - 790.4
      - 1.1%
    * - ``hzc_top``
-     - 21
-     - 357
-     - 44.1
-     - 1,680.8
-     - 2.6%
+     - 20
+     - 340
+     - 42.0
+     - 1,394.1
+     - 3.0%
 
-With four slices the whole design holds 73 groups (1,241 spare cells). The
+With four slices the whole design holds 72 groups (1,224 spare cells), as
+release 1.2 laid them out. The top had 21 groups at release 1.1, when its
+logic took 1,680.8 um2. The
 remap needs only four groups to keep its logic within 50 um, which comes to
 the low end of the usual 1% to 4%. The top's logic lies in narrow channels
 around the partitions, so it needs more groups for its area, and the slice's

@@ -146,7 +146,12 @@ and the same offset on the tap alone moved the remap a whole level of the
 tree (flow -104.0 ps). Neither was kept.
 
 With the remap as built, the primitive inputs keep 24 to 29 ps late and 7 ps
-early with one HB1xp67 each, placed by the hold step after routing. An
+early with one HB1xp67 each, placed by the hold step after routing. Without
+it they kept 65 ps late and missed by 5 ps early, so that cell costs them
+about 40 ps of their late budget in flat timing. No other partition input took
+a cell in that step; the repair after the tree put 103 hold cells on 40 of the
+remap's request outputs' paths and a few on other groups
+(``runs/hzc_top_budget_routed.txt``), all of them inside their late budgets. An
 HB2xp67 gave 6 ps late and 14 ps early, since its 7 ps more at FF cost 22 ps at
 SS. The hold step may now take the flow's setup slack at a partition input to
 -25 ps, because the flow reads these inputs 33 to 41 ps later than flat
@@ -156,7 +161,16 @@ The reset branch
 ----------------
 
 The partitions' ``rst_n`` pins hang on a copy of the reset's last gate and a
-BUFx8 tree of their own, both don't-touch. A planned tree for the top's own
+BUFx8 tree of their own, both don't-touch. We chose this over a retiming stage
+for each partition's reset because it changes neither the RTL nor the reset
+release latency, so the model, the bench and the reset simulation stand as
+they are. The branch step finds the nets that reach both partition inputs and
+cells of the top from the partition pins up through buffers; in the release
+run they were the synchronized reset (375 top loads, five ``rst_n`` pins), the
+scan inputs of the remap from three top flops, ``cfg_sweep``, ``req_hold``,
+``req_sweep_ack``, ``prim_valid`` and ``test_mode``
+(``build/hzc_top/partition_branches.tsv``). Only the reset showed a need in
+the budget check, so only it has a branch. A planned tree for the top's own
 375 reset loads was tried too, because with the noise cures still on repair
 had built them into a chain of 20 BUFx12f to a clock-gate enable (-2.8 ps at
 sign-off); each version moved the remap's outputs 25 to 160 ps later in the flow,

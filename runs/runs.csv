@@ -30,3 +30,6 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-budget-views-hb2,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,,,,15.8,,15.4,2075,signoff timing,,,2194,,,PASS slack
 2026-12-25-budget-views-margin-12,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,,,,19.4,,4.3,2075,signoff timing,,,2156,,,PASS slack
 2026-12-25-release-1.2-candidate,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,,,,32.1,,2.1,2075,signoff timing,,,2105,,,PASS slack
+2026-12-25-release-1.2,hzc_slice,5537,653,688.8,24.4,95.472x130.140,52.8,6603,54.8,12.3,18.5,0.0,16.1,653,signoff,117.0,10.2,495,0,0.28,PASS
+2026-12-25-release-1.2,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5511,63.0,4.0,35.7,0.0,26.5,1069,signoff,170.4,9.7,520,0,0.47,PASS
+2026-12-25-release-1.2,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,9449,85.2,7.7,32.1,0.0,46.9,2075,signoff,228.8,2.1,2105,0,1.59,PASS
