@@ -5,13 +5,16 @@ RESET_DIR := $(BUILD)/reset
 RESET_PLUSARGS ?=
 RESET_CMD := poppy sim --timescale 1ns/1ps --top hzc_reset_tb --seed 1 --threads $(THREADS) \
   --build-threads $(THREADS) $(RESET_PLUSARGS)
-RESET_BENCH := tb/hzc_reset_tb.sv
+RESET_BENCH ?= tb/hzc_reset_tb.sv
 RESET_MODELS := tb/models/asap7_cells.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
   tb/models/fakeram7_64x28.v
-RESET_RTL := $(filter-out tb/hzc_model.sv tb/hzc_tb.sv,$(SIM_FILES))
+RESET_RTL ?= $(filter-out tb/hzc_model.sv tb/hzc_tb.sv,$(SIM_FILES))
 RESET_TOP_NETLIST ?= $(BUILD)/hzc_top/final.v
 RESET_GATE := $(RESET_MODELS) $(BUILD)/hzc_slice/final.v $(BUILD)/hzc_remap/final.v $(RESET_TOP_NETLIST)
-RESET_BAD_RTL := $(patsubst rtl/top/hzc_apb_regs.sv,$(RESET_DIR)/bad/hzc_apb_regs.sv,$(RESET_RTL))
+RESET_APB_REGS ?= rtl/top/hzc_apb_regs.sv
+RESET_CORE_REGS ?= rtl/top/hzc_core_regs.sv
+RESET_BAD_RTL := $(patsubst $(RESET_APB_REGS),$(RESET_DIR)/bad/hzc_apb_regs.sv,$(RESET_RTL))
+RESET_BYPASS_RTL := $(patsubst $(RESET_CORE_REGS),$(RESET_DIR)/bad/hzc_core_regs.sv,$(RESET_RTL))
 
 # The netlists run on plain cell models, because the fast cell path has a known fault (1480) on
 # latches that read their own state, such as the top's DLLx1 lockup latches
@@ -33,7 +36,7 @@ reset_passed = grep -q '^$(1): RESET PASS (exit 0,' $(RESET_DIR)/$(1).result
 # Summary of one view: the verdict, the bench's own lines and the files given
 define reset_notes
 cat $(RESET_DIR)/$(1).result; \
-grep -E '^(checked|watched):|^reset at|^prim_ready and|output checks|unknown at' $(RESET_DIR)/$(1).log \
+grep -E '^(checked|watched):|^reset at|^prim_ready and|^STATUS reads|output checks|unknown at' $(RESET_DIR)/$(1).log \
   | sed 's/^/  /'; \
 echo "  files given:"; \
 for file in $(2) $(RESET_BENCH); do if test -f $$file; then echo "    $$file"; else echo "    $$file (missing)"; fi; done; \
@@ -53,10 +56,16 @@ reset-sim:
 	$(call reset_passed,rtl)
 	$(call reset_passed,gate)
 
-# The bad case must fail on apb_pready, whose register has lost its reset
+# The bad cases must fail on apb_pready, whose register has lost its reset, and on the cull bypass,
+# whose register has lost its reset, read back in STATUS
 reset-sim-bad:
 	mkdir -p $(RESET_DIR)/bad
-	patch -s -o - rtl/top/hzc_apb_regs.sv tests/cases/reset_bad_pready.patch > $(RESET_DIR)/bad/hzc_apb_regs.sv
+	patch -s -o - $(RESET_APB_REGS) tests/cases/reset_bad_pready.patch > $(RESET_DIR)/bad/hzc_apb_regs.sv
 	$(call reset_view,bad,$(RESET_BAD_RTL),$(RESET_CMD))
 	! $(call reset_passed,bad)
 	grep -Eq '^bad: RESET FAIL: apb_pready is x at [0-9.]+ ns .*\(exit [1-9]' $(RESET_DIR)/bad.result
+	patch -s -o - $(RESET_CORE_REGS) tests/cases/reset_bad_bypass.patch > $(RESET_DIR)/bad/hzc_core_regs.sv
+	$(call reset_view,bypass,$(RESET_BYPASS_RTL),$(RESET_CMD))
+	! $(call reset_passed,bypass)
+	grep -Eq '^bypass: RESET FAIL: the cull bypass reads x in STATUS bit 4 after reset .*\(exit [1-9]' \
+	  $(RESET_DIR)/bypass.result
