@@ -60,20 +60,25 @@ PLACE_HOOKS := flow/spares.mk \
 .PHONY: all sizes synth floorplan place check ci-flow clean
 all: place
 
+# Synthesis of level $(1) from the RTL files $(3) into folder $(2), whose synth.v is the netlist
+define synthesize
+mkdir -p $(2)/synth
+SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_RTL='$(3)' SYNTH_SDC=$(SDC_$(1)) \
+SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_BLACKBOXES='$(BOXES_$(1))' SYNTH_RESETS='$(RESETS_$(1))' \
+SYNTH_LIBS='$(VT_LIBS) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
+SYNTH_LEFS='$(CELL_LEFS) $(filter $(PLATFORM_DIR)/%,$(LEFS_$(1)))' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
+$(SYNTH_CMD) > $(2)/synth/synth.log 2>&1 || (tail -20 $(2)/synth/synth.log; false)
+python3 scripts/cell_mix.py $(2)/synth/cells.txt --max-slvt 35 > $(2)/synth/mix.txt
+cat $(2)/synth/mix.txt
+cp $(2)/synth/$(1).v $(2)/synth.v
+endef
+
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) clean-$(1)
 
 $(BUILD)/$(1)/synth.v: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl scripts/cell_mix.py
-	mkdir -p $(BUILD)/$(1)/synth
-	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_RTL='$(RTL_$(1))' SYNTH_SDC=$(SDC_$(1)) \
-	SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_BLACKBOXES='$(BOXES_$(1))' SYNTH_RESETS='$(RESETS_$(1))' \
-	SYNTH_LIBS='$(VT_LIBS) $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)' \
-	SYNTH_LEFS='$(CELL_LEFS) $(filter $(PLATFORM_DIR)/%,$(LEFS_$(1)))' \
-	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(THREADS) \
-	$(SYNTH_CMD) > $(BUILD)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/$(1)/synth/synth.log; false)
-	python3 scripts/cell_mix.py $(BUILD)/$(1)/synth/cells.txt --max-slvt 35 > $(BUILD)/$(1)/synth/mix.txt
-	cat $(BUILD)/$(1)/synth/mix.txt
-	cp $(BUILD)/$(1)/synth/$(1).v $$@
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(RTL_$(1)))
 
 $(call results,$(1))/1_synth.odb: $(BUILD)/$(1)/synth.v $(SDC_$(1))
 	mkdir -p $(call results,$(1))
@@ -176,23 +181,31 @@ include model/model.mk
 ci: tools-present sim ci-flow place check spare-report-placed $(foreach level,$(LEVELS),signoff-early-$(level)) \
   $(foreach level,$(LEVELS),signoff-quick-$(level))
 
-# Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
-# top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our
-# own checks. Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := scan-shift reset-sim layout-figures flat-timing partition-budget clock-report hold-census \
-  spare-report spare-pictures
+# Sign-off of the whole design: every level to GDS, the top's functional ECO on the top that the
+# frozen RTL rebuilds, the committed bump sites checked against the top's grid, one whole run a
+# level in the order of the hierarchy (the top of the frozen RTL and the ECO's side by side), the
+# hand-off views of the released top, then our own checks. Every step runs, and the target fails at
+# the end if any of them failed.
+SIGNOFF_SCRIPTS := eco-base eco-layers scan-shift reset-sim layout-figures flat-timing partition-budget \
+  clock-report hold-census spare-report spare-pictures
 
 .PHONY: signoff bumps
-bumps: $(BUILD)/hzc_top/final.def
+bumps: $(BUILD)/hzc_top/final.def $(ECO_DIR)/final.def
 	python3 scripts/bump_sources.py $(BUILD)/hzc_top/final.def $(BUILD)/hzc_top/bumps.toml
 	diff signoff/hzc_top.bumps.toml $(BUILD)/hzc_top/bumps.toml
+	python3 scripts/bump_sources.py $(ECO_DIR)/final.def $(ECO_DIR)/bumps.toml
+	diff signoff/hzc_top.bumps.toml $(ECO_DIR)/bumps.toml
 
-signoff: gds abstract
+signoff: gds abstract eco
 	failed=""; \
 	$(MAKE) bumps || failed="$$failed bumps"; \
-	for level in $(LEVELS); do \
+	for level in $(PARTITIONS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
 	done; \
+	signoff run signoff/hzc_top.toml -j $(THREADS) --out $(BUILD)/signoff/hzc_top > $(BUILD)/signoff_hzc_top.log 2>&1 & \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --out $(BUILD)/signoff/$(ECO) > $(BUILD)/signoff_$(ECO).log 2>&1 & \
+	wait %1 || failed="$$failed hzc_top"; cat $(BUILD)/signoff_hzc_top.log; \
+	wait %2 || failed="$$failed $(ECO)"; cat $(BUILD)/signoff_$(ECO).log; \
 	$(MAKE) views || failed="$$failed views"; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || failed="$$failed $$script"; done; \
 	if test -n "$$failed"; then echo "make signoff failed:$$failed"; exit 1; fi; \
@@ -238,6 +251,86 @@ picture-routed-$(1): $(BUILD)/$(1)/final.def
 	$(VIEW_CMD) flow/scripts/picture.tcl
 endef
 
+# Functional ECO of the top, release 1.3: the cull bypass and revision ID as a metal-only change on
+# the routed top that the frozen RTL and flow rebuild. The RTL and bench change is a patch applied
+# to a copy of rtl/ and tb/, whose synthesis is the netlist that sign-off proves the patched layout
+# against. The patch stage rewires spare cells by the patch table and routes the touched nets again
+# on the base's final database, and the flow's final report and GDS stage then runs on it as the
+# layout variant eco.
+ECO := hzc_top_eco
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/cull_bypass.patch
+ECO_TABLE := eco/hzc_top_patch.tsv
+ECO_RESULTS := $(BUILD)/hzc_top/results/asap7/hzc_top/eco
+BASE_RESULTS := $(call results,hzc_top)
+RTL_$(ECO) := $(addprefix $(ECO_SRC)/,$(RTL_hzc_top))
+BENCH_FILES := tb/hzc_model.sv tb/hzc_tb.sv tb/hzc_reset_tb.sv
+
+.PHONY: eco eco-src eco-synth eco-patch
+
+$(ECO_SRC)/applied: $(RTL_hzc_top) $(BENCH_FILES) $(ECO_PATCH)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	touch $@
+
+$(RTL_$(ECO)) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)): $(ECO_SRC)/applied
+
+$(ECO_DIR)/synth.v: $(ECO_SRC)/applied $(SDC_hzc_top) tools/synth.tcl scripts/cell_mix.py
+	$(call synthesize,hzc_top,$(ECO_DIR),$(RTL_$(ECO)))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/hzc_top/final.def $(ECO_TABLE) flow/scripts/eco_patch.tcl
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	HZC_BASE_DB=$(BASE_RESULTS)/6_final.odb HZC_PATCH_TABLE=$(ECO_TABLE) HZC_ECO_REPORTS=$(ECO_DIR) \
+	HZC_ECO_DB=$@ HZC_TOOL_LATE_SETTINGS=$(PNR_LATE_SETTINGS_hzc_top) \
+	  $(PNR_CMD) flow/scripts/eco_patch.tcl > $(ECO_DIR)/eco_patch.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco_patch.log; rm -f $@; exit 1; }
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+
+$(ECO_DIR)/final.def: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) flow/scripts/final_rc.tcl
+	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call late,hzc_top) FLOW_VARIANT=eco HZC_OUT=$(abspath $(ECO_DIR)) do-6_report do-gds
+	cp $(BUILD)/hzc_top/spare_groups.tsv $(BUILD)/hzc_top/spare_cells.tsv $(ECO_DIR)/
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.def $@
+
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_DIR)/synth.v
+eco-patch: $(ECO_RESULTS)/6_1_fill.odb
+eco: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v
+
+# The released top is the ECO's: the own checks read its layout, netlist and sign-off run
+RESET_TOP_NETLIST := $(ECO_DIR)/final.v
+RESET_RTL := $(filter tb/models/%,$(SIM_FILES)) $(RTL_$(ECO))
+RESET_BENCH := $(ECO_SRC)/tb/hzc_reset_tb.sv
+RESET_APB_REGS := $(ECO_SRC)/rtl/top/hzc_apb_regs.sv
+RESET_CORE_REGS := $(ECO_SRC)/rtl/top/hzc_core_regs.sv
+SCAN_NETLIST_hzc_top := $(ECO_DIR)/final.v
+FIGURES_TOP_DEF := $(ECO_DIR)/final.def
+FIGURES_TOP_CELLS := $(ECO_DIR)/synth/cells.txt
+FLAT_TOP_OUT := $(BUILD)/signoff/$(ECO)
+HOLD_TOP := --top-run $(ECO) --top-variant eco
+VIEWS_RUN_hzc_top := $(ECO)
+VIEWS_VARIANT_hzc_top := eco
+
+# Release 1.2's top, the ECO's start: the SHA-256 of its final DEF
+BASE_DEF_SHA256 := b9798f08943bb49fa04d843581dd38f11363a41af31f67516c6cfc9c1ed2ccb8
+
+.PHONY: eco-base eco-layers
+eco-base: $(BUILD)/hzc_top/final.def
+	echo "$(BASE_DEF_SHA256)  $(BUILD)/hzc_top/final.def" | sha256sum -c
+
+# Nets whose wiring the ECO changed, and the metal and via layers it changed
+eco-layers: $(ECO_DIR)/final.def
+	python3 scripts/eco_layers.py --base $(BUILD)/hzc_top/final.def --patched $(ECO_DIR)/final.def \
+	  --report runs/hzc_top_eco_layers.rst
+
 # The router's view sessions of level $(1), one corner a session, on 6_final.odb and 6_final.spef
 # of results folder $(2), into folder $(3), from SDC $(4) without its driving cells, with the
 # partitions' views of the same corner from $(5)/PARTITION. A failed session stops the recipe.
@@ -280,23 +373,27 @@ abstract: $(foreach level,$(PARTITIONS),abstract-$(level))
 # or on one that is not what the level's sign-off run read, and leaves no MANIFEST. The
 # partitions' LEF and Liberty are those of make abstract; the top's come from view sessions on its
 # final database with the partitions' views of the same corner (logs in build/views/sessions).
-# VIEWS_FROM (with VIEWS_RESULTS, the results folder below each level, % for its name),
+# VIEWS_FROM (with VIEWS_RESULTS, the results folder below each level, % for its name and
+# {variant} for its layout variant),
 # VIEWS_SIGNOFF and VIEWS_SDC point it at another copy of the build, VIEWS_DIR elsewhere.
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_FROM ?= $(BUILD)
-VIEWS_RESULTS ?= results/asap7/%/base
+VIEWS_RESULTS ?= results/asap7/%/{variant}
 VIEWS_SIGNOFF ?= $(BUILD)/signoff
 VIEWS_SDC ?= constraints
 VIEWS_SESSIONS = $(VIEWS_DIR)/sessions
-views_results = $(VIEWS_FROM)/$(1)/$(subst %,$(1),$(VIEWS_RESULTS))
+views_results = $(VIEWS_FROM)/$(1)/$(subst {variant},$(or $(VIEWS_VARIANT_$(1)),base),$(subst %,$(1),$(VIEWS_RESULTS)))
+
+# The folder of level $(1)'s final files and sign-off run, the ECO's for the top
+views_run = $(or $(VIEWS_RUN_$(1)),$(1))
 
 # Arguments of scripts/views.py for level $(1), whose LEF, Liberty and their SDC are in folder $(2)
-views_args = --level $(1) --out $(VIEWS_DIR)/$(1) --gds $(VIEWS_FROM)/$(1)/final.gds \
-  --netlist $(VIEWS_FROM)/$(1)/final.v --final-def $(VIEWS_FROM)/$(1)/final.def \
+views_args = --level $(1) --out $(VIEWS_DIR)/$(1) --gds $(VIEWS_FROM)/$(call views_run,$(1))/final.gds \
+  --netlist $(VIEWS_FROM)/$(call views_run,$(1))/final.v --final-def $(VIEWS_FROM)/$(call views_run,$(1))/final.def \
   --flow-def $(call views_results,$(1))/6_final.def --flow-netlist $(call views_results,$(1))/6_final.v \
   --lef $(2)/$(1).lef $(foreach corner,slow typical fast,--lib $(corner)=$(2)/$(1)_$(corner).lib) \
-  --view-sdc $(2)/$(1)_views.sdc --signoff $(VIEWS_SIGNOFF)/$(1) \
-  $(foreach corner,SS TT FF,--spef $(corner)=$(VIEWS_SIGNOFF)/$(1)/parasitics/$(corner).spef) \
+  --view-sdc $(2)/$(1)_views.sdc --signoff $(VIEWS_SIGNOFF)/$(call views_run,$(1)) \
+  $(foreach corner,SS TT FF,--spef $(corner)=$(VIEWS_SIGNOFF)/$(call views_run,$(1))/parasitics/$(corner).spef) \
   $(foreach mode,func shift,--sdc $(mode)=$(VIEWS_SDC)/$(1)_$(mode).sdc)
 VIEWS_TOP_ARGS = $(call views_args,hzc_top,$(VIEWS_SESSIONS)/hzc_top) --made views \
   --sessions $(VIEWS_SESSIONS)/hzc_top $(foreach level,$(BOXES_hzc_top),--part $(VIEWS_DIR)/$(level)) \
@@ -319,13 +416,14 @@ views-hzc_top: $(foreach level,$(BOXES_hzc_top),views-$(level))
 
 # Utilization, channels and Vt share of the final layouts
 FIGURES_TOP_DEF ?= $(BUILD)/hzc_top/final.def
+FIGURES_TOP_CELLS ?= $(BUILD)/hzc_top/synth/cells.txt
 FIGURES_BAD := $(BUILD)/figures
 FIGURES_MADE := \# generated by make layout-figures-bad
 FIGURES_LEFS := $(CELL_LEFS) $(foreach level,$(LEVELS),$(LEFS_$(level)))
 figures = python3 scripts/layout_figures.py --out $(1) --lef $(FIGURES_LEFS) \
   --level hzc_slice $(2) $(BUILD)/hzc_slice/synth/cells.txt \
   --level hzc_remap $(BUILD)/hzc_remap/final.def $(BUILD)/hzc_remap/synth/cells.txt \
-  --level hzc_top $(3) $(BUILD)/hzc_top/synth/cells.txt
+  --level hzc_top $(3) $(FIGURES_TOP_CELLS)
 
 .PHONY: layout-figures layout-figures-bad
 layout-figures:
@@ -449,12 +547,13 @@ partition-budget-bad:
 	grep "BUDGET FAILED: .*/SS_func/context.tsv: line 40: unparsed line" $(BUDGET_BAD)/cut_line.log
 
 # Hold cells of each level's final netlist: the endpoints they protect, the share that is margin
-# at FF, and the flow's hold slack against sign-off's on the same netlist. Paths take {level}, and
-# the SDC {mode}; HOLD_* point it at another copy of the runs, HOLD_LABEL goes on the record's
-# first line.
-HOLD_NETLIST ?= $(BUILD)/signoff/{level}/layout/final.v
-HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/{level}/parasitics/FF.spef
-HOLD_FLOW_SPEF ?= $(BUILD)/{level}/results/asap7/{level}/base/6_final.spef
+# at FF, and the flow's hold slack against sign-off's on the same netlist. Paths take {level}, {run}
+# (the top's is HOLD_TOP's) and {variant}, and the SDC {mode}; HOLD_* point it at another copy of the
+# runs, HOLD_LABEL goes on the record's first line.
+HOLD_NETLIST ?= $(BUILD)/signoff/{run}/layout/final.v
+HOLD_SIGNOFF_SPEF ?= $(BUILD)/signoff/{run}/parasitics/FF.spef
+HOLD_FLOW_SPEF ?= $(BUILD)/{level}/results/asap7/{level}/{variant}/6_final.spef
+HOLD_TOP ?=
 HOLD_VIEWS ?= $(BUILD)/{level}/views/{level}_fast.lib
 HOLD_SDC ?= constraints/{level}_{mode}.sdc
 HOLD_DIR ?= $(BUILD)/hold_census
@@ -464,7 +563,7 @@ HOLD_BAD := $(HOLD_DIR)/bad
 HOLD_RUN = python3 scripts/hold_census.py --netlist '$(HOLD_NETLIST)' --signoff-spef '$(HOLD_SIGNOFF_SPEF)' \
   --flow-spef '$(HOLD_FLOW_SPEF)' --views '$(HOLD_VIEWS)' --sdc '$(HOLD_SDC)' --libs '$(VT_LIBS)' \
   --macro-libs '$(foreach macro,$(MACROS_hzc_slice) $(MACROS_hzc_remap),$(LIB_DIR)/$(macro).lib)' \
-  --jobs 4 --threads 1
+  $(HOLD_TOP) --jobs 4 --threads 1
 
 .PHONY: hold-census hold-census-bad
 hold-census:
@@ -531,6 +630,9 @@ SPARE_DIR := $(BUILD)/spare_report
 SPARE_BAD := $(SPARE_DIR)/bad
 SPARE_SLICE := $(SPARE_FROM)/hzc_slice
 SPARE_TIES := $(word 1,$(HZC_SPARE_TIE_LOW)) $(word 1,$(HZC_SPARE_TIE_HIGH))
+SPARE_RUN_hzc_slice := hzc_slice
+SPARE_RUN_hzc_remap := hzc_remap
+SPARE_RUN_hzc_top := $(ECO)
 
 # Report of level $(1) on DEF $(2), netlist option $(3) and group list $(4) at distance $(5), into $(6)
 spare_report = python3 scripts/spare_report.py --level $(1) --def $(2) $(3) --lef $(CELL_LEFS) $(LEFS_$(1)) \
@@ -541,9 +643,12 @@ spare_bad = ! $(call spare_report,hzc_slice,$(1),--netlist $(SPARE_SLICE)/final.
   $(2),$(3),$(SPARE_BAD)/$(4).rst) > $(SPARE_BAD)/$(4).log
 
 .PHONY: spare-report spare-report-placed spare-report-bad spare-pictures
+# The partitions' reports, and the released top's against the ECO's patch table
 spare-report:
 	failed=""; \
-	$(foreach level,$(LEVELS),$(call spare_final,$(level),runs/$(level)_spares.rst) || failed="$$failed $(level)";) \
+	$(foreach level,$(PARTITIONS),$(call spare_final,$(level),runs/$(level)_spares.rst) || failed="$$failed $(level)";) \
+	$(call spare_eco,$(SPARE_ECO)/final.def,$(SPARE_ECO)/final.v,$(ECO_TABLE),runs/hzc_top_spares.rst) \
+	  || failed="$$failed hzc_top"; \
 	test -z "$$failed" || { echo "spare report failed:$$failed"; exit 1; }
 
 spare-report-placed:
@@ -576,7 +681,42 @@ spare-report-bad:
 	grep "SPARE FAILED: hzc_slice: input not read: .*plan_unparsed.tsv:3: unparsed line 'spare_g001 " \
 	  $(SPARE_BAD)/plan_unparsed.log
 
+# Spares of the ECO top against the patch table: the spares that it names are logic on its nets,
+# the rest stay tied and unloaded
+SPARE_ECO := $(SPARE_FROM)/$(ECO)
+SPARE_ECO_BAD := $(SPARE_DIR)/eco_bad
+
+# Report of the ECO top on DEF $(1), netlist $(2) and patch table $(3), into $(4)
+spare_eco = $(call spare_report,hzc_top,$(1),--netlist $(2) --cells $(SPARE_ECO)/spare_cells.tsv --patch $(3),\
+  $(SPARE_ECO)/spare_groups.tsv,$(SPARE_DISTANCE_hzc_top),$(4))
+spare_eco_bad = ! $(call spare_eco,$(1),$(SPARE_ECO)/final.v,$(2),$(SPARE_ECO_BAD)/$(3).rst) > $(SPARE_ECO_BAD)/$(3).log
+
+.PHONY: spare-report-eco-bad
+
+# Each bad copy of the ECO top must fail with its own message: a used spare with an open input, an
+# unused spare wired to logic, a used spare on a net that the table does not give it, a garbled line
+# in the table and a table row for an instance that the layout lacks
+spare-report-eco-bad:
+	mkdir -p $(SPARE_ECO_BAD)
+	$(foreach edit,open_input unused_wired wrong_net,\
+	  awk -f tests/cases/spare_eco_$(edit).awk $(SPARE_ECO)/final.def > $(SPARE_ECO_BAD)/$(edit).def &&) true
+	$(foreach edit,table_unparsed table_missing,\
+	  sed -f tests/cases/spare_eco_$(edit).sed $(ECO_TABLE) > $(SPARE_ECO_BAD)/$(edit).tsv &&) true
+	$(foreach edit,open_input unused_wired wrong_net,\
+	  $(call spare_eco_bad,$(SPARE_ECO_BAD)/$(edit).def,$(ECO_TABLE),$(edit)) &&) true
+	$(foreach edit,table_unparsed table_missing,\
+	  $(call spare_eco_bad,$(SPARE_ECO)/final.def,$(SPARE_ECO_BAD)/$(edit).tsv,$(edit)) &&) true
+	grep 'SPARE FAILED: hzc_top: used spare input spare_g005_nand2x1_0/B is open: on no net' $(SPARE_ECO_BAD)/open_input.log
+	grep 'SPARE FAILED: hzc_top: unused spare input spare_g005_nand2x1_1/A is untied: on net _05322_, not on the low tie ' \
+	  $(SPARE_ECO_BAD)/unused_wired.log
+	grep 'SPARE FAILED: hzc_top: used spare pin spare_g005_nor2x1_1/A is on net _05321_ in the DEF, the patch table (line [0-9]*) gives _05338_' \
+	  $(SPARE_ECO_BAD)/wrong_net.log
+	grep "SPARE FAILED: hzc_top: input not read: .*table_unparsed.tsv:[0-9]*: unparsed line 'spare_g005_nand2x1_0 B" \
+	  $(SPARE_ECO_BAD)/table_unparsed.log
+	grep 'SPARE FAILED: hzc_top: instance hold9338 of the patch table (line [0-9]*) is missing from the DEF' \
+	  $(SPARE_ECO_BAD)/table_missing.log
+
 spare-pictures:
-	$(foreach level,$(LEVELS),python3 scripts/spare_picture.py --def $(SPARE_FROM)/$(level)/final.def \
-	  --lef $(CELL_LEFS) $(LEFS_$(level)) --groups $(SPARE_FROM)/$(level)/spare_groups.tsv \
+	$(foreach level,$(LEVELS),python3 scripts/spare_picture.py --def $(SPARE_FROM)/$(SPARE_RUN_$(level))/final.def \
+	  --lef $(CELL_LEFS) $(LEFS_$(level)) --groups $(SPARE_FROM)/$(SPARE_RUN_$(level))/spare_groups.tsv \
 	  --distance $(SPARE_DISTANCE_$(level)) --out runs/$(level)_spares.png &&) true

@@ -393,12 +393,15 @@ def write_rst(path, args, inputs, levels, figures, comparisons, runs, reports, n
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--levels", default=",".join(LEVELS))
-    parser.add_argument("--netlist", default="build/signoff/{level}/layout/final.v",
-                        help="final netlist of the sign-off run, with {level}")
-    parser.add_argument("--signoff-spef", default="build/signoff/{level}/parasitics/FF.spef",
-                        help="the sign-off parasitics at FF, with {level}")
-    parser.add_argument("--flow-spef", default="build/{level}/results/asap7/{level}/base/6_final.spef",
-                        help="the flow's own parasitics, with {level}")
+    parser.add_argument("--netlist", default="build/signoff/{run}/layout/final.v",
+                        help="final netlist of the sign-off run, with {level} or {run}")
+    parser.add_argument("--signoff-spef", default="build/signoff/{run}/parasitics/FF.spef",
+                        help="the sign-off parasitics at FF, with {level} or {run}")
+    parser.add_argument("--flow-spef", default="build/{level}/results/asap7/{level}/{variant}/6_final.spef",
+                        help="the flow's own parasitics, with {level}, {run} or {variant}")
+    parser.add_argument("--top-run", default="hzc_top",
+                        help="the top's {run}: its sign-off folder and build folder, e.g. that of an ECO")
+    parser.add_argument("--top-variant", default="base", help="the top's {variant}: its layout variant")
     parser.add_argument("--views", default="build/{level}/views/{level}_fast.lib",
                         help="FF timing views of the partitions, with {level}, for the top")
     parser.add_argument("--sdc", default="constraints/{level}_{mode}.sdc", help="with {level} and {mode}")
@@ -422,6 +425,11 @@ def main():
         print(f"{args.check_report}: read")
         return 0
 
+    def expand(pattern, level):
+        top = level == "hzc_top"
+        return pattern.format(level=level, run=args.top_run if top else level,
+                              variant=args.top_variant if top else "base")
+
     try:
         levels = args.levels.split(",")
         if any(level not in LEVELS for level in levels):
@@ -432,8 +440,8 @@ def main():
             raise Failure("--libs is required")
         inputs = []
         for level in levels:
-            inputs += [args.netlist.format(level=level), args.signoff_spef.format(level=level),
-                       args.flow_spef.format(level=level)]
+            inputs += [expand(args.netlist, level), expand(args.signoff_spef, level),
+                       expand(args.flow_spef, level)]
             inputs += [args.sdc.format(level=level, mode=mode) for mode in MODES]
             if level == "hzc_top":
                 inputs += [args.views.format(level=partition) for partition in PARTITIONS]
@@ -453,8 +461,8 @@ def main():
         views = [args.views.format(level=partition) for partition in PARTITIONS] if level == "hzc_top" else []
         environment = {
             "HZC_LEVEL": level, "HZC_MODE": mode, "HZC_PARASITICS": parasitics,
-            "HZC_LIBS": " ".join(libraries + views), "HZC_NETLIST": args.netlist.format(level=level),
-            "HZC_SPEF": spef.format(level=level), "HZC_SDC": args.sdc.format(level=level, mode=mode),
+            "HZC_LIBS": " ".join(libraries + views), "HZC_NETLIST": expand(args.netlist, level),
+            "HZC_SPEF": expand(spef, level), "HZC_SDC": args.sdc.format(level=level, mode=mode),
             "HZC_MACROS": " ".join(macros), "HZC_PARTITIONS": " ".join(PARTITIONS),
             "HZC_CENSUS": "1" if parasitics == "signoff" else "0",
             "HZC_OUT": os.path.join(args.out, f"{level}_{mode}_{parasitics}"),

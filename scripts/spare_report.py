@@ -21,6 +21,7 @@ SWAPPED = {"E", "W", "FE", "FW"}
 CONNECTION = re.compile(r"\s*\.\s*(\\\S+\s|\w+)\s*\(\s*(\\\S+\s|[^()\s][^()]*?|)\s*\)\s*(,|$)")  # .PIN(net)
 PLAN_HEADER = ["group", "x_um", "y_um", "cells"]
 PLACED_HEADER = ["instance", "master", "x_um", "y_um"]
+PATCH_HEADER = ["instance", "pin", "net", "function"]
 LISTED = 20  # failure lines of one kind printed before the rest are only counted
 MOVE_TOLERANCE = 0.0005  # um, half a database unit
 
@@ -292,8 +293,9 @@ def read_recipe(words, ties, masters):
     return recipe
 
 
-def read_netlist(path, design):
-    """Master and connections of every spare instance of the design's module, by plain names."""
+def read_netlist(path, design, wanted=()):
+    """Master and connections of every spare instance of the design's module, and of the instances
+    named in wanted, by plain names."""
     if not os.path.isfile(path):
         raise Unreadable(f"missing netlist {path}")
     text = open(path).read()
@@ -302,7 +304,7 @@ def read_netlist(path, design):
     module = re.search(r"\bmodule\s+" + re.escape(design) + r"\s*\(.*?\);(.*?)\bendmodule\b", text, re.S)
     if not module:
         raise Unreadable(f"{path} has no module {design}")
-    spares = {}
+    cells = {}
     for statement in module.group(1).split(";"):
         statement = statement.strip()
         if not statement or statement.split()[0] in ("input", "output", "inout", "wire", "assign",
@@ -312,7 +314,7 @@ def read_netlist(path, design):
         if not match:
             raise Unreadable(f"{path}: unparsed statement '{' '.join(statement.split())[:80]}'")
         master, name, body = match.groups()
-        if not plain(name).startswith(SPARE_PREFIX):
+        if not plain(name).startswith(SPARE_PREFIX) and plain(name) not in wanted:
             continue
         pins = {}
         rest = body
@@ -321,8 +323,41 @@ def read_netlist(path, design):
             rest = rest.replace(connection.group(0), "", 1)
         if rest.strip():
             raise Unreadable(f"{path}: unparsed connections of {plain(name)}: '{rest.strip()[:60]}'")
-        spares[plain(name)] = {"master": master, "pins": pins}
-    return spares
+        cells[plain(name)] = {"master": master, "pins": pins}
+    return cells
+
+
+def read_patch(path):
+    """Rows of a metal-only patch table by instance and pin."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing patch table {path}")
+    with open(path) as file:
+        lines = file.read().splitlines()
+    patch = {}
+    header = False
+    for number, line in enumerate(lines, 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            if fields != PATCH_HEADER:
+                raise Unreadable(f"{path}:{number}: first line after the comments is not the header "
+                                 f"'{' '.join(PATCH_HEADER)}'")
+            header = True
+            continue
+        if (len(fields) != 4 or not all(re.fullmatch(r"[^\s#]\S*", field) for field in fields[:3])
+                or not fields[3].strip()):
+            raise Unreadable(f"{path}:{number}: unparsed line '{line}'")
+        instance, pin, net, function = fields
+        if pin in patch.get(instance, {}):
+            raise Unreadable(f"{path}:{number}: pin {instance}/{pin} given a second time, first on line "
+                             f"{patch[instance][pin]['line']}")
+        patch.setdefault(instance, {})[pin] = {"line": number, "net": net, "function": function.strip()}
+    if not header:
+        raise Unreadable(f"{path} has no header line '{' '.join(PATCH_HEADER)}'")
+    if not patch:
+        raise Unreadable(f"{path} has no row")
+    return patch
 
 
 # Checks. Each adds its failure lines to failures[kind], so that a kind can be cut short.
@@ -402,11 +437,13 @@ def described(pair):
     return f"port {pair[1]}" if pair[0] == "PIN" else f"{pair[0]}/{pair[1]}"
 
 
-def check_connections(layout, masters, groups, pin_net, ties, failures):
+def check_connections(layout, masters, groups, pin_net, ties, patch, failures):
     """Each tie net reaches only its own group's spare inputs, each spare input is on its group's tie
-    (SETN on the high one, the rest on the low one), and no spare output loads anything."""
+    (SETN on the high one, the rest on the low one), and no spare output loads anything. Spares that
+    the patch table uses are checked against their rows instead."""
     components = layout["components"]
     nets = layout["nets"]
+    spare = "spare" if patch is None else "unused spare"
     for group, names in sorted(groups.items()):
         tie_pins = {}
         for polarity, master in zip(("low", "high"), ties):
@@ -429,33 +466,102 @@ def check_connections(layout, masters, groups, pin_net, ties, failures):
             master = components[name]["master"]
             if master in ties:
                 continue
+            if patch and name in patch:
+                check_used(layout, masters, name, group, patch[name], tie_pins, pin_net, failures)
+                continue
             for pin, direction in sorted(signal_pins(masters[master]).items()):
                 net = pin_net.get((name, pin))
                 if direction == "INPUT":
                     polarity = "high" if pin == HIGH_PIN else "low"
                     if net is None:
-                        failures["untied"].append(f"spare input {name}/{pin} is untied: on no net")
+                        failures["untied"].append(f"{spare} input {name}/{pin} is untied: on no net")
                     elif not tie_pins[polarity] & set(nets[net]):
-                        failures["untied"].append(f"spare input {name}/{pin} is untied: on net {net}, not on "
+                        failures["untied"].append(f"{spare} input {name}/{pin} is untied: on net {net}, not on "
                                                   f"the {polarity} tie of group {group}")
                 elif net is not None:
                     loads = [described(pair) for pair in nets[net] if pair != (name, pin)]
                     if loads:
-                        failures["output"].append(f"spare output {name}/{pin} loads {listed(loads)} (net {net})")
+                        failures["output"].append(f"{spare} output {name}/{pin} loads {listed(loads)} (net {net})")
+
+
+def check_used(layout, masters, name, group, rows, tie_pins, pin_net, failures):
+    """A used spare in the DEF: no open input, the inputs that its rows leave out still on the
+    group's tie, and its output loaded."""
+    nets = layout["nets"]
+    master = layout["components"][name]["master"]
+    for pin, direction in sorted(signal_pins(masters[master]).items()):
+        net = pin_net.get((name, pin))
+        others = [pair for pair in nets[net] if pair != (name, pin)] if net is not None else []
+        if direction == "INPUT":
+            polarity = "high" if pin == HIGH_PIN else "low"
+            if not others:
+                failures["open"].append(f"used spare input {name}/{pin} is open: "
+                                        + (f"alone on net {net}" if net is not None else "on no net"))
+            elif pin not in rows and not tie_pins[polarity] & set(others):
+                failures["untied"].append(f"used spare input {name}/{pin} is not in the patch table and not on "
+                                          f"the {polarity} tie of group {group}: on net {net}")
+        elif not others:
+            failures["unloaded"].append(f"used spare output {name}/{pin} drives nothing"
+                                        + (f" (net {net})" if net is not None else ""))
+
+
+def check_patch(layout, masters, patch, netlist, failures):
+    """Every row of the patch table: its instance and pin exist and the pin is on the row's net, in
+    the DEF and in the netlist; no input of a used spare is open in the netlist."""
+    components = layout["components"]
+    by_plain = {plain(name): name for name in components}
+    pin_net = {}
+    for net, pairs in layout["nets"].items():
+        for pair in pairs:
+            if plain(pair[0]) in patch:
+                pin_net[(plain(pair[0]), pair[1])] = plain(net)
+    for instance, rows in sorted(patch.items()):
+        first = min(row["line"] for row in rows.values())
+        name = by_plain.get(instance)
+        if name is None:
+            failures["patch"].append(f"instance {instance} of the patch table (line {first}) is missing from "
+                                     f"the DEF")
+            continue
+        cell = netlist.get(instance) if netlist is not None else None
+        if netlist is not None and cell is None:
+            failures["patch"].append(f"instance {instance} of the patch table (line {first}) is missing from "
+                                     f"the netlist")
+        component = components[name]
+        pins = signal_pins(masters[component["master"]])
+        role = "used spare" if component["spare"] else "base cell"
+        for pin, row in sorted(rows.items()):
+            if pin not in pins:
+                failures["patch"].append(f"pin {instance}/{pin} of the patch table (line {row['line']}) is not a "
+                                         f"signal pin of {component['master']}")
+                continue
+            may_open = component["spare"] and pins[pin] == "INPUT"
+            def_net = pin_net.get((instance, pin), "")
+            if def_net != row["net"] and (def_net or not may_open):
+                failures["patched"].append(f"{role} pin {instance}/{pin} is on net {def_net or 'none'} in the DEF, "
+                                           f"the patch table (line {row['line']}) gives {row['net']}")
+            netlist_net = cell["pins"].get(pin, "") if cell else row["net"]
+            if netlist_net != row["net"] and (netlist_net or not may_open):
+                failures["patched"].append(f"{role} pin {instance}/{pin} is on net {netlist_net or 'none'} in the "
+                                           f"netlist, the patch table (line {row['line']}) gives {row['net']}")
+        if component["spare"] and cell:
+            for pin, direction in sorted(pins.items()):
+                if direction == "INPUT" and not cell["pins"].get(pin):
+                    failures["open"].append(f"used spare input {instance}/{pin} is open in the netlist")
 
 
 def check_netlist(components, masters, pin_net, netlist, failures):
     """Spare instances, their masters and the nets on their signal pins, netlist against DEF."""
     in_def = {name for name in components if components[name]["spare"]}
-    for names, there, not_there in ((set(netlist) - in_def, "the netlist", "the DEF"),
-                                    (in_def - set(netlist), "the DEF", "the netlist")):
+    in_netlist = {name for name in netlist if name.startswith(SPARE_PREFIX)}
+    for names, there, not_there in ((in_netlist - in_def, "the netlist", "the DEF"),
+                                    (in_def - in_netlist, "the DEF", "the netlist")):
         by_group = collections.defaultdict(list)
         for name in sorted(names):
             by_group[re.match(r"spare_g\d*", name).group(0)].append(name)
         for group, names in sorted(by_group.items()):
             failures["netlist"].append(f"{len(names)} spare instances of {group} are in {there}, not in "
                                        f"{not_there}: {listed(names)}")
-    for name in sorted(in_def & set(netlist)):
+    for name in sorted(in_def & in_netlist):
         master = components[name]["master"]
         if netlist[name]["master"] != master:
             failures["netlist"].append(f"spare instance {name} is a {netlist[name]['master']} in the netlist, "
@@ -505,11 +611,12 @@ def check_moved(components, placed, failures):
 
 
 def measure(components, groups, distance, failures):
-    """Group centres, the logic cell furthest from its nearest group, spare and logic areas."""
+    """Group centres, the logic cell furthest from its nearest group, spare and logic areas. A spare
+    that the patch uses counts as logic."""
     centres = {group: group_centre([components[name]["box"] for name in names])
                for group, names in groups.items()}
     logic = [(name, component) for name, component in components.items()
-             if component["kind"] == "logic" and not component["spare"]]
+             if component["kind"] == "logic" and (component.get("used") or not component["spare"])]
     unplaced = [name for name, component in logic if component["x"] is None]
     if unplaced:
         failures["distance"].append(f"{len(unplaced)} logic cells are not placed, the first {unplaced[0]}")
@@ -531,7 +638,8 @@ def measure(components, groups, distance, failures):
     elif beyond:
         failures["distance"].append(f"{beyond} logic cells lie over {distance:g} um from every spare group, the "
                                     f"furthest {worst[1]} at {worst[0]:.2f} um (nearest group {worst[2]})")
-    spare_cells = [component for component in components.values() if component["spare"]]
+    spare_cells = [component for component in components.values()
+                   if component["spare"] and not component.get("used")]
     return {
         "masters": collections.Counter(component["master"] for component in spare_cells),
         "groups": {group: (centres[group], len(groups[group])) for group in sorted(groups)},
@@ -542,19 +650,81 @@ def measure(components, groups, distance, failures):
     }
 
 
-def check(layout, masters, plan, placed, recipe, ties, distance, netlist):
+def spans(layout, patch, pin_net):
+    """For each used spare, the furthest placed cell on the nets of its patched pins: Manhattan
+    distance between cell centres in um, the net and the cell. Ports and partitions are left out."""
+    components = layout["components"]
+    found = {}
+    for name in patch:
+        component = components.get(name)
+        if component is None or not component["spare"] or "box" not in component:
+            continue
+        x, y = centre(component["box"])
+        furthest = None
+        for pin in sorted(patch[name]):
+            net = pin_net.get((name, pin))
+            for pair in layout["nets"].get(net, []):
+                other = components.get(pair[0])
+                if pair[0] == name or other is None or "box" not in other or other["kind"] == "macro":
+                    continue
+                ox, oy = centre(other["box"])
+                reach = abs(x - ox) + abs(y - oy)
+                if furthest is None or reach > furthest[0]:
+                    furthest = (reach, plain(net), plain(pair[0]))
+        found[name] = furthest
+    return found
+
+
+def patch_figures(layout, masters, groups, patch, pin_net, ties):
+    """Spares used and left by group, and the base cell pins that the patch moves."""
+    components = layout["components"]
+    by_plain = {plain(name): name for name in components}
+    reach = spans(layout, patch, pin_net)
+    used = []
+    moved = []
+    for instance, rows in sorted(patch.items()):
+        if instance not in by_plain:
+            continue
+        master = components[by_plain[instance]]["master"]
+        if not components[by_plain[instance]]["spare"]:
+            moved += [[instance, master, pin, row["net"], row["function"]] for pin, row in sorted(rows.items())]
+            continue
+        pins = signal_pins(masters[master])
+        outputs = [row["function"] for pin, row in sorted(rows.items()) if pins.get(pin) == "OUTPUT"]
+        function = "; ".join(outputs) or rows[min(rows, key=lambda pin: rows[pin]["line"])]["function"]
+        match = SPARE_NAME.match(instance)
+        used.append({"group": match.group(1) if match else "-", "instance": instance, "master": master,
+                     "function": function, "reach": reach.get(instance),
+                     "nets": " ".join(f"{pin}={rows[pin]['net']}" for pin in sorted(rows))})
+    left = {}
+    for group, names in sorted(groups.items()):
+        left[group] = (sum(name in patch for name in names),
+                       collections.Counter(MASTER_SUFFIX.sub("", components[name]["master"]) for name in names
+                                           if name not in patch and components[name]["master"] not in ties))
+    return {"used": sorted(used, key=lambda row: (row["group"], row["instance"])), "moved": moved, "left": left}
+
+
+def check(layout, masters, plan, placed, recipe, ties, distance, netlist, patch=None):
     """Figures for the report, and the failure lines by kind."""
     failures = collections.defaultdict(list)
     components = layout["components"]
+    if patch is not None:
+        for name, component in components.items():
+            component["used"] = component["spare"] and plain(name) in patch
     groups = find_groups(components, failures)
     check_contents(components, groups, plan, recipe + collections.Counter(ties), ties, failures)
     if placed is not None:
         check_moved(components, placed, failures)
     pin_net = spare_pin_nets(layout, failures)
-    check_connections(layout, masters, groups, pin_net, ties, failures)
+    check_connections(layout, masters, groups, pin_net, ties, patch, failures)
+    if patch is not None:
+        check_patch(layout, masters, patch, netlist, failures)
     if netlist is not None:
         check_netlist(components, masters, pin_net, netlist, failures)
-    return measure(components, groups, distance, failures), failures
+    figures = measure(components, groups, distance, failures)
+    if patch is not None:
+        figures["patch"] = patch_figures(layout, masters, groups, patch, pin_net, ties)
+    return figures, failures
 
 
 # Report
@@ -567,6 +737,33 @@ def table(header, rows):
         return "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
 
     return [rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
+
+
+def patch_lines(args, patch):
+    used = patch["used"]
+    left = sum(sum(masters.values()) for _, masters in patch["left"].values())
+    lines = [f"Patch table {shown(args.patch)}: {len(used)} spares used in "
+             f"{len({row['group'] for row in used})} groups, {len(patch['moved'])} base cell inputs moved, "
+             f"{left} spares left besides the ties. The used spares count as logic above, not as spares. Reach "
+             f"is the Manhattan distance from a used spare's centre to the furthest cell centre on the nets "
+             f"of its patched pins, in um, ports and partitions left out.", ""]
+    if used:
+        lines += ["Spares used:", ""]
+        lines += table(["group", "instance", "master", "function", "reach", "furthest cell (net)", "nets"],
+                       [[row["group"], row["instance"], row["master"], row["function"],
+                         f"{row['reach'][0]:.2f}" if row["reach"] else "-",
+                         f"{row['reach'][2]} ({row['reach'][1]})" if row["reach"] else "-", row["nets"]]
+                        for row in used])
+    if patch["moved"]:
+        lines += ["Base cell inputs moved:", ""]
+        lines += table(["instance", "master", "pin", "net", "function"], patch["moved"])
+    lines += ["Spares left in each group, ties left out:", ""]
+    rows = []
+    for group, (count, masters) in patch["left"].items():
+        held = [f"{master}:{cells}" if cells > 1 else master for master, cells in sorted(masters.items())]
+        rows.append([group, count, sum(masters.values()), " ".join(held)])
+    lines += table(["group", "used", "left", "left by master"], rows)
+    return lines
 
 
 def report_lines(args, inputs, figures, failed, plan):
@@ -599,6 +796,8 @@ def report_lines(args, inputs, figures, failed, plan):
                 rows.append([group, f"{x:.3f}", f"{y:.3f}", cells,
                              f"{planned['x']:.3f} {planned['y']:.3f}" if planned else "not planned"])
             lines += table(["group", "x um", "y um", "cells", "placed centre"], rows)
+        if "patch" in figures:
+            lines += patch_lines(args, figures["patch"])
     lines += ["Checks:", ""]
     lines += [f"- ``{line}``" for line in failed] or ["- every check passed"]
     return lines + [""]
@@ -617,11 +816,14 @@ def main():
     parser.add_argument("--ties", nargs=2, required=True, metavar=("TIELO", "TIEHI"), help="tie masters")
     parser.add_argument("--distance", type=float, required=True, help="largest logic-to-group distance, um")
     parser.add_argument("--report", required=True, help="reStructuredText report to write")
+    parser.add_argument("--patch", help="metal-only patch table (instance, pin, net, function); the spares "
+                        "that it names are used")
     parser.add_argument("--label", default="", help="said on the report's first line, e.g. which build")
     args = parser.parse_args()
 
     inputs = [shown(path) for path in [args.def_path] + ([args.netlist] if args.netlist else [])
-              + [args.groups] + ([args.cells] if args.cells else []) + args.lef]
+              + [args.groups] + ([args.cells] if args.cells else []) + ([args.patch] if args.patch else [])
+              + args.lef]
     figures = None
     plan = {}
     failed = []
@@ -633,9 +835,10 @@ def main():
         if layout["design"] != args.level:
             raise Unreadable(f"{args.def_path} holds {layout['design']}, not {args.level}")
         place(layout, masters, args.def_path)
-        netlist = read_netlist(args.netlist, args.level) if args.netlist else None
+        patch = read_patch(args.patch) if args.patch else None
+        netlist = read_netlist(args.netlist, args.level, patch or ()) if args.netlist else None
         placed = read_placed(args.cells) if args.cells else None
-        figures, failures = check(layout, masters, plan, placed, recipe, args.ties, args.distance, netlist)
+        figures, failures = check(layout, masters, plan, placed, recipe, args.ties, args.distance, netlist, patch)
         for kind, lines in failures.items():
             failed += lines[:LISTED]
             if len(lines) > LISTED:
