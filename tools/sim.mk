@@ -1,6 +1,8 @@
 # The bench in the four-state simulator, one job per run of the sign-off list
 
 SIM_CMD := poppy sim
+# One thread a run, for scripts that run many side by side
+SIM_SINGLE_CMD := $(SIM_CMD) --threads 1 --build-threads 1
 SIM_DIR := $(BUILD)/sim
 SIM_FILES := tb/models/asap7_cells.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
   tb/models/fakeram7_64x28.v $(COMMON_RTL) $(SLICE_RTL) $(REMAP_RTL) $(TOP_RTL) tb/hzc_model.sv tb/hzc_tb.sv
