@@ -1,6 +1,7 @@
 # Implementation flow of Grebe-HZC, each level from synthesis through placement
 
 LEVELS := hzc_slice hzc_remap hzc_top
+ECO := hzc_top_eco
 BUILD := build
 BUILD_DIR := $(abspath $(BUILD))
 THREADS ?= 4
@@ -179,7 +180,7 @@ include model/model.mk
 
 # The README's test command
 ci: tools-present sim ci-flow place check spare-report-placed $(foreach level,$(LEVELS),signoff-early-$(level)) \
-  $(foreach level,$(LEVELS),signoff-quick-$(level))
+  $(foreach level,$(LEVELS),signoff-quick-$(level)) signoff-quick-$(ECO)
 
 # Sign-off of the whole design: every level to GDS, the top's functional ECO on the top that the
 # frozen RTL rebuilds, the committed bump sites checked against the top's grid, one whole run a
@@ -257,7 +258,6 @@ endef
 # against. The patch stage rewires spare cells by the patch table and routes the touched nets again
 # on the base's final database, and the flow's final report and GDS stage then runs on it as the
 # layout variant eco.
-ECO := hzc_top_eco
 ECO_DIR := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/cull_bypass.patch
@@ -268,6 +268,9 @@ RTL_$(ECO) := $(addprefix $(ECO_SRC)/,$(RTL_hzc_top))
 BENCH_FILES := tb/hzc_model.sv tb/hzc_tb.sv tb/hzc_reset_tb.sv
 
 .PHONY: eco eco-src eco-synth eco-patch
+
+# The quick sign-off runs of the ECO read its patched copy of the RTL and bench
+signoff-quick-$(ECO): $(ECO_SRC)/applied
 
 $(ECO_SRC)/applied: $(RTL_hzc_top) $(BENCH_FILES) $(ECO_PATCH)
 	rm -rf $(ECO_SRC)
@@ -304,6 +307,38 @@ eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_RESULTS)/6_1_fill.odb
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/synth.v
+
+# Hand-made mutants of the change, each run through every bench run of the ECO on the RTL
+ECO_BENCH_RUNS := '+test=workload' '+test=random +seed=1' '+test=random +seed=2' '+test=footprints' \
+  '+test=backpressure' '+test=sweep' '+test=malformed' '+test=resets' '+test=review' '+test=hazards' \
+  '+test=apb' '+test=bypass'
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/applied
+	python3 scripts/eco_mutants.py --source $(ECO_SRC) --rtl $(RTL_hzc_top) \
+	  --bench $(ECO_SRC)/tb/hzc_model.sv $(ECO_SRC)/tb/hzc_tb.sv --models $(filter tb/models/%,$(SIM_FILES)) \
+	  --runs $(ECO_BENCH_RUNS) --sim-cmd '$(SIM_SINGLE_CMD)' --jobs $(THREADS) --out $(BUILD)/eco_mutants \
+	  --report runs/eco_mutants.rst
+
+# The next full spin: the top laid out again from the patched RTL through the normal flow, in a
+# build folder of its own that takes the partitions from this one, then its sign-off run and flat
+# timing. It starts from nothing of the ECO but the patched copy of the RTL.
+SPIN_BUILD := $(BUILD)/spin
+SPIN := hzc_top_spin
+
+.PHONY: spin spin-signoff spin-flat-timing
+spin: $(ECO_SRC)/applied
+	mkdir -p $(SPIN_BUILD)
+	ln -sfn ../hzc_slice $(SPIN_BUILD)/hzc_slice
+	ln -sfn ../hzc_remap $(SPIN_BUILD)/hzc_remap
+	$(MAKE) BUILD=$(SPIN_BUILD) TOP_RTL='$(addprefix $(ECO_SRC)/,$(TOP_RTL))' gds-hzc_top
+
+spin-signoff:
+	signoff run signoff/$(SPIN).toml -j $(THREADS) --out $(BUILD)/signoff/$(SPIN)
+
+spin-flat-timing:
+	$(MAKE) flat-timing FLAT_TOP_OUT=$(BUILD)/signoff/$(SPIN) FLAT_DIR=$(BUILD)/flat_timing_spin \
+	  FLAT_REPORT=runs/flat_timing_spin.rst
 
 # The released top is the ECO's: the own checks read its layout, netlist and sign-off run
 RESET_TOP_NETLIST := $(ECO_DIR)/final.v
@@ -456,7 +491,8 @@ FLAT_SLICE_OUT ?= $(BUILD)/signoff/hzc_slice
 FLAT_REMAP_OUT ?= $(BUILD)/signoff/hzc_remap
 FLAT_TOP_OUT ?= $(BUILD)/signoff/hzc_top
 FLAT_DEVELOPMENT ?= 0
-FLAT_DIR := $(BUILD)/flat_timing
+FLAT_DIR ?= $(BUILD)/flat_timing
+FLAT_REPORT ?= runs/flat_timing.rst
 FLAT_PLACED := $(FLAT_DIR)/placed
 FLAT_BAD := $(FLAT_DIR)/bad
 FLAT_VIEWS := $(foreach level,hzc_remap hzc_slice,$(BUILD)/$(level)/views/$(level))
@@ -475,7 +511,7 @@ endif
 
 .PHONY: flat-timing flat-timing-bad flat-timing-placed
 flat-timing: $(if $(filter 1,$(FLAT_DEVELOPMENT)),flat-timing-placed)
-	$(FLAT_RUN) $(FLAT_TOP) --out $(FLAT_DIR) --report runs/flat_timing.rst
+	$(FLAT_RUN) $(FLAT_TOP) --out $(FLAT_DIR) --report $(FLAT_REPORT)
 
 flat-timing-placed:
 	mkdir -p $(FLAT_PLACED)

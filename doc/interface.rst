@@ -363,19 +363,20 @@ sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
      - ``ID``
      - R
      - pclk
-     - 0x485A_0100
+     - 0x485A_0101 (release 1.3; 0x485A_0100 in releases 1.0 to 1.2)
    * - 0x004
      - ``CTRL``
      - W
      - core
      - bit 0 written 1 starts a sweep; the access ends when the sweep has
-       started. Reads 0.
+       started. Bit 1 is the cull bypass: every write sets it to bit 1 of the
+       data, a sweep start when the sweep starts. Reads 0.
    * - 0x008
      - ``STATUS``
      - R
      - core
      - bit 0 fill done, bit 1 sweep running, bit 2 ``dec`` flag, bit 3 ``inc``
-       flag
+       flag, bit 4 cull bypass
    * - 0x010
      - ``CFG_ADDR``
      - RW
@@ -439,9 +440,32 @@ sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
      - core
      - malformed updates
 
-Counters are 32 bits, wrap, and clear only on a core reset. ``COUNT_PRIM`` and
-``COUNT_UPDATE`` count at the port handshake, the verdict counters and
+Counters are 32 bits, wrap, and clear only on a core reset. ``COUNT_PRIM``,
+``COUNT_UPDATE`` and the verdict counters count at the port handshake,
 ``BAD_PRIM`` when the verdict is formed, up to 16 cycles before its handshake.
+
+Cull bypass
+~~~~~~~~~~~
+
+The cull bypass lets software turn the culler off without stopping the
+stream, for instance to rule it out while a rendering fault is chased. While
+it is set, every verdict that would be cull or accept leaves as draw, and
+untested stays untested. The hazard flags, the verdict counters and
+``BAD_PRIM`` follow the verdict that leaves, so a primitive that would have
+been culled sets ``dec`` or ``inc`` as any draw does. Verdict order, latency
+and rate are the same with the bypass set or clear. A core reset clears it;
+``presetn`` alone leaves it as it is.
+
+A write to ``CTRL`` changes the bypass when the core acts on it, which is
+after the write's setup phase and at most five ``pclk`` cycles before its
+access ends (the rising ``pclk`` edge with ``apb_penable`` and ``apb_pready``
+high). For a sweep start that waits behind a running sweep, that can be long
+after the setup phase. Primitives taken at the primitive port after the access
+has ended get the new setting. Verdicts handed over before the setup phase, or
+more than five ``pclk`` cycles before the access ends, got the old one. Any
+other primitive gets one or the other, and in verdict order every one with the
+old setting comes before every one with the new. Software that needs an exact
+boundary writes ``CTRL`` while no primitive is in flight.
 
 Resets
 ------

@@ -854,3 +854,129 @@ around the partitions, so it needs more groups for its area, and the slice's
 shorter distance does the same there. The spare cell report gives each
 level's groups and the furthest logic cell from them, and the spares are
 counted apart from the function's cells in every cell figure of this document.
+
+Cull bypass (release 1.3)
+-------------------------
+
+Release 1.3 adds the cull bypass of the interface document to a top whose
+base layers are fixed, as a change in the metal and via layers alone. The RTL
+in ``rtl/`` stays that of release 1.2, so that the flow rebuilds the base
+top exactly; the change is the patch ``eco/cull_bypass.patch``, which the
+Makefile applies to a copy of ``rtl/`` and ``tb/``. The slices and the remap
+do not change.
+
+The bit and its register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bypass is written as bit 1 of ``CTRL`` and read back as bit 4 of
+``STATUS``. We chose it for the smallest patch that the spares can reach.
+
+* In the core, a ``CTRL`` write is already decoded for the sweep start. Two
+  nets of that decode (index 0 with the write bit and index 3 low, and
+  index 1) and the acted request give the bypass's load enable in three
+  gates.
+* Only bit 0 of the write data crosses into the core, so bit 1 needs a new
+  ``pclk`` register, ``core_wdata1``, beside ``core_wdata``. It shares that
+  register's load-or-reset select and its reset-gated data net, so it costs
+  two gates and a flop.
+* ``STATUS`` is read through a select that is already decoded for bits 0 to
+  3, so bit 4 costs two gates. ``CTRL`` reads 0 and has no read select; a
+  read-back there would take four more.
+* A core register at the unlisted address 0x00C would move that address from
+  the ``pclk`` side's local decode to the core, where synthesis has spread the
+  core-access decode over the quick-access and read-data logic, and would
+  still need the core's own index decode for the read.
+
+``core_wdata1`` is a ``pclk`` to ``clk`` data bit. Like ``core_wdata`` it is
+loaded with the request and held from before the request rises until the
+acknowledge is seen, so it crosses under the existing four-phase handshake and
+is listed as a qualified crossing in the sign-off configuration of the ECO.
+
+The core registers and the combiner stand at opposite ends of the south
+channel, about 350 um apart. Carried there directly through five spare
+repeaters, the bypass took 484 ps to arrive, and the flow read the path into
+``dec_flag`` 92.8 ps short at SS. The combiner therefore registers the bypass
+once more, and a ``CTRL`` write acts on verdicts one cycle after the core
+acts on it, well before the access ends.
+
+The patch
+~~~~~~~~~
+
+``eco/hzc_top_patch.tsv`` lists every pin that the patch connects: the spare,
+its pin, the net and what the connection does. Nets named ``eco_*`` are new.
+No cell is added, removed, moved or resized, and only eight inputs of base
+cells move to new nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - group
+     - spares used
+     - function
+   * - ``spare_g000``
+     - ``NAND2x1`` x2, ``OAI21x1``, ``INVx2``, ``SDFHx1``, ``HB1xp67``
+     - ``core_wdata1`` and its load; ``ID`` bit 0; a delay cell on the
+       enable of ``u_core_regs.u_cfg_gate``
+   * - ``spare_g001``
+     - ``NOR2x1`` x2, ``NAND2x1``, ``INVx2``, ``OAI21x1``, ``AOI21x1``,
+       ``SDFHx1``, ``BUFx4``
+     - the ``CTRL`` write decode, ``cull_bypass`` with its synchronous reset,
+       the first repeater east
+   * - ``spare_g008``
+     - ``OAI21x1``, ``INVx2`` x2, ``BUFx4``
+     - ``STATUS`` bit 4, a repeater
+   * - ``spare_g011``, ``spare_g014``, ``spare_g004``
+     - ``BUFx4`` each
+     - repeaters along the south channel
+   * - ``spare_g005``
+     - ``SDFHx1``, ``NAND2x1``, ``NOR2x1`` x2, ``INVx2`` x2
+     - the combiner's register of the bypass, cull and accept masked by it
+
+The cull term of the combiner, before its untested term, feeds result bit 0,
+the accept and result bit 1 logic and the hazard flag update, so masking that
+one net with the bypass turns cull into draw everywhere and lets the flags
+follow. Accept needs a second mask on the inverted result bit 1 ahead of both
+the verdict register and the FIFO.
+
+Each spare flop takes its clock from the nearest leaf of a free-running clock,
+so it runs in every cycle in which it must capture, in reset and in shift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - flop
+     - clock leaf
+     - why it serves
+   * - ``spare_g000_sdfhx1_0`` (``core_wdata1``)
+     - ``clknet_leaf_1_pclk``
+     - a leaf of the ungated ``pclk`` tree 3 um from the group, whose only
+       other sink is the clock gate of ``CFG_ADDR``
+   * - ``spare_g001_sdfhx1_0`` (``cull_bypass``)
+     - ``clknet_leaf_13_clk``
+     - the ungated leaf of the core registers (``armed``, ``core_ack``,
+       ``cfg_sweep``); the nearer ``clknet_leaf_3_clk`` clocks the
+       configuration clock gate, whose enable held the top's thinnest hold
+   * - ``spare_g005_sdfhx1_0`` (the combiner's copy)
+     - ``clknet_leaf_18_clk``
+     - the ungated leaf of the combiner and detail tap beside the group
+
+None of the three joins a scan chain. Each keeps its scan enable and scan
+input on its group's tie-low, so it captures its functional input in shift
+mode too. Stitching one in would move the scan input of a base flop and change
+a chain's length and order, which the scan order files and our scan shift
+check follow as they were stitched at placement. They are listed as unscanned
+flops: 3 of the 2,084 registers of the patched top, and stuck-at faults that
+only their data or outputs would show are left to functional test.
+
+The enable of ``u_core_regs.u_cfg_gate`` held the top's thinnest hold, 2.1 ps
+at FF in shift mode, and the bypass flop's load on the core registers' clock
+took it to 1.8 ps. A spare delay cell ahead of that enable gives it back its
+margin; its setup side is a ``pclk`` to ``clk`` crossing with most of its
+892 ps bound to spare.
+
+The patch stage routes the touched nets again on the base's final database:
+incremental global routing, the touched nets' wires taken up, detailed
+routing. The filler cells stay where they are, and the platform has no metal
+density fill. The base's supply wiring does not change.

@@ -45,3 +45,19 @@ hzc_top,setup_slack_ns,0.032121
 hzc_top,synth_cells,5497
 hzc_top,timed_endpoints,11553
 hzc_top,wire_length_um,144009
+hzc_top_eco,bench_cycles,4331
+hzc_top_eco,bench_latency_max_cycles,14
+hzc_top_eco,bench_prims_per_kcycle,750
+hzc_top_eco,cell_area_um2,1436.68
+hzc_top_eco,core_area_um2,64156.4
+hzc_top_eco,die_area_um2,65428.8
+hzc_top_eco,excepted_endpoints,868
+hzc_top_eco,exceptions,15
+hzc_top_eco,hold_slack_ns,0.006662
+hzc_top_eco,max_delays_ns,10.892
+hzc_top_eco,period_ns,0.892
+hzc_top_eco,power_mw,164.192
+hzc_top_eco,setup_slack_ns,0.033744
+hzc_top_eco,synth_cells,5515
+hzc_top_eco,timed_endpoints,11559
+hzc_top_eco,wire_length_um,144645
