@@ -743,13 +743,13 @@ spare-report-eco-bad:
 	$(foreach edit,table_unparsed table_missing,\
 	  $(call spare_eco_bad,$(SPARE_ECO)/final.def,$(SPARE_ECO_BAD)/$(edit).tsv,$(edit)) &&) true
 	grep 'SPARE FAILED: hzc_top: used spare input spare_g005_nand2x1_0/B is open: on no net' $(SPARE_ECO_BAD)/open_input.log
-	grep 'SPARE FAILED: hzc_top: unused spare input spare_g005_nand2x1_1/A is untied: on net _05322_, not on the low tie ' \
+	grep 'SPARE FAILED: hzc_top: unused spare input spare_g005_oai21x1_0/A1 is untied: on net _05322_, not on the low tie ' \
 	  $(SPARE_ECO_BAD)/unused_wired.log
-	grep 'SPARE FAILED: hzc_top: used spare pin spare_g005_nor2x1_1/A is on net _05321_ in the DEF, the patch table (line [0-9]*) gives _05338_' \
+	grep 'SPARE FAILED: hzc_top: used spare pin spare_g005_nor2x1_1/A is on net _05321_ in the DEF, the patch table (line [0-9]*) gives _05316_' \
 	  $(SPARE_ECO_BAD)/wrong_net.log
 	grep "SPARE FAILED: hzc_top: input not read: .*table_unparsed.tsv:[0-9]*: unparsed line 'spare_g005_nand2x1_0 B" \
 	  $(SPARE_ECO_BAD)/table_unparsed.log
-	grep 'SPARE FAILED: hzc_top: instance hold9338 of the patch table (line [0-9]*) is missing from the DEF' \
+	grep 'SPARE FAILED: hzc_top: instance _98720_ of the patch table (line [0-9]*) is missing from the DEF' \
 	  $(SPARE_ECO_BAD)/table_missing.log
 
 spare-pictures:

@@ -95,7 +95,7 @@ index 3b41f37..e352ac0 100644
  
    assign new_verdict = {result, east_tag};
 diff --git a/rtl/top/hzc_core_regs.sv b/rtl/top/hzc_core_regs.sv
-index 0c9af24..89390b9 100644
+index 0c9af24..e840446 100644
 --- a/rtl/top/hzc_core_regs.sv
 +++ b/rtl/top/hzc_core_regs.sv
 @@ -2,6 +2,8 @@
@@ -123,12 +123,14 @@ index 0c9af24..89390b9 100644
    input  logic             cfg_busy
  );
  
-@@ -77,6 +81,15 @@ module hzc_core_regs (
+@@ -77,6 +81,17 @@ module hzc_core_regs (
      end
    end
  
 +  // cull bypass
-+  always_ff @(posedge clk) begin
++  // The reset acts asynchronously, so that the register may be clocked behind
++  // a clock gate that stays closed while the core is in reset.
++  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      cull_bypass <= 1'b0;
 +    end else if (act && core_write && (core_index == REG_CTRL)) begin
@@ -139,7 +141,7 @@ index 0c9af24..89390b9 100644
    // sweep state
    // cfg_busy follows the start pulse after a few cycles, so the sweep counts as
    // running from the pulse until cfg_busy has been seen high and then low.
-@@ -96,7 +109,7 @@ module hzc_core_regs (
+@@ -96,7 +111,7 @@ module hzc_core_regs (
    end
  
    // read data

@@ -23,29 +23,27 @@ spare_g000_nand2x1_1	Y	eco_id0_n	read bit 0 set, before the last gate
 spare_g000_invx2_0	A	eco_id0_n	read bit 0
 spare_g000_invx2_0	Y	eco_id0	no source of read bit 0 set, ID included
 _06240_	B	eco_id0	apb_prdata[0] gate, was _02845_
-# cull_bypass on clk, written by CTRL when the core acts on it
+# cull_bypass on the core's read-data clock, which runs exactly when the core acts on a request, so the
+# load needs only the CTRL write decode; the core reset clears it asynchronously
+spare_g001_nand2x1_0	A	_00141_	index 1 low
+spare_g001_nand2x1_0	B	_00142_	index 2 low
+spare_g001_nand2x1_0	Y	eco_index12	index 1 or index 2
 spare_g001_nor2x1_0	A	_02753_	not (index 0 and write and not index 3)
-spare_g001_nor2x1_0	B	_02755_	index 1
-spare_g001_nor2x1_0	Y	eco_ctrl_write	write to index 1, 3, 5 or 7 with index 1 low
-spare_g001_nand2x1_0	A	eco_ctrl_write	write decode
-spare_g001_nand2x1_0	B	net5737	act
-spare_g001_nand2x1_0	Y	eco_ctrl_act_n	not (act and decode)
-spare_g001_nor2x1_1	A	eco_ctrl_act_n	acted decode, inverted
-spare_g001_nor2x1_1	B	_02754_	index 2
-spare_g001_nor2x1_1	Y	eco_bypass_load	act and CTRL write
+spare_g001_nor2x1_0	B	eco_index12	index 1 or index 2
+spare_g001_nor2x1_0	Y	eco_bypass_load	write to CTRL
 spare_g001_invx2_0	A	eco_bypass_n	cull_bypass, inverted
 spare_g001_invx2_0	Y	eco_bypass	cull_bypass
-spare_g001_oai21x1_0	A1	eco_bypass_load	load
-spare_g001_oai21x1_0	A2	eco_bypass	held value
-spare_g001_oai21x1_0	B	net1805	core reset, low in reset
-spare_g001_oai21x1_0	Y	eco_bypass_keep_n	reset or (no load and bypass low)
+spare_g001_nor2x1_1	A	eco_bypass_load	load
+spare_g001_nor2x1_1	B	eco_bypass	held value
+spare_g001_nor2x1_1	Y	eco_bypass_keep_n	no load and bypass low
 spare_g001_aoi21x1_0	A1	eco_bypass_load	load
 spare_g001_aoi21x1_0	A2	eco_wdata1_n	core_wdata1, inverted
-spare_g001_aoi21x1_0	B	eco_bypass_keep_n	held value or reset
+spare_g001_aoi21x1_0	B	eco_bypass_keep_n	held value, inverted
 spare_g001_aoi21x1_0	Y	eco_bypass_d	next cull_bypass
-spare_g001_sdfhx1_0	CLK	clknet_leaf_13_clk	clk leaf of the core registers
-spare_g001_sdfhx1_0	D	eco_bypass_d	cull_bypass register
-spare_g001_sdfhx1_0	QN	eco_bypass_n	cull_bypass, inverted
+spare_g001_dffasrhqnx1_0	CLK	clknet_leaf_1__02333_	leaf of u_core_regs.u_rdata_gate, open when the core acts
+spare_g001_dffasrhqnx1_0	D	eco_bypass_d	cull_bypass register
+spare_g001_dffasrhqnx1_0	RESETN	net1805	core reset, low in reset
+spare_g001_dffasrhqnx1_0	QN	eco_bypass_n	cull_bypass, inverted
 spare_g001_bufx4_0	A	eco_bypass	repeater east
 spare_g001_bufx4_0	Y	eco_bypass_1	cull_bypass
 # STATUS bit 4 reads cull_bypass
@@ -70,27 +68,32 @@ spare_g004_bufx4_0	Y	eco_bypass_5	cull_bypass
 spare_g005_sdfhx1_0	CLK	clknet_leaf_18_clk	clk leaf of the combiner
 spare_g005_sdfhx1_0	D	eco_bypass_5	combiner's bypass register
 spare_g005_sdfhx1_0	QN	eco_bypass_east_n	combiner's bypass, inverted
-# combiner: cull and accept leave as draw while the bypass is set
-spare_g005_nand2x1_0	A	_05321_	cull test before the untested term
-spare_g005_nand2x1_0	B	eco_bypass_east_n	combiner's bypass, inverted
-spare_g005_nand2x1_0	Y	eco_cull_n	cull, inverted
-spare_g005_invx2_0	A	eco_cull_n	cull
-spare_g005_invx2_0	Y	eco_cull	cull with the bypass
-_08706_	A	eco_cull	result bit 0, was _05321_
-_08721_	A1	eco_cull	result bit 1 and accept, was _05321_
-_08824_	A1	eco_cull	hazard flag update, was _05321_
-spare_g005_nor2x1_0	A	eco_bypass_east_n	combiner's bypass, inverted
-spare_g005_nor2x1_0	B	_05322_	east_untested
-spare_g005_nor2x1_0	Y	eco_bypass_tested	bypass set on a tested primitive
-spare_g005_nor2x1_1	A	_05338_	result bit 1 clear, before the bypass
-spare_g005_nor2x1_1	B	eco_bypass_tested	bypass set on a tested primitive
-spare_g005_nor2x1_1	Y	eco_result1	result bit 1 set
-spare_g005_invx2_1	A	eco_result1	result bit 1
-spare_g005_invx2_1	Y	eco_result1_n	result bit 1 clear
-_08723_	B1	eco_result1_n	verdict register bit 9, was _05338_
-hold5338	A	eco_result1_n	verdict FIFO bit 9, was _05338_
-# Hold of the configuration clock gate's enable in shift mode, the top's thinnest, which the core
-# registers' clk leaf took from 2.1 to 1.8 ps with the bypass flop: a delay cell ahead of the gate
-spare_g000_hb1xp67_0	A	_02789_	enable of u_core_regs.u_cfg_gate
-spare_g000_hb1xp67_0	Y	eco_cfg_enable	the enable, delayed
-u_core_regs.u_cfg_gate.u_icg	ENA	eco_cfg_enable	configuration clock gate, was _02789_
+# combiner: the early inputs of its cull and accept terms masked by the bypass, so that the slices'
+# results reach the verdict through the same gates as before
+spare_g005_invx2_0	A	eco_bypass_east_n	combiner's bypass, inverted
+spare_g005_invx2_0	Y	eco_bypass_east	combiner's bypass
+spare_g005_nand2x1_0	A	net344	inc flag low
+spare_g005_nand2x1_0	B	eco_bypass_east_n	bypass low
+spare_g005_nand2x1_0	Y	eco_inc_open_n	inc flag set or bypass set
+spare_g005_invx2_1	A	eco_inc_open_n	inc flag set or bypass set
+spare_g005_invx2_1	Y	eco_inc_open	inc flag and bypass low
+_08704_	A3	eco_inc_open	cull on LESS, was net344
+_08716_	C	eco_inc_open	accept on GREATER, was net344
+spare_g005_nor2x1_0	A	net2724	dec flag
+spare_g005_nor2x1_0	B	eco_bypass_east	bypass
+spare_g005_nor2x1_0	Y	eco_dec_open	dec flag and bypass low
+_08703_	C	eco_dec_open	cull on GREATER, was _02033_
+_08718_	B	eco_dec_open	accept on LESS, was _02033_
+spare_g005_nor2x1_1	A	_05316_	z_func bit 2
+spare_g005_nor2x1_1	B	eco_bypass_east	bypass
+spare_g005_nor2x1_1	Y	eco_never_open	z_func bit 2 and bypass low
+_08704_	B3	eco_never_open	cull on NEVER, was _01779_
+spare_g005_nand2x1_1	A	_05316_	z_func bit 2
+spare_g005_nand2x1_1	B	eco_bypass_east_n	bypass low
+spare_g005_nand2x1_1	Y	eco_always_shut	z_func bit 2 low or bypass set
+_08720_	B3	eco_always_shut	accept on ALWAYS, was _01779_
+# Hold of the configuration clock gate's enable in shift mode, the top's thinnest: a delay cell on
+# its word-write input from the pclk side, off the enable's path from act
+spare_g001_hb1xp67_0	A	_02788_	CFG_WRITE decode of u_core_regs.u_cfg_gate's enable
+spare_g001_hb1xp67_0	Y	eco_cfg_word	the decode, delayed
+_06183_	B	eco_cfg_word	configuration clock gate's enable, was _02788_

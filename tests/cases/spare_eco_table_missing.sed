@@ -1,2 +1,2 @@
-# Patch table: base cell hold5338 renamed hold9338, which the layout does not have
-s/^hold5338\t/hold9338\t/
+# Patch table: base cell _08720_ renamed _98720_, which the layout does not have
+s/^_08720_\t/_98720_\t/
