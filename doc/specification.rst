@@ -871,10 +871,13 @@ The bit and its register
 The bypass is written as bit 1 of ``CTRL`` and read back as bit 4 of
 ``STATUS``. We chose it for the smallest patch that the spares can reach.
 
-* In the core, a ``CTRL`` write is already decoded for the sweep start. Two
-  nets of that decode (index 0 with the write bit and index 3 low, and
-  index 1) and the acted request give the bypass's load enable in three
-  gates.
+* The core registers' read-data clock gate (``u_core_regs.u_rdata_gate``)
+  opens exactly in the cycle in which the core acts on a request. Clocked
+  behind it, the bypass register needs only the ``CTRL`` write decode, which
+  two gates make from nets of the sweep-start decode and the index register,
+  and a two-gate multiplexer. The gate stays closed in reset, so the patched
+  RTL resets the bypass asynchronously, from the same synchronized core reset
+  as every other core register.
 * Only bit 0 of the write data crosses into the core, so bit 1 needs a new
   ``pclk`` register, ``core_wdata1``, beside ``core_wdata``. It shares that
   register's load-or-reset select and its reset-gated data net, so it costs
@@ -899,12 +902,23 @@ repeaters, the bypass took 484 ps to arrive, and the flow read the path into
 once more, and a ``CTRL`` write acts on verdicts one cycle after the core
 acts on it, well before the access ends.
 
+The slices' results (``res_farther``, ``res_nearer``) reach the verdict
+through the combiner's cull and accept terms, and the remap's ``cfg_busy``
+reaches the core's ``act``. Both are port groups with a budget. The patch
+therefore keeps the bypass off those paths. In the combiner it masks the early
+inputs of the terms: the ``inc`` and ``dec`` flag inputs, and ``z_func`` bit 2
+in the NEVER and ALWAYS decodes. A set bypass turns every cull and accept term
+off, while the results pass the same gates as in release 1.2. A first patch
+that masked the cull term's output and loaded the bypass from ``act`` on a
+free-running clock left the slices' ``res`` group 8.8 ps from its 685 ps
+budget and took the remap's ``cfg`` outputs 21.5 ps over their 535 ps.
+
 The patch
 ~~~~~~~~~
 
 ``eco/hzc_top_patch.tsv`` lists every pin that the patch connects: the spare,
 its pin, the net and what the connection does. Nets named ``eco_*`` are new.
-No cell is added, removed, moved or resized, and only eight inputs of base
+No cell is added, removed, moved or resized, and only nine inputs of base
 cells move to new nets.
 
 .. list-table::
@@ -915,14 +929,14 @@ cells move to new nets.
      - spares used
      - function
    * - ``spare_g000``
-     - ``NAND2x1`` x2, ``OAI21x1``, ``INVx2``, ``SDFHx1``, ``HB1xp67``
-     - ``core_wdata1`` and its load; ``ID`` bit 0; a delay cell on the
-       enable of ``u_core_regs.u_cfg_gate``
+     - ``NAND2x1`` x2, ``OAI21x1``, ``INVx2``, ``SDFHx1``
+     - ``core_wdata1`` and its load; ``ID`` bit 0
    * - ``spare_g001``
-     - ``NOR2x1`` x2, ``NAND2x1``, ``INVx2``, ``OAI21x1``, ``AOI21x1``,
-       ``SDFHx1``, ``BUFx4``
-     - the ``CTRL`` write decode, ``cull_bypass`` with its synchronous reset,
-       the first repeater east
+     - ``NAND2x1``, ``NOR2x1`` x2, ``INVx2``, ``AOI21x1``, ``DFFASRHQNx1``,
+       ``BUFx4``, ``HB1xp67``
+     - the ``CTRL`` write decode, ``cull_bypass`` with its asynchronous
+       reset, the first repeater east; a delay cell for the configuration
+       clock gate's hold
    * - ``spare_g008``
      - ``OAI21x1``, ``INVx2`` x2, ``BUFx4``
      - ``STATUS`` bit 4, a repeater
@@ -930,17 +944,12 @@ cells move to new nets.
      - ``BUFx4`` each
      - repeaters along the south channel
    * - ``spare_g005``
-     - ``SDFHx1``, ``NAND2x1``, ``NOR2x1`` x2, ``INVx2`` x2
-     - the combiner's register of the bypass, cull and accept masked by it
+     - ``SDFHx1``, ``NAND2x1`` x2, ``NOR2x1`` x2, ``INVx2`` x2
+     - the combiner's register of the bypass, and the masks of the cull and
+       accept terms' early inputs
 
-The cull term of the combiner, before its untested term, feeds result bit 0,
-the accept and result bit 1 logic and the hazard flag update, so masking that
-one net with the bypass turns cull into draw everywhere and lets the flags
-follow. Accept needs a second mask on the inverted result bit 1 ahead of both
-the verdict register and the FIFO.
-
-Each spare flop takes its clock from the nearest leaf of a free-running clock,
-so it runs in every cycle in which it must capture, in reset and in shift:
+Each spare flop takes its clock from a nearby leaf that runs in every cycle in
+which the flop must capture:
 
 .. list-table::
    :header-rows: 1
@@ -953,28 +962,36 @@ so it runs in every cycle in which it must capture, in reset and in shift:
      - ``clknet_leaf_1_pclk``
      - a leaf of the ungated ``pclk`` tree 3 um from the group, whose only
        other sink is the clock gate of ``CFG_ADDR``
-   * - ``spare_g001_sdfhx1_0`` (``cull_bypass``)
-     - ``clknet_leaf_13_clk``
-     - the ungated leaf of the core registers (``armed``, ``core_ack``,
-       ``cfg_sweep``); the nearer ``clknet_leaf_3_clk`` clocks the
-       configuration clock gate, whose enable held the top's thinnest hold
+   * - ``spare_g001_dffasrhqnx1_0`` (``cull_bypass``)
+     - ``clknet_leaf_1__02333_``
+     - a leaf of the read-data clock gate 4 um from the group, whose enable
+       is ``act``: it runs in exactly the cycles in which the core acts on a
+       request, the ``CTRL`` write among them, and in shift mode, where the
+       gate's test enable opens it; it is closed in reset, when the
+       asynchronous reset clears the register
    * - ``spare_g005_sdfhx1_0`` (the combiner's copy)
      - ``clknet_leaf_18_clk``
      - the ungated leaf of the combiner and detail tap beside the group
 
-None of the three joins a scan chain. Each keeps its scan enable and scan
-input on its group's tie-low, so it captures its functional input in shift
-mode too. Stitching one in would move the scan input of a base flop and change
-a chain's length and order, which the scan order files and our scan shift
-check follow as they were stitched at placement. They are listed as unscanned
-flops: 3 of the 2,084 registers of the patched top, and stuck-at faults that
-only their data or outputs would show are left to functional test.
+None of the three joins a scan chain. The two ``SDFHx1`` keep their scan
+enable and scan input on their group's tie-low, so they capture their
+functional input in shift mode too, and the ``DFFASRHQNx1`` has no scan input.
+Stitching one in would move the scan input of a base flop and change a chain's
+length and order, which the scan order files and our scan shift check follow
+as they were stitched at placement. They are listed as unscanned flops: 3 of
+the 2,084 registers of the patched top, and stuck-at faults that only their
+data or outputs would show are left to functional test. The shift mode's
+constraints drop the hold check on ``pclk`` to ``clk`` data pins, since a
+scanned flop takes its scan input there; the unscanned bypass register does
+take its data in shift, but nothing reads its state in shift mode and the core
+reset clears it.
 
 The enable of ``u_core_regs.u_cfg_gate`` held the top's thinnest hold, 2.1 ps
-at FF in shift mode, and the bypass flop's load on the core registers' clock
-took it to 1.8 ps. A spare delay cell ahead of that enable gives it back its
-margin; its setup side is a ``pclk`` to ``clk`` crossing with most of its
-892 ps bound to spare.
+at FF in shift mode, on its path from the ``pclk`` side's index register. A
+spare delay cell on that input of the enable's gate, which is off the
+enable's path from ``act``, gives it margin without touching the remap's
+``cfg_busy`` budget; its setup side is a ``pclk`` to ``clk`` crossing with
+most of its 892 ps bound to spare.
 
 The patch stage routes the touched nets again on the base's final database:
 incremental global routing, the touched nets' wires taken up, detailed
