@@ -929,14 +929,14 @@ cells move to new nets.
      - spares used
      - function
    * - ``spare_g000``
-     - ``NAND2x1`` x2, ``OAI21x1``, ``INVx2``, ``SDFHx1``
-     - ``core_wdata1`` and its load; ``ID`` bit 0
+     - ``NAND2x1``, ``INVx2``
+     - ``ID`` bit 0
    * - ``spare_g001``
-     - ``NAND2x1``, ``NOR2x1`` x2, ``INVx2``, ``AOI21x1``, ``DFFASRHQNx1``,
-       ``BUFx4``, ``HB1xp67``
-     - the ``CTRL`` write decode, ``cull_bypass`` with its asynchronous
-       reset, the first repeater east; a delay cell for the configuration
-       clock gate's hold
+     - ``NAND2x1`` x2, ``NOR2x1`` x2, ``OAI21x1``, ``AOI21x1``, ``INVx2``,
+       ``SDFHx1``, ``DFFASRHQNx1``, ``BUFx4``, ``HB1xp67``
+     - ``core_wdata1`` and its load; the ``CTRL`` write decode,
+       ``cull_bypass`` with its asynchronous reset, the first repeater east;
+       a delay cell for the configuration clock gate's hold
    * - ``spare_g008``
      - ``OAI21x1``, ``INVx2`` x2, ``BUFx4``
      - ``STATUS`` bit 4, a repeater
@@ -958,10 +958,12 @@ which the flop must capture:
    * - flop
      - clock leaf
      - why it serves
-   * - ``spare_g000_sdfhx1_0`` (``core_wdata1``)
-     - ``clknet_leaf_1_pclk``
-     - a leaf of the ungated ``pclk`` tree 3 um from the group, whose only
-       other sink is the clock gate of ``CFG_ADDR``
+   * - ``spare_g001_sdfhx1_0`` (``core_wdata1``)
+     - ``clknet_leaf_4_pclk``
+     - the ungated ``pclk`` leaf of ``core_wdata`` itself, 7 um from the
+       group; a nearer leaf of group 0 arrived 52 ps before ``pclk``'s mean
+       and would have moved the top's ``pclk`` tree and its ``apb_pwdata[1]``
+       setup arc
    * - ``spare_g001_dffasrhqnx1_0`` (``cull_bypass``)
      - ``clknet_leaf_1__02333_``
      - a leaf of the read-data clock gate 4 um from the group, whose enable

@@ -6,16 +6,16 @@
 # Unlisted spare pins stay on their group's tie nets.
 instance	pin	net	function
 # core_wdata1 on pclk, loaded and reset as core_wdata
-spare_g000_nand2x1_0	A	_03151_	core_wdata's load-or-reset select
-spare_g000_nand2x1_0	B	_02918_	apb_pwdata[1] gated by the APB reset
-spare_g000_nand2x1_0	Y	eco_wdata1_load_n	not (select and data)
-spare_g000_oai21x1_0	A1	_03151_	select
-spare_g000_oai21x1_0	A2	eco_wdata1_n	held value, inverted
-spare_g000_oai21x1_0	B	eco_wdata1_load_n	loaded value, inverted
-spare_g000_oai21x1_0	Y	eco_wdata1_d	next core_wdata1
-spare_g000_sdfhx1_0	CLK	clknet_leaf_1_pclk	pclk leaf
-spare_g000_sdfhx1_0	D	eco_wdata1_d	core_wdata1 register
-spare_g000_sdfhx1_0	QN	eco_wdata1_n	core_wdata1, inverted
+spare_g001_nand2x1_1	A	_03151_	core_wdata's load-or-reset select
+spare_g001_nand2x1_1	B	_02918_	apb_pwdata[1] gated by the APB reset
+spare_g001_nand2x1_1	Y	eco_wdata1_load_n	not (select and data)
+spare_g001_oai21x1_0	A1	_03151_	select
+spare_g001_oai21x1_0	A2	eco_wdata1_n	held value, inverted
+spare_g001_oai21x1_0	B	eco_wdata1_load_n	loaded value, inverted
+spare_g001_oai21x1_0	Y	eco_wdata1_d	next core_wdata1
+spare_g001_sdfhx1_0	CLK	clknet_leaf_4_pclk	pclk leaf of core_wdata
+spare_g001_sdfhx1_0	D	eco_wdata1_d	core_wdata1 register
+spare_g001_sdfhx1_0	QN	eco_wdata1_n	core_wdata1, inverted
 # ID bit 0 set for revision 0x485A_0101
 spare_g000_nand2x1_1	A	_02845_	no other source of read bit 0 set
 spare_g000_nand2x1_1	B	_02861_	ID not selected

@@ -103,6 +103,11 @@ class Level:
             return
         inputs = self.report.get("inputs", {})
         keys = [key for key in inputs if key == suffix or key.endswith("/" + suffix)]
+
+        # A run that also read another level's file of that name, such as an ECO's start, is
+        # looked up by the path given
+        if os.path.normpath(path) in inputs:
+            keys = [os.path.normpath(path)]
         if len(keys) != 1:
             self.fail(f"the sign-off run in {self.args.signoff} recorded no input {suffix}")
         elif inputs[keys[0]] != self.hash(path):

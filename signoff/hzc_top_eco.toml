@@ -17,5 +17,5 @@ reason = "a metal-only change: spare cells are rewired and the touched nets rout
 # The patch's core_wdata1 (CTRL bit 1) is a spare flop of the APB registers, held with core_wdata
 [[crossing]]
 scheme = "qualified"
-from = ["spare_g000_sdfhx1_0"]
+from = ["spare_g001_sdfhx1_0"]
 reason = "core_wdata1, bit 1 of a write, is held stable with core_wdata from before the request rises until the acknowledge is seen"
