@@ -303,6 +303,13 @@ $(ECO_DIR)/final.def: $(ECO_RESULTS)/6_1_fill.odb $(FINAL_HOOKS) flow/scripts/fi
 	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.def $@
 
+# The patched top's routed picture
+.PHONY: picture-eco
+picture-eco: $(ECO_DIR)/final.def
+	HZC_DEF=$(ECO_DIR)/final.def HZC_LEFS='$(CELL_LEFS) $(LEFS_hzc_top)' \
+	HZC_IMAGE=runs/hzc_top_eco_routed.png HZC_IMAGE_SIZE=600 \
+	$(VIEW_CMD) flow/scripts/picture.tcl
+
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_DIR)/synth.v
 eco-patch: $(ECO_RESULTS)/6_1_fill.odb
@@ -755,4 +762,5 @@ spare-report-eco-bad:
 spare-pictures:
 	$(foreach level,$(LEVELS),python3 scripts/spare_picture.py --def $(SPARE_FROM)/$(SPARE_RUN_$(level))/final.def \
 	  --lef $(CELL_LEFS) $(LEFS_$(level)) --groups $(SPARE_FROM)/$(SPARE_RUN_$(level))/spare_groups.tsv \
-	  --distance $(SPARE_DISTANCE_$(level)) --out runs/$(level)_spares.png &&) true
+	  --distance $(SPARE_DISTANCE_$(level)) --out runs/$(level)_spares.png \
+	  $(if $(filter hzc_top,$(level)),--patch $(ECO_TABLE)) &&) true

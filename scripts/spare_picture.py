@@ -13,7 +13,8 @@ from spare_report import (SPARE_NAME, Unreadable, centre, group_centre, place, r
                           read_lefs, read_plan)
 
 # Die outline black, macros grey, logic dark grey or magenta where no group is near enough, spare
-# cells red, and each group's centre and Manhattan reach blue. Fill, decap and taps are not drawn.
+# cells red, spares that an ECO uses green with a cross, and each group's centre and Manhattan reach
+# blue. Fill, decap and taps are not drawn.
 WHITE = (255, 255, 255)
 BLACK = (0, 0, 0)
 GREY = (185, 185, 185)
@@ -21,6 +22,7 @@ DARK = (70, 70, 70)
 RED = (225, 0, 0)
 MAGENTA = (230, 0, 230)
 BLUE = (0, 90, 230)
+GREEN = (0, 170, 60)
 
 
 class Canvas:
@@ -76,6 +78,7 @@ def main():
     parser.add_argument("--distance", type=float, required=True, help="distance each group covers, um")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--size", type=int, default=900, help="pixels along the die's longer side")
+    parser.add_argument("--patch", help="an ECO's patch table, whose spares are drawn as used")
     args = parser.parse_args()
 
     try:
@@ -83,6 +86,17 @@ def main():
         plan = read_plan(args.groups)
         layout = read_def(args.def_path, nets=False)
         place(layout, masters, args.def_path)
+        used = set()
+        if args.patch:
+            with open(args.patch) as table:
+                for line in table:
+                    fields = line.rstrip("\n").split("\t")
+                    if line.startswith("#") or fields[0] == "instance":
+                        continue
+                    if len(fields) != 4:
+                        raise Unreadable(f"{args.patch}: unparsed line {line.rstrip()!r}")
+                    if fields[0].startswith("spare_"):
+                        used.add(fields[0])
     except (Unreadable, OSError, UnicodeDecodeError, ValueError) as error:
         print(f"spare picture: input not read: {error}")
         return 1
@@ -133,7 +147,14 @@ def main():
         canvas.diamond(*pixel(x, y), radius, BLUE)
     for name, component in components:
         if component["spare"] and "box" in component:
-            draw(component["box"], RED)
+            draw(component["box"], GREEN if name in used else RED)
+    for name in sorted(used):
+        if name not in layout["components"] or "box" not in layout["components"][name]:
+            print(f"spare picture: input not read: used spare {name} is not placed in the DEF")
+            return 1
+        x, y = pixel(*centre(layout["components"][name]["box"]))
+        canvas.box(x - 4, y, x + 4, y, GREEN)
+        canvas.box(x, y - 4, x, y + 4, GREEN)
     for x, y in centres.values():
         x, y = pixel(x, y)
         canvas.box(x - 3, y, x + 3, y, BLUE)
@@ -149,7 +170,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     canvas.write_png(args.out)
     print(f"spare picture: wrote {args.out}, {canvas.width} x {canvas.height} pixels, {len(groups)} groups, "
-          f"diamonds of {args.distance:g} um, {uncovered} logic cells outside every diamond")
+          f"diamonds of {args.distance:g} um, {uncovered} logic cells outside every diamond"
+          + (f", {len(used)} spares used" if args.patch else ""))
     return 0
 
 
