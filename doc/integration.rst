@@ -3,7 +3,8 @@ Grebe-HZC integration
 
 This page is for the team that places Grebe-HZC (``hzc_top``) in the GPU. It
 gives the outline, the pins, the clocks, resets, scan and power, the port
-budgets, the spare cells and the known limits of release 1.2.
+budgets, the spare cells and the known limits of release 1.3, and what release
+1.3 changed against release 1.2.
 What the ports and registers do is specified in the interface document
 (*Grebe-HZC interface*). Every figure names the run that made it; the runs are
 listed by title at the end with their files.
@@ -28,8 +29,9 @@ Outline
      - signals on M2 to M7, supply mesh on M8 and M9, supply pins on M9;
        the partitions use M1 to M6 beneath themselves
    * - source
-     - final DEF of the top in *Release 1.2* (SHA-256 ``b9798f08943b...``,
-       the DEF that the top's sign-off run read)
+     - final DEF of the patched top in *Release 1.3* (SHA-256
+       ``86c232419f03...``, the DEF that its sign-off run read); its cells,
+       pins and outline are those of release 1.2's top (``b9798f08943b...``)
 
 Pins
 ----
@@ -199,69 +201,71 @@ parasitics of the release's sign-off runs.
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 5,640
-     - 404.9
-     - 431.8
-     - 463.8
-     - 58.9
-     - 39.2
-     - 431.3
+     - 5,642
+     - 405.2
+     - 432.0
+     - 464.6
+     - 59.4
+     - 39.7
+     - 431.5
    * - ``clk``
      - TT
-     - 5,640
-     - 295.2
-     - 317.6
-     - 340.6
-     - 45.4
-     - 30.0
-     - 317.3
+     - 5,642
+     - 295.6
+     - 317.8
+     - 341.1
+     - 45.5
+     - 30.2
+     - 317.5
    * - ``clk``
      - FF
-     - 5,640
-     - 231.8
+     - 5,642
+     - 232.1
+     - 252.1
+     - 273.6
+     - 41.5
+     - 27.9
      - 252.0
-     - 273.5
-     - 41.7
-     - 28.2
-     - 251.9
    * - ``pclk``
      - SS
-     - 122
+     - 123
      - 219.2
-     - 222.1
-     - 225.0
-     - 5.8
+     - 222.3
+     - 226.1
+     - 6.9
      - top only
-     - 222.1
+     - 222.3
    * - ``pclk``
      - TT
-     - 122
+     - 123
      - 159.8
-     - 164.8
-     - 168.3
-     - 8.5
+     - 164.9
+     - 170.5
+     - 10.7
      - top only
-     - 164.8
+     - 164.9
    * - ``pclk``
      - FF
-     - 122
+     - 123
      - 126.0
-     - 131.8
-     - 136.5
-     - 10.5
+     - 131.9
+     - 138.1
+     - 12.1
      - top only
-     - 131.8
+     - 131.9
 
-Every partition's mean lies within 23.3 ps of the top's own mean at every
+Every partition's mean lies within 23.9 ps of the top's own mean at every
 corner (``u_slice0`` at SS is the furthest), and every partition's port
-registers within 29.8 ps of it, inside the port window of 44.6 ps (*Flat
-timing*). The per-level
+registers within 30.4 ps of it, inside the port window of 44.6 ps (*Flat
+timing*). The ECO's three registers count among the top's own (``clk`` 5,642
+and ``pclk`` 123 against release 1.2's 5,640 and 122); the bypass register
+sits behind the read-data clock gate and is counted there. The per-level
 figures are in *Clock insertion and skew*. The port budgets below count from
 the top's own mean (last column), so the GPU's registers at the ports should be
 clocked that long after the edge at the ``clk`` or ``pclk`` port. To the chip's
 tree the ``clk``
-port is a sink with an insertion delay of 431.3 ps (SS), 317.3 ps (TT) and
-251.9 ps (FF). A tree that clocks those registers earlier or later takes the
+port is a sink with an insertion delay of 431.5 ps (SS), 317.5 ps (TT) and
+252.0 ps (FF). A tree that clocks those registers earlier or later takes the
 difference from the budgets.
 
 Resets
@@ -363,7 +367,7 @@ follows the last flop of its chain and may be unknown after reset; tie
 ``scan_en``, ``test_mode`` and ``scan_in`` low and leave ``scan_out``
 unobserved. Capture cycles and shift timing with delays were not simulated;
 shift timing is signed off in the sign-off runs' shift mode (*Release
-1.2*).
+1.3*).
 
 Power
 -----
@@ -431,7 +435,8 @@ top and 0.5% for each partition. Each level was analysed alone with ideal
 supplies: the partitions at their M6 supply pins, the top at the bump sites,
 drawing each partition's whole current at the strap over its centre. A cell in
 a partition sees the drop of the top and of its partition together (run:
-*Release 1.2*).
+*Release 1.3*; the ECO changed no supply wire, and the figures are those of
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +461,7 @@ a partition sees the drop of the top and of its partition together (run:
 Power on the sustained workload (bench ``+test=workload``), at the typical
 corner in functional mode, with activity from a simulation without cell delays,
 so glitches are left out. The figures are those of the sign-off runs (run:
-*Release 1.2*; the totals are in the sign-off figures table). Each SRAM
+*Release 1.3*; the totals are in the sign-off figures table). Each SRAM
 counts with what its typical-only Liberty view states plus the specification's
 estimate for it (5 mW a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM
 part, over nine tenths of the total, is an estimate.
@@ -609,39 +614,39 @@ than the flow's own figures near a budget on the tops of release 1.2 (run:
      - min (ps)
    * - remap ``prim_valid``, ``prim_data``
      - in
-     - 375.9
+     - 376.1
      - 400
-     - 7.4
+     - 8.0
      - 0
    * - remap ``cfg_busy``
      - out
-     - 517.2
+     - 517.6
      - 535
-     - 108.0
+     - 107.6
      - 0
    * - remap ``req_*``
      - out
      - 502.3
      - 535
-     - 59.2
+     - 59.1
      - 0
    * - slice ``res_*``
      - out
-     - 647.9
+     - 646.4
      - 685
-     - 86.7
+     - 86.8
      - 10
    * - slice ``scan_en``
      - in
-     - 351.2
+     - 351.3
      - 480
-     - 90.5
+     - 91.1
      - 45
    * - slice ``test_mode``
      - in
      - none
      - 455
-     - 77.8
+     - 78.3
      - 45
 
 The whole table is ``build/partition_budget.rst`` of the release run
@@ -664,15 +669,15 @@ the setup phase. Index:
      - access
      - domain
    * - 0x000
-     - ``ID``
+     - ``ID`` (0x485A_0101 from release 1.3)
      - R
      - pclk
    * - 0x004
-     - ``CTRL``
+     - ``CTRL`` (bit 1 the cull bypass from release 1.3)
      - W
      - core
    * - 0x008
-     - ``STATUS``
+     - ``STATUS`` (bit 4 the cull bypass from release 1.3)
      - R
      - core
    * - 0x010 to 0x018
@@ -693,7 +698,11 @@ Spare cells
 
 Every level carries groups of spare cells for a fix in the metal and via
 layers alone: 12 groups in each slice, 4 in the remap and 20 in the top's
-channels, 72 in the whole design (runs: *Spare cells*, *Release 1.2*). A group holds two
+channels, 72 in the whole design (runs: *Spare cells*, *Release 1.3*).
+Release 1.3's ECO uses 27 spares of the top in groups 0, 1, 4, 5, 8, 11 and
+14; ``runs/hzc_top_spares.rst`` lists them with their nets and what is left in
+each group (group 1 keeps an ``HB1xp67``, an ``INVx2``, an ``XOR2x1`` and an
+``XNOR2x1``). A group holds two
 ``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1`` and an ``OAI21x1``, two
 ``INVx2``, a ``BUFx4``, an ``XOR2x1`` and an ``XNOR2x1`` (all LVT), an
 ``SDFHx1`` scan flop, a ``DFFASRHQNx1`` flop with asynchronous set and reset,
@@ -711,8 +720,8 @@ its origin plus those coordinates (``u_remap`` at 8.208, 10.8 um and
 y = 10.8 um).
 
 The cells of group N are named ``spare_gNNN_<cell>_<k>`` (for example
-``spare_g007_nand2x1_1``). Their inputs are on the group's nets
-``spare_gNNN_low`` and ``spare_gNNN_high``, and their outputs are open.
+``spare_g007_nand2x1_1``). The inputs of an unused spare are on the group's
+nets ``spare_gNNN_low`` and ``spare_gNNN_high``, and its output is open.
 Only ``SETN`` of the ``DFFASRHQNx1`` is on the high net, so that flop is held
 in reset. Both flops have their clock and data tied low and are on no scan
 chain.
@@ -721,13 +730,47 @@ An ECO takes a spare by cutting its inputs off the tie net, wiring them and
 its output into the changed logic, and routing those nets again. With the
 router, that is an incremental global route, the pin changes, removal of the
 wires of every net whose pins changed, the end of the incremental route and a
-detailed route, on the final database. A new register takes the ``SDFHx1``,
-with its clock from the nearest leaf of the clock tree, a synchronous reset
-through a spare ``NOR2x1`` as in the design's own registers, and its scan
-input and output spliced into the chain between two neighbouring flops. Its
-hold then needs checking at FF, and the group's ``HB1xp67`` cells serve for
-that. A spare in a partition is reached through the partition's own layout,
-and the partition's views must be written again for the top.
+detailed route, on the final database; ``flow/scripts/eco_patch.tcl`` does
+exactly that from a patch table, and release 1.3 is made so. A new register
+takes an ``SDFHx1`` or the ``DFFASRHQNx1``, with its clock from a nearby leaf
+that runs whenever it must capture. Its hold then needs checking at FF, and
+the group's ``HB1xp67`` cells serve for that. Release 1.3's three new
+registers are on no scan chain. A spare in a partition is reached through the
+partition's own layout, and the partition's views must be written again for
+the top.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes the top in its metal and via layers alone: the same
+cells in the same places, the same pins, pin order and outline, and the same
+supply wiring as release 1.2 (run: *Cull bypass as a metal-only ECO on the
+release 1.2 top*). What a user of the block sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - ``ID``
+     - reads 0x485A_0101
+   * - ``CTRL`` bit 1, ``STATUS`` bit 4
+     - the cull bypass, set and cleared by every ``CTRL`` write and cleared by
+       the core reset; while set, cull and accept leave as draw (interface,
+       *Cull bypass*)
+   * - LEF of the top
+     - unchanged
+   * - Liberty views of the top
+     - the same 544 arcs; the setup of ``apb_pwdata[1]`` at ``pclk`` rises by
+       48.5 ps at the slow corner (111.5 to 160.0 ps), since that input now
+       also loads ``core_wdata1``, and its hold falls by 22.2 ps (113.0 to
+       90.8 ps); every other arc moves by 6.3 ps or less, and the ``pclk``
+       tree's longest path by 2.9 ps (views of release 1.2 against those of
+       release 1.3, slow, typical and fast)
+   * - timing, power, IR drop
+     - worst setup +31.9 ps and hold +6.7 ps (release 1.2: +32.1 and +2.1);
+       power and IR drop unchanged
 
 Known limits
 ------------
@@ -738,24 +781,27 @@ Known limits
   the latency of 14 cycles (at most 16) hold for the stated pattern of the
   sustained workload: primitives of one window offered every cycle, one merge
   update every eighth cycle and ``verdict_ready`` always high (run: *Release
-  1.2*, bench ``+test=workload``). Primitives of more windows, markers,
+  1.3*, bench ``+test=workload``, with the bypass clear). Primitives of more windows, markers,
   clears, sweeps and verdict back-pressure lower it.
 - The SRAMs have typical views only. Every figure that rests on them is an
   estimate: timing into and out of the SRAMs (10% derate each way), the hold
   cells on their inputs, their power and the IR drop that this power causes.
 - Each level has one extraction for all corners; the corners differ by their
   libraries alone.
-- Hold margins are small: the top's worst hold slack is +2.1 ps at sign-off
-  and in flat timing, at the clock-gate enable of ``u_core_regs`` in shift
-  mode, and +6.8 ps flat in functional mode. Setup has +32.1 ps at the top and
-  +18.5 ps flat, inside a slice (runs: *Release 1.2*, *Flat timing*).
-- The remap's primitive inputs keep their budget with the least room: 24.1 ps
-  late and 7.4 ps early. Their 400 ps budget leaves the top about 70 ps for
+- Hold margins are small: the top's worst hold slack is +6.7 ps at sign-off
+  and +7.3 ps in flat timing. Setup has +31.9 ps at the top and +18.5 ps
+  flat, inside a slice (runs: *Release 1.3*, *Flat timing*).
+- The remap's primitive inputs keep their budget with the least room: 23.9 ps
+  late and 8.0 ps early. Their 400 ps budget leaves the top about 70 ps for
   its buffer and wire, and each input carries one delay cell for the early
   side.
 - The top's nets over the partitions have no noise cures from the router, and
   no crosstalk is analysed.
-- No ECO has been made with the spare cells yet.
+- Release 1.3's three new registers (``core_wdata1``, ``cull_bypass`` and
+  the combiner's copy) are on no scan chain, and stuck-at faults that only
+  they would show are left to functional test.
+- A verdict in flight while ``CTRL`` is written may take the old or the new
+  bypass setting (interface, *Cull bypass*).
 - DRC runs on sampled windows at each level. The release drew further windows
   until the draws added up to each die's window count, and found nothing, but
   draws may overlap (*DRC over the whole die*).
@@ -763,7 +809,8 @@ Known limits
 Runs
 ----
 
-The runs cited here are the run records *Release 1.2*, *Partition budgets at
+The runs cited here are the run records *Release 1.3*, *Cull bypass as a
+metal-only ECO on the release 1.2 top*, *Release 1.2*, *Partition budgets at
 the top*, *Spare cells*, *Slice rebudget*, *DRC over the whole die*, *Flat
 timing* and *Clock insertion and skew* in
 ``runs/``, together with the sign-off figures table, the scan shift summary,
