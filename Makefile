@@ -347,6 +347,8 @@ spin-signoff:
 spin-flat-timing:
 	$(MAKE) flat-timing FLAT_TOP_OUT=$(BUILD)/signoff/$(SPIN) FLAT_DIR=$(BUILD)/flat_timing_spin \
 	  FLAT_REPORT=runs/flat_timing_spin.rst
+	$(call budget_run,$(BUILD)/flat_timing_spin,signoff/hzc_slice.toml,signoff/hzc_remap.toml) \
+	  --report $(BUILD)/partition_budget_spin.rst
 
 # The released top is the ECO's: the own checks read its layout, netlist and sign-off run
 RESET_TOP_NETLIST := $(ECO_DIR)/final.v

@@ -183,8 +183,11 @@ now 6.7 ps, a functional path at FF. Flat timing gives +18.5 ps setup and
 with its margins: the slices' ``res`` outputs with 38.6 ps left (37.1 before)
 and the remap's ``cfg`` outputs with 17.4 ps (17.8 before).
 
-IR drop is 1.21% (VDD) and 1.59% (VSS), power 164.19 mW, as before. The hold
-cell census counts 2,298 hold cells in the top, as before.
+IR drop is 1.21% (VDD) and 1.59% (VSS), power 164.19 mW, as before. No hold
+cell was added: the flow's final report counts 2,105 in both tops, and the hold
+cell census 2,298 delay and buffer cells that guard a hold endpoint in both.
+The patch's own delay cell is a spare and counts as logic in the spare
+report.
 
 DRC over the whole die
 ----------------------

@@ -33,3 +33,9 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-25-release-1.2,hzc_slice,5537,653,688.8,24.4,95.472x130.140,52.8,6603,54.8,12.3,18.5,0.0,16.1,653,signoff,117.0,10.2,495,0,0.28,PASS
 2026-12-25-release-1.2,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5511,63.0,4.0,35.7,0.0,26.5,1069,signoff,170.4,9.7,520,0,0.47,PASS
 2026-12-25-release-1.2,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,9449,85.2,7.7,32.1,0.0,46.9,2075,signoff,228.8,2.1,2105,0,1.59,PASS
+2026-12-26-eco-first-patch,hzc_top_eco,5515,2084,910.4,0.4,443.826x147.420,,,,,33.7,,6.7,2075,signoff timing,228.8,6.7,2105,0,1.59,PASS slack; budgets res and remap cfg broken in flat timing
+2026-12-26-release-1.3,hzc_slice,5537,653,688.8,24.4,95.472x130.140,52.8,6603,54.8,12.3,18.5,0.0,16.1,653,signoff,117.0,10.2,495,0,0.28,PASS
+2026-12-26-release-1.3,hzc_remap,4203,1069,601.2,6.9,25.488x130.140,55.4,5511,63.0,4.0,35.7,0.0,26.5,1069,signoff,170.4,9.7,520,0,0.47,PASS
+2026-12-26-release-1.3,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,9449,85.2,7.7,32.1,0.0,46.9,2075,signoff,228.8,2.1,2105,0,1.59,PASS
+2026-12-26-release-1.3,hzc_top_eco,5522,2084,910.8,0.2,443.826x147.420,,9449,85.2,7.7,31.9,0.0,46.9,2075,signoff,228.7,6.7,2105,0,1.59,PASS
+2026-12-26-next-spin,hzc_top_spin,5522,2084,910.8,0.2,443.826x147.420,,,,,23.5,0.0,,2077,signoff,224.7,8.1,2208,0,1.59,FAIL record only

@@ -53,11 +53,11 @@ hzc_top_eco,core_area_um2,64156.4
 hzc_top_eco,die_area_um2,65428.8
 hzc_top_eco,excepted_endpoints,868
 hzc_top_eco,exceptions,15
-hzc_top_eco,hold_slack_ns,0.006662
+hzc_top_eco,hold_slack_ns,0.006679
 hzc_top_eco,max_delays_ns,10.892
 hzc_top_eco,period_ns,0.892
-hzc_top_eco,power_mw,164.192
-hzc_top_eco,setup_slack_ns,0.033744
-hzc_top_eco,synth_cells,5515
-hzc_top_eco,timed_endpoints,11559
-hzc_top_eco,wire_length_um,144645
+hzc_top_eco,power_mw,164.189
+hzc_top_eco,setup_slack_ns,0.031912
+hzc_top_eco,synth_cells,5522
+hzc_top_eco,timed_endpoints,11560
+hzc_top_eco,wire_length_um,144681
