@@ -6,8 +6,8 @@ and the revision ``ID`` as a metal-only ECO on its top (run record *Cull bypass
 as a metal-only ECO on the release 1.2 top*). The slice and the remap are
 unchanged. It rests on one ``make signoff`` from a fresh clone of that commit,
 with ``build/`` pointing at an empty folder. Later commits change only
-documents, run records, the reports that this run wrote and the picture
-script.
+documents, run records, the reports that this run wrote and the next spin's
+budget step, which the release run does not make.
 
 The run
 -------
@@ -110,9 +110,17 @@ The release bars
 
 ``signoff run signoff/LEVEL.toml --release`` for each of the four
 configurations, each with its own ``--out`` (``build/signoff/LEVEL.release``),
-on this run's layouts:
+on this run's layouts::
 
-RELEASE_LINES
+   SIGNOFF PASS hzc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzc_remap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hzc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each report records the release mode (``release: true``). The ECO's
+configuration's figures were then recorded from this build with ``--record``
+on the checks that give them (``runs/signoff.csv``); the first rows had come
+from the first complete ECO run, within the 2% that the record check allows.
 
 DRC over the whole die
 ----------------------
