@@ -27,7 +27,10 @@ The patch
 ---------
 
 ``eco/hzc_top_patch.tsv`` holds 82 rows: 73 pins of 27 spare cells and 9
-inputs of base cells moved to new nets. The spares used, their function in the
+inputs of base cells moved to new nets. It was written by hand from the base
+top's netlist, read with ``scripts/netlist_cones.py`` (the driver cone and
+loads of each net that the change touches), and is proved by the sign-off
+command's ``equiv`` against the patched RTL's synthesis. The spares used, their function in the
 patched RTL, and the reach of their nets (Manhattan, from the spare's centre
 to the furthest cell on the nets of its patched pins, from the spare report):
 
