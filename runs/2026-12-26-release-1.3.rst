@@ -6,8 +6,9 @@ and the revision ``ID`` as a metal-only ECO on its top (run record *Cull bypass
 as a metal-only ECO on the release 1.2 top*). The slice and the remap are
 unchanged. It rests on one ``make signoff`` from a fresh clone of that commit,
 with ``build/`` pointing at an empty folder. Later commits change only
-documents, run records, the reports that this run wrote and the next spin's
-budget step, which the release run does not make.
+documents, run records, the reports that this run wrote, the next spin's
+budget step and the netlist cone script that the patch table was read from,
+none of which the release run makes or reads.
 
 The run
 -------
