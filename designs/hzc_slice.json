@@ -64,7 +64,8 @@
    "+test=resets",
    "+test=review",
    "+test=hazards",
-   "+test=apb"
+   "+test=apb",
+   "+test=bypass"
   ],
   "instance": "dut.u_slice0"
  },

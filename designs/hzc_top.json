@@ -69,7 +69,8 @@
    "+test=resets",
    "+test=review",
    "+test=hazards",
-   "+test=apb"
+   "+test=apb",
+   "+test=bypass"
   ]
  },
  "spec": "doc/specification.rst",

@@ -181,15 +181,18 @@ package hzc_model_pkg;
     int         cell_list  [4][64];
     longint     seen_floor;
     bit [3:0]   forced;
+    int         first_setting;
   endclass
 
-  // Flags after a point of the command stream, items [0, seen) applied
+  // Flags after a point of the command stream, items [0, seen) applied, and
+  // the latest CTRL write whose bypass setting the verdicts so far have used
   typedef struct packed {
     longint   seen;
     bit       dec;
     bit       inc;
     bit [7:0] dec_tag;
     bit [7:0] inc_tag;
+    int       setting;
   } hzc_flags;
 
   function automatic hzc_flags marker_seen(hzc_flags state, bit [7:0] t);
@@ -225,6 +228,15 @@ package hzc_model_pkg;
     hzc_flags         states [$];
     hzc_prim          outstanding [$];
 
+    // Cull bypass of each CTRL write since the core reset, entry 0 the reset
+    // value. A verdict may use any setting from the latest write whose access
+    // had ended when its primitive was taken up to the latest write begun, and
+    // the settings that the verdicts use never go back. The bench reports a
+    // write as begun once its access is over, when it is known from what time
+    // the core can have acted on it, and holds the verdicts left meanwhile.
+    bit               bypass_setting [$];
+    int               bypass_ended;
+
     bit [31:0]        count_prim;
     bit [31:0]        count_draw;
     bit [31:0]        count_cull;
@@ -251,6 +263,8 @@ package hzc_model_pkg;
     bit [3:0]         judged_possible;
     bit               judged_match;
     bit               judged_unsafe;
+    bit               judged_choice;
+    bit [1:0]         judged_bypass;
     int               last_result;
     int               last_windows;
     int               last_latency;
@@ -299,7 +313,11 @@ package hzc_model_pkg;
       start.inc     = 0;
       start.dec_tag = 0;
       start.inc_tag = 0;
+      start.setting = 0;
       states.push_back(start);
+      bypass_setting.delete();
+      bypass_setting.push_back(0);
+      bypass_ended   = 0;
       count_prim     = 0;
       count_draw     = 0;
       count_cull     = 0;
@@ -324,6 +342,20 @@ package hzc_model_pkg;
       word = rate_map[128 * eye + 8 * (ry / 4) + rx / 8];
       code = word[2 * (8 * (ry % 4) + rx % 8) +: 2];
       return (code == 2'd3) ? 0 : int'(code);
+    endfunction
+
+    // CTRL write: its begin as the bench reports it, then the end of its access
+    function int ctrl_write_begin(bit bypass);
+      bypass_setting.push_back(bypass);
+      return bypass_setting.size() - 1;
+    endfunction
+
+    function void ctrl_write_end(int index);
+      if (index > bypass_ended && index < bypass_setting.size()) bypass_ended = index;
+    endfunction
+
+    function bit bypass_now();
+      return bypass_setting[bypass_setting.size() - 1];
     endfunction
 
     function longint item_total();
@@ -407,6 +439,7 @@ package hzc_model_pkg;
       prim.tag        = data[7:0];
       prim.forced     = force_next;
       force_next      = 0;
+      prim.first_setting = bypass_ended;
       prim.windows    = 1;
       prim.window[0]  = 0;
       prim.cell_mask[0] = 0;
@@ -673,16 +706,23 @@ package hzc_model_pkg;
     function void tick(longint now);
       longint    target;
       longint    lowest;
+      int        setting_floor;
       hzc_flags  kept [$];
       if (outstanding.size() > 0) begin
         hzc_prim oldest;
         oldest = outstanding[0];
         target = oldest.seen_floor;
+        setting_floor = oldest.first_setting;
       end else begin
         target = items_until(now - 10);
+        setting_floor = bypass_ended;
       end
-      for (int i = 0; i < states.size(); i++)
-        kept.push_back((states[i].seen < target) ? advance(states[i], target) : states[i]);
+      for (int i = 0; i < states.size(); i++) begin
+        hzc_flags state;
+        state = (states[i].seen < target) ? advance(states[i], target) : states[i];
+        if (state.setting < setting_floor) state.setting = setting_floor;
+        kept.push_back(state);
+      end
       prune(kept);
       states = kept;
       lowest = item_total();
@@ -883,10 +923,13 @@ package hzc_model_pkg;
       judged_possible = 0;
       judged_match    = 0;
       judged_unsafe   = 0;
+      judged_choice   = 0;
+      judged_bypass   = 0;
       reach    = new[last + 1];
       previous = new[last + 1];
       for (int s = 0; s < states.size(); s++) begin
         int       lowest;
+        int       first;
         hzc_flags flags;
         lowest = int'(((prim.seen_floor > states[s].seen) ? prim.seen_floor : states[s].seen) - item_base);
         if (lowest > last) lowest = last;
@@ -918,26 +961,40 @@ package hzc_model_pkg;
           end
         end
 
-        // Flags at the last window, then the verdict
+        // Settings open to this primitive; of a run of equal ones only the last
+        // is kept, which allows every later verdict that the others allow
+        first = (states[s].setting > prim.first_setting) ? states[s].setting : prim.first_setting;
+        for (int p = first; p < bypass_setting.size(); p++)
+          if (bypass_setting[p] != bypass_setting[first]) judged_choice = 1;
+
+        // Flags at the last window, then the verdict under each setting
         flags = states[s];
         for (int r = lowest; r <= last; r++) begin
           flags = advance(flags, item_base + r);
           for (int t = 0; t < 16; t++) begin
-            int expected;
+            int plain;
             if (!reach[r][t]) continue;
-            if (prim.untested) expected = RESULT_UNTESTED;
-            else expected = result_of(prim.z_func, t[1], t[0], flags.dec, flags.inc);
-            if (prim.forced[result]) expected = result;
-            judged_possible[expected] = 1;
-            if (expected != result) continue;
-            if (prim.forced == 0 && !holds_on_truth(prim.z_func, result, t[2], t[3])) begin
-              judged_unsafe = 1;
-              continue;
-            end
-            judged_match = 1;
-            begin
+            if (prim.untested) plain = RESULT_UNTESTED;
+            else plain = result_of(prim.z_func, t[1], t[0], flags.dec, flags.inc);
+            for (int p = first; p < bypass_setting.size(); p++) begin
+              int       expected;
               hzc_flags after;
-              after = flags;
+              if (p + 1 < bypass_setting.size() && bypass_setting[p + 1] == bypass_setting[p]) continue;
+              expected = plain;
+              if (bypass_setting[p] && (plain == RESULT_CULL || plain == RESULT_ACCEPT)) expected = RESULT_DRAW;
+              if (prim.forced[result]) expected = result;
+              judged_possible[expected] = 1;
+              if (expected != result) continue;
+              if (prim.forced == 0 && !holds_on_truth(prim.z_func, result, t[2], t[3])) begin
+                judged_unsafe = 1;
+                continue;
+              end
+              judged_match = 1;
+              judged_bypass[bypass_setting[p]] = 1;
+
+              // The flags follow the verdict that leaves
+              after         = flags;
+              after.setting = p;
               if (result != RESULT_CULL) begin
                 if (lowers_depth(prim.z_func)) begin
                   after.dec     = 1;

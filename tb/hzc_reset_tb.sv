@@ -10,6 +10,7 @@ module hzc_reset_tb;
   localparam real RESET_NS    = 40.0;
   localparam int  FILL_LIMIT  = 400;
   localparam int  IDLE_CYCLES = 40;
+  localparam int  APB_WAIT_LIMIT = 64;
 
   // Ports
   logic         clk;
@@ -90,6 +91,8 @@ module hzc_reset_tb;
   real   ready_rise;
   real   core_release;
   real   apb_release;
+  logic [31:0] status;
+  bit          status_ended;
 
   // Clocks, pclk at an odd phase to clk
   initial begin
@@ -128,6 +131,30 @@ module hzc_reset_tb;
 
   task automatic arm(int first, int last);
     for (int index = first; index <= last; index++) armed[index] = 1;
+  endtask
+
+  // APB read of one register, the data taken in the cycle that ends it
+  // The wait is bounded, since a broken ready would otherwise hold the run.
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit ended);
+    int waited;
+    @(posedge pclk);
+    #0.1;
+    apb_psel    = 1;
+    apb_paddr   = address;
+    apb_pwrite  = 0;
+    @(posedge pclk);
+    #0.1;
+    apb_penable = 1;
+    waited      = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_WAIT_LIMIT);
+    ended = (apb_pready === 1'b1);
+    data  = apb_prdata;
+    #0.1;
+    apb_psel    = 0;
+    apb_penable = 0;
   endtask
 
   initial begin
@@ -205,6 +232,17 @@ module hzc_reset_tb;
                $rtoi((ready_rise - core_release) / CLK_PERIOD + 0.5));
     end
     repeat (IDLE_CYCLES) @(posedge clk);
+
+    // The cull bypass sits inside the core and reads back as STATUS bit 4
+    apb_read(12'h008, status, status_ended);
+    $display("STATUS reads %h after reset", status);
+    if (failures == 0 && !status_ended) begin
+      failures++;
+      first_failure = $sformatf("the STATUS read after reset did not end in %0d pclk cycles", APB_WAIT_LIMIT);
+    end else if (failures == 0 && status[4] !== 1'b0) begin
+      failures++;
+      first_failure = $sformatf("the cull bypass reads %b in STATUS bit 4 after reset", status[4]);
+    end
     @(negedge clk);
 
     $display("%0d output checks at clk and pclk edges", checks);

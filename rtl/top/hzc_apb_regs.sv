@@ -1,7 +1,8 @@
 // APB register block on the pclk side. ID and the configuration staging
 // registers answer with no wait state. Every access to a core address raises a
 // four-phase request to the clk side and ends when the acknowledge comes back,
-// or with PSLVERR as soon as we see the core in reset.
+// or with PSLVERR as soon as we see the core in reset. Bit 1 of a write crosses
+// beside bit 0 for the cull bypass in CTRL, held under the same handshake.
 module hzc_apb_regs (
   input  logic        pclk,
   input  logic        rst_n,
@@ -21,6 +22,7 @@ module hzc_apb_regs (
   output logic [3:0]  core_index,
   output logic        core_write,
   output logic        core_wdata,
+  output logic        core_wdata1,
   input  logic        core_ack,
   input  logic [31:0] core_rdata,
 
@@ -28,7 +30,7 @@ module hzc_apb_regs (
   output logic [63:0] cfg_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h485A_0100;
+  localparam logic [31:0] ID_VALUE = 32'h485A_0101;
 
   localparam logic [3:0] REG_ID          = 4'h0;
   localparam logic [3:0] REG_CTRL        = 4'h1;
@@ -163,6 +165,7 @@ module hzc_apb_regs (
       core_index  <= 4'd0;
       core_write  <= 1'b0;
       core_wdata  <= 1'b0;
+      core_wdata1 <= 1'b0;
     end else if (finish) begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -179,6 +182,7 @@ module hzc_apb_regs (
         core_index <= index;
         core_write <= apb_pwrite;
         core_wdata <= apb_pwdata[0];
+        core_wdata1 <= apb_pwdata[1];
       end
     end
   end

@@ -25,6 +25,7 @@ module hzc_combiner (
   input  logic       verdict_ready,
 
   output logic       credit_return,
+  input  logic       cull_bypass,
   output logic       bad_prim,
   output logic       dec_flag,
   output logic       inc_flag
@@ -40,6 +41,9 @@ module hzc_combiner (
   logic       verdict;
   logic       is_less;
   logic       is_greater;
+  logic       bypass;
+  logic       cull_test;
+  logic       accept_test;
   logic       cull;
   logic       accept;
   logic [1:0] result;
@@ -76,14 +80,24 @@ module hzc_combiner (
   assign is_less    = (east_zfunc == 3'd1) || (east_zfunc == 3'd3);
   assign is_greater = (east_zfunc == 3'd4) || (east_zfunc == 3'd6);
 
-  assign cull   = !east_untested &&
+  assign cull_test   = !east_untested &&
                   ((east_zfunc == Z_NEVER) ||
                    (is_less && farther && !inc_flag) ||
                    (is_greater && nearer && !dec_flag));
-  assign accept = !east_untested && !cull &&
+  assign accept_test = !east_untested && !cull_test &&
                   ((east_zfunc == Z_ALWAYS) ||
                    (is_less && nearer && !dec_flag) ||
                    (is_greater && farther && !inc_flag));
+  // The cull bypass turns cull and accept into draw for every verdict formed
+  // while it is set, and the hazard flags below follow the verdict that leaves.
+  // It comes from the core registers at the other end of the die, so it is
+  // registered here first and acts one cycle after CTRL is written.
+  always_ff @(posedge clk) begin
+    bypass <= cull_bypass;
+  end
+
+  assign cull   = cull_test && !bypass;
+  assign accept = accept_test && !bypass;
   assign result = east_untested ? 2'd3 : {accept, cull};
 
   assign new_verdict = {result, east_tag};

@@ -2,6 +2,8 @@
 // a read captures STATUS or a counter, CTRL starts a sweep and CFG_WRITE writes
 // a table or rate map word, the last two only once the fill has ended and the
 // remap is idle. The acknowledge stays high until the request has fallen.
+// Every CTRL write also sets the cull bypass from bit 1 of its data, in the
+// cycle in which the core acts on it; STATUS bit 4 reads the bypass back.
 module hzc_core_regs (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +13,7 @@ module hzc_core_regs (
   input  logic [3:0]       core_index,
   input  logic             core_write,
   input  logic             core_wdata,
+  input  logic             core_wdata1,
   output logic             core_ack,
   output logic [31:0]      core_rdata,
   input  logic [10:0]      stage_addr,
@@ -26,6 +29,7 @@ module hzc_core_regs (
   output logic [7:0]       cfg_addr,
   output logic [63:0]      cfg_data,
   output logic             cfg_sweep,
+  output logic             cull_bypass,
   input  logic             cfg_busy
 );
 
@@ -77,6 +81,17 @@ module hzc_core_regs (
     end
   end
 
+  // cull bypass
+  // A scan flop on the free-running clock, cleared by the core reset like the
+  // other core registers; the APB reset leaves it alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cull_bypass <= 1'b0;
+    end else if (act && core_write && (core_index == REG_CTRL)) begin
+      cull_bypass <= core_wdata1;
+    end
+  end
+
   // sweep state
   // cfg_busy follows the start pulse after a few cycles, so the sweep counts as
   // running from the pulse until cfg_busy has been seen high and then low.
@@ -96,7 +111,7 @@ module hzc_core_regs (
   end
 
   // read data
-  assign status = {28'd0, inc_flag, dec_flag, sweep_running, fill_done};
+  assign status = {27'd0, cull_bypass, inc_flag, dec_flag, sweep_running, fill_done};
 
   always_comb begin
     if (core_write) begin

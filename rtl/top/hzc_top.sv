@@ -131,6 +131,8 @@ module hzc_top (
   logic [3:0]        core_index;
   logic              core_write;
   logic              core_wdata;
+  logic              core_wdata1;
+  logic              cull_bypass;
   logic              core_ack;
   logic [31:0]       core_rdata;
   logic [10:0]       stage_addr;
@@ -407,6 +409,7 @@ module hzc_top (
     .verdict_data  (verdict_data),
     .verdict_ready (verdict_ready),
     .credit_return (credit_return),
+    .cull_bypass   (cull_bypass),
     .bad_prim      (bad_prim),
     .dec_flag      (dec_flag),
     .inc_flag      (inc_flag)
@@ -444,6 +447,7 @@ module hzc_top (
     .core_index (core_index),
     .core_write (core_write),
     .core_wdata (core_wdata),
+    .core_wdata1(core_wdata1),
     .core_ack   (core_ack),
     .core_rdata (core_rdata),
     .cfg_addr   (stage_addr),
@@ -458,6 +462,7 @@ module hzc_top (
     .core_index(core_index),
     .core_write(core_write),
     .core_wdata(core_wdata),
+    .core_wdata1(core_wdata1),
     .core_ack  (core_ack),
     .core_rdata(core_rdata),
     .stage_addr(stage_addr),
@@ -471,6 +476,7 @@ module hzc_top (
     .cfg_addr  (cfg_addr),
     .cfg_data  (cfg_data),
     .cfg_sweep (cfg_sweep),
+    .cull_bypass(cull_bypass),
     .cfg_busy  (cfg_busy)
   );
 
