@@ -1,107 +1,0 @@
-{
- "top": "hzc_top",
- "files": [
-  "build/hzc_top_eco/src/rtl/common/hzc_addr_map.sv",
-  "build/hzc_top_eco/src/rtl/common/hzc_clock_gate.sv",
-  "build/hzc_top_eco/src/rtl/common/hzc_reset_sync.sv",
-  "build/hzc_top_eco/src/rtl/common/hzc_sram_256x128.sv",
-  "build/hzc_top_eco/src/rtl/common/hzc_sram_256x64.sv",
-  "build/hzc_top_eco/src/rtl/common/hzc_sram_64x28.sv",
-  "build/hzc_top_eco/src/rtl/common/hzc_sync2.sv",
-  "build/hzc_top_eco/src/rtl/slice/hzc_slice.sv",
-  "build/hzc_top_eco/src/rtl/slice/hzc_slice_column.sv",
-  "build/hzc_top_eco/src/rtl/slice/hzc_slice_merge.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_expand.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_round.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_saturate.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_skid.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_sweep.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_walker.sv",
-  "build/hzc_top_eco/src/rtl/remap/hzc_remap_warp.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_apb_regs.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_book_queue.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_combiner.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_core_regs.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_counters.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_detail_tap.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_head.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_tap.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_top.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_upd_decode.sv",
-  "build/hzc_top_eco/src/rtl/top/hzc_verdict_fifo.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk",
-   "period_ns": 0.892,
-   "target_ns": 0.892
-  },
-  {
-   "port": "pclk",
-   "period_ns": 10.0,
-   "target_ns": 10.0
-  }
- ],
- "reset": {
-  "port": "rst_n",
-  "active": "low",
-  "sync": false
- },
- "bench": {
-  "top": "hzc_tb",
-  "files": [
-   "build/hzc_top_eco/src/tb/hzc_model.sv",
-   "build/hzc_top_eco/src/tb/hzc_tb.sv"
-  ],
-  "inc": [],
-  "data": [],
-  "seconds": 40,
-  "plusargs": [
-   "+test=workload",
-   "+test=random +seed=1",
-   "+test=random +seed=2",
-   "+test=footprints",
-   "+test=backpressure",
-   "+test=sweep",
-   "+test=malformed",
-   "+test=resets",
-   "+test=review",
-   "+test=hazards",
-   "+test=apb",
-   "+test=bypass"
-  ]
- },
- "spec": "doc/specification.rst",
- "model": "build/hzc_top_eco/src/tb/hzc_model.sv",
- "macros": [
-  "hzc_remap",
-  "hzc_slice",
-  "fakeram_256x128",
-  "fakeram_256x64",
-  "fakeram7_64x28"
- ],
- "platform": "asap7",
- "flow": {
-  "config": "flow/hzc_top/config.mk",
-  "sdc": [
-   "constraints/hzc_top_func.sdc"
-  ]
- },
- "goal": {
-  "figure": "cells",
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- },
- "more_resets": [
-  {
-   "port": "presetn",
-   "active": "low",
-   "sync": false
-  }
- ]
-}
