@@ -7,7 +7,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_FILES := tb/models/asap7_cells.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
   tb/models/fakeram7_64x28.v $(COMMON_RTL) $(SLICE_RTL) $(REMAP_RTL) $(TOP_RTL) tb/hzc_model.sv tb/hzc_tb.sv
 SIM_RUNS := workload random:+seed=1 random:+seed=2 footprints backpressure sweep malformed resets \
-  review hazards apb
+  review hazards apb bypass
 
 .PHONY: sim
 sim: $(foreach run,$(SIM_RUNS),$(SIM_DIR)/$(subst :,_,$(subst +,,$(subst =,,$(run)))).log)
