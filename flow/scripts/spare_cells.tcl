@@ -69,7 +69,7 @@ proc used_width {x_low x_high y_low y_high} {
 }
 
 # The spot near (x, y) with the least placed width under a group's three rows: rows up to four
-# rows away, and starts up to three group widths either side
+# rows away, and starts up to three group widths either side, in the segment of the row around them
 proc place_point {x y} {
   set width $::spare_row_width
   set height [expr {3 * $::spare_row_height}]
@@ -80,6 +80,8 @@ proc place_point {x y} {
     if {$x_high - $x_low < $width} continue
     for {set step -3} {$step <= 3} {incr step} {
       set start [expr {max($x_low, min($x - $width / 2 + $step * $width, $x_high - $width))}]
+      # A row that another macro cuts may clamp the start to a segment far from x: not a spot near it
+      if {abs($start + $width / 2 - $x) > 3 * $width} continue
       set used [used_width $start [expr {$start + $width}] $y_low [expr {$y_low + $height}]]
       set cost [list $used [expr {abs($start + $width / 2 - $x) + abs($y_low + $height / 2 - $y)}]]
       if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0] ||
