@@ -3,7 +3,7 @@
 set_units -time ps -capacitance fF
 
 # Core clock
-create_clock -name clk -period 892 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

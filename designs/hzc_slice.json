@@ -11,8 +11,8 @@
  "clocks": [
   {
    "port": "clk",
-   "period_ns": 0.892,
-   "target_ns": 0.892
+   "period_ns": 0.833,
+   "target_ns": 0.833
   }
  ],
  "reset": {
