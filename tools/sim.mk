@@ -16,6 +16,6 @@ $(SIM_DIR)/%.log: $(SIM_FILES)
 	mkdir -p $(SIM_DIR)
 	$(SIM_CMD) --timescale 1ns/1ps --top hzc_tb --seed 1 $(SIM_FILES) \
 	  +test=$(firstword $(subst _, ,$*)) $(if $(findstring _,$*),+$(subst seed,seed=,$(lastword $(subst _, ,$*)))) \
-	  +period_ns=0.892 > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	  +period_ns=0.833 > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	tail -1 $@.tmp | grep -qx "BENCH PASS" || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
