@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # Crossings between clk and pclk
 # Requests cross into clk through two-flop synchronizers, with address and data
 # held. One core cycle keeps the held bits ahead of the synchronized request.
-set_max_delay 892 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # The two clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Acknowledges, read data and the core reset cross back the same way. One APB
@@ -91,7 +91,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_response
 # Raw resets
 # rst_n is asynchronous and reaches only the set and clear pins of its
 # synchronizer. The bound keeps it within one core cycle of those pins.
-set_max_delay 892 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously and its release is taken again by the
 # synchronizer, so a hold or removal check on it means nothing.
 set_false_path -hold -from [get_ports rst_n]

@@ -92,7 +92,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_response
 # Raw resets
 # rst_n is asynchronous and reaches only the set and clear pins of its
 # synchronizer. The bound keeps it within one core cycle of those pins.
-set_max_delay 892 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously and its release is taken again by the
 # synchronizer, so a hold or removal check on it means nothing.
 set_false_path -hold -from [get_ports rst_n]
