@@ -523,6 +523,21 @@ clock-report-bad:
 	! python3 scripts/clock_report.py --check-report tests/cases/clock_unparsed_report.txt > $(CLOCK_BAD)/unparsed.log
 	grep "CLOCK FAILED: .* unparsed line 'level clk u_slice0 73 390.8 402.0'" $(CLOCK_BAD)/unparsed.log
 
+# Worst setup path of each path class of each level at placement: slow corner, wires estimated from
+# placement, ideal clocks, partitions by the top's budget views
+PATH_CLASS_DIR ?= $(BUILD)/path_classes
+
+.PHONY: path-classes
+path-classes: $(foreach level,$(LEVELS),$(call results,$(level))/3_place.odb)
+	mkdir -p $(PATH_CLASS_DIR)
+	$(foreach level,$(LEVELS),HZC_LEVEL=$(level) HZC_DB=$(call results,$(level))/3_place.odb HZC_SDC=$(SDC_$(level)) \
+	  HZC_LIBS='$(VT_LIBS) $(foreach macro,$(MACROS_$(level)),$(LIB_DIR)/$(macro).lib) \
+	    $(foreach box,$(BOXES_$(level)),$(BUILD)/hzc_top/budget/$(box)_slow.lib)' \
+	  HZC_RC=$(PLATFORM_DIR)/setRC.tcl HZC_OUT=$(PATH_CLASS_DIR)/$(level).txt \
+	  $(PNR_CMD) scripts/path_classes.tcl > $(PATH_CLASS_DIR)/$(level).log 2>&1 \
+	  || { tail -5 $(PATH_CLASS_DIR)/$(level).log; exit 1; };)
+	$(foreach level,$(LEVELS),cat $(PATH_CLASS_DIR)/$(level).txt;)
+
 # Setup slack of the register-to-register endpoints of each routed level at the slow corner, from
 # which the spare cell distance is derived (specification, spare cells)
 .PHONY: path-slack
