@@ -2,6 +2,7 @@
 """Port budgets of the partitions against their contexts in flat timing of the top."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -280,6 +281,8 @@ def main():
     parser.add_argument("--margin-late", type=float, default=0.0, help="ps that every late budget must keep")
     parser.add_argument("--margin-early", type=float, default=0.0, help="ps that every early budget must keep")
     parser.add_argument("--report", default="build/partition_budget.rst")
+    parser.add_argument("--rebudget", type=float, metavar="WINDOW",
+                        help="also give each group the budget that its context sets, with this many ps of window")
     args = parser.parse_args()
 
     levels = []
@@ -320,6 +323,7 @@ def main():
                       "its own.", ""]
         table_rows = []
         slack_rows = []
+        rebudget_rows = []
         for group, direction in GROUPS[level]:
             for key in [key for key in rows if key[:2] == (group, direction)]:
                 window = key[2]
@@ -340,6 +344,12 @@ def main():
 
                 slack_rows.append([group, direction, f"{window[1]:.0f}", f"{window[0]:.0f}",
                                    worst(LATE), worst("FF_func"), worst("FF_shift")])
+                if args.rebudget is not None:
+                    rebudget_rows.append([
+                        group, direction, f"{window[1]:.0f}",
+                        "none" if late is None else f"{5 * math.ceil((late[0] + args.rebudget) / 5):.0f}",
+                        f"{window[0]:.0f}",
+                        "none" if early is None else f"{5 * math.floor((early[0] - args.rebudget) / 5):.0f}"])
         lines += table(["group", "dir", "late part", "set by", "budget max", "late left",
                         "early part", "set by", "budget min", "early left", "verdict"], table_rows)
         if absent:
@@ -352,6 +362,12 @@ def main():
                   f"{', '.join(instances)}, with the instance. These slacks count every path through the pins.", ""]
         lines += table(["group", "dir", "budget max", "budget min", "SS func setup", "FF func hold",
                         "FF shift hold"], slack_rows)
+        if rebudget_rows:
+            lines += ["Budgets from these contexts", "~~~~~~~~~~~~~~~~~~~~~~~~~~~", "",
+                      f"Each group's late part plus {args.rebudget:g} ps and early part less {args.rebudget:g} ps, "
+                      "rounded outward to 5 ps. A side without a part keeps no figure here.", ""]
+            lines += table(["group", "dir", "max now", "max from context", "min now", "min from context"],
+                           rebudget_rows)
 
     if broken:
         items = []
