@@ -15,8 +15,6 @@ module hzc_slice_merge (
   logic [14:0] stored_max [4];
   logic [1:0]  stored_tag [4];
   logic [3:0]  stale;
-  logic [14:0] pair_min [2];
-  logic [14:0] pair_max [2];
   logic [14:0] wide_min;
   logic [14:0] wide_max;
 
@@ -31,13 +29,32 @@ module hzc_slice_merge (
   end
 
   // Widest bounds of the four lanes
+  // Every pair is compared at once and the winner picked in one step, rather
+  // than in two rounds of compare and select, to shorten the path from the
+  // bank read. On a tie the lower lane wins.
+  logic [3:0] min_first;
+  logic [3:0] max_first;
+
   always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
-      pair_min[pair] = (stored_min[2*pair] < stored_min[2*pair+1]) ? stored_min[2*pair] : stored_min[2*pair+1];
-      pair_max[pair] = (stored_max[2*pair] > stored_max[2*pair+1]) ? stored_max[2*pair] : stored_max[2*pair+1];
+    for (int lane = 0; lane < 4; lane++) begin
+      min_first[lane] = 1'b1;
+      max_first[lane] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other < lane) begin
+          min_first[lane] = min_first[lane] && (stored_min[lane] < stored_min[other]);
+          max_first[lane] = max_first[lane] && (stored_max[lane] > stored_max[other]);
+        end else if (other > lane) begin
+          min_first[lane] = min_first[lane] && (stored_min[lane] <= stored_min[other]);
+          max_first[lane] = max_first[lane] && (stored_max[lane] >= stored_max[other]);
+        end
+      end
     end
-    wide_min = (pair_min[0] < pair_min[1]) ? pair_min[0] : pair_min[1];
-    wide_max = (pair_max[0] > pair_max[1]) ? pair_max[0] : pair_max[1];
+    wide_min = '0;
+    wide_max = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      wide_min = wide_min | ({15{min_first[lane]}} & stored_min[lane]);
+      wide_max = wide_max | ({15{max_first[lane]}} & stored_max[lane]);
+    end
   end
 
   // Lane update
