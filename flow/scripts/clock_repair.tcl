@@ -111,7 +111,9 @@ proc macro_slacks {inst} {
 
 # SRAM clock tap. The inputs need 50 ps of hold, and an SRAM clocked early needs fewer delay cells
 # on them, since its read data leaves early too. The chain to each SRAM is moved up the tree, one
-# level at a time, while the setup margin into its inputs lasts.
+# level at a time, while the setup margin into its inputs lasts, up to the clock port's own net.
+# At 0.833 ns the slice's bank reads were short of time with the chain on the root buffer's net,
+# which clocked the banks some 20 ps after the merge registers behind their clock gates.
 set setup_keep $::env(HZC_MACRO_SETUP_KEEP)
 set report [open $out/macro_clocks.txt w]
 puts $report "macro tap read_ps setup_ps hold_ps"
@@ -135,7 +137,7 @@ foreach inst $macros {
     set driver [driver_of $tap]
     if {$driver eq "NULL"} break
     set upper [[[$driver getInst] findITerm A] getNet]
-    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
+    if {$upper eq "NULL"} break
     $input connect $upper
     estimate_parasitics -placement
     lassign [macro_slacks $inst] new_read new_setup new_hold
