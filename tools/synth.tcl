@@ -32,6 +32,10 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# The levels may hold at most 35% SLVT cells. At the default price the slice took 44% SLVT at
+# 0.833 ns, and at 10% it took 12% with the same worst slack.
+set_layout_estimate -figures {leak_price 0.1}
+
 synthesize -stages $out/stages
 
 report_results > $out/results.txt
