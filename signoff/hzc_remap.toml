@@ -15,45 +15,57 @@ sdc = ["constraints/hzc_remap_func.sdc"]
 name = "shift"
 sdc = ["constraints/hzc_remap_shift.sdc"]
 
-# Partition budgets. The primitive inputs come from the chip pins through the
-# top's west buffers, not from a register, so they keep the top's 330 ps plus
+# Partition budgets from the context in flat timing at 0.833 ns, with 42 ps of window (derived in
+# the specification, section on constraints and budgets). The primitive inputs come from the chip
+# pins through the top's west buffers, not from a register, so they keep the top's 330 ps plus
 # 70 ps for the buffers and wire.
 [[timing.port]]
 name = "prim_*"
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.535]
+output_ns = [0.040, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "req_*"
-input_ns = [0.0, 0.535]
-output_ns = [0.0, 0.535]
+input_ns = [0.080, 0.380]
+output_ns = [0.010, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.535]
-output_ns = [0.0, 0.535]
+input_ns = [-0.010, 0.205]
+output_ns = [0.050, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.535]
+name = "scan_en"
+input_ns = [0.045, 0.385]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.020, 0.390]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
 output_ns = [0.0, 0.535]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.535]
+input_ns = [0.045, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.0, 0.535]
+input_ns = [0.040, 0.205]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

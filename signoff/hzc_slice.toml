@@ -15,39 +15,43 @@ sdc = ["constraints/hzc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/hzc_slice_shift.sdc"]
 
-# Partition budgets from the worst of the four contexts in flat timing, with 45 ps of margin
-# (derived in the specification, section on constraints and budgets). The first entry is
+# Partition budgets from the worst of the four contexts in flat timing at 0.833 ns, with 42 ps of
+# window (derived in the specification, section on constraints and budgets). The first entry is
 # the loosest of them, and every group then tightens it.
 [[timing.port]]
 name = "*"
-input_ns = [0.045, 0.455]
-output_ns = [0.010, 0.425]
+input_ns = [0.055, 0.360]
+output_ns = [0.045, 0.335]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cmd_*"
-input_ns = [-0.010, 0.540]
+input_ns = [-0.005, 0.410]
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.010, 0.685]
+output_ns = [0.045, 0.685]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.025, 0.570]
+input_ns = [0.055, 0.460]
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.045, 0.480]
+input_ns = [0.035, 0.395]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.040, 0.360]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.020, 0.455]
+input_ns = [0.010, 0.360]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [-0.015, 0.425]
+output_ns = [-0.010, 0.335]
 
 [[macro]]
 name = "fakeram_256x128"
