@@ -35,16 +35,16 @@ set outside [at_mean_arrival clk]
 # Command from the tap register
 set command [get_ports {cmd_op[*] cmd_addr[*] cmd_mask[*] cmd_zmin[*] cmd_zmax[*] cmd_rate[*]}]
 set_input_delay {*}$outside -max 410 $command
-set_input_delay {*}$outside -min -5 $command
+set_input_delay {*}$outside -min -10 $command
 
 # Result to the gather
 set result [get_ports {res_valid res_farther res_nearer}]
 set_output_delay {*}$outside -max 685 $result
-set_output_delay {*}$outside -min 45 $result
+set_output_delay {*}$outside -min 10 $result
 
 # Synchronized reset and test controls
 set_input_delay {*}$outside -max 460 [get_ports rst_n]
-set_input_delay {*}$outside -min 55 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 set_input_delay {*}$outside -max 395 [get_ports scan_en]
 set_input_delay {*}$outside -min 35 [get_ports scan_en]
 set_input_delay {*}$outside -max 360 [get_ports test_mode]
@@ -54,4 +54,4 @@ set_input_delay {*}$outside -min 40 [get_ports test_mode]
 set_input_delay {*}$outside -max 360 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 335 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -10 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -15 [get_ports {scan_out[*]}]

@@ -22,33 +22,33 @@ sdc = ["constraints/hzc_remap_shift.sdc"]
 [[timing.port]]
 name = "prim_*"
 input_ns = [0.0, 0.400]
-output_ns = [0.040, 0.525]
+output_ns = [0.0, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "req_*"
-input_ns = [0.080, 0.380]
-output_ns = [0.010, 0.560]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
 input_ns = [-0.010, 0.205]
-output_ns = [0.050, 0.560]
+output_ns = [0.0, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.045, 0.385]
+input_ns = [0.0, 0.385]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.020, 0.390]
+input_ns = [0.0, 0.390]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -60,12 +60,12 @@ load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.045, 0.400]
+input_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "test_mode"
-input_ns = [0.040, 0.205]
+input_ns = [0.0, 0.385]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -20,22 +20,22 @@ sdc = ["constraints/hzc_slice_shift.sdc"]
 # the loosest of them, and every group then tightens it.
 [[timing.port]]
 name = "*"
-input_ns = [0.055, 0.360]
-output_ns = [0.045, 0.335]
+input_ns = [0.040, 0.360]
+output_ns = [0.010, 0.335]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cmd_*"
-input_ns = [-0.005, 0.410]
+input_ns = [-0.010, 0.410]
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.045, 0.685]
+output_ns = [0.010, 0.685]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.055, 0.460]
+input_ns = [0.025, 0.460]
 
 [[timing.port]]
 name = "scan_en"
@@ -51,7 +51,7 @@ input_ns = [0.010, 0.360]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [-0.010, 0.335]
+output_ns = [-0.015, 0.335]
 
 [[macro]]
 name = "fakeram_256x128"
