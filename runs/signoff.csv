@@ -1,34 +1,34 @@
 name,figure,value
-hzc_remap,bench_cycles,4331
+hzc_remap,bench_cycles,4392
 hzc_remap,bench_latency_max_cycles,14
 hzc_remap,bench_prims_per_kcycle,750
-hzc_remap,cell_area_um2,798.853
+hzc_remap,cell_area_um2,810.794
 hzc_remap,core_area_um2,2985.52
 hzc_remap,die_area_um2,3317.01
 hzc_remap,excepted_endpoints,0
 hzc_remap,exceptions,2
-hzc_remap,hold_slack_ns,0.009703
-hzc_remap,period_ns,0.892
-hzc_remap,power_mw,24.6658
-hzc_remap,setup_slack_ns,0.035718
-hzc_remap,synth_cells,4203
+hzc_remap,hold_slack_ns,0.008818
+hzc_remap,period_ns,0.833
+hzc_remap,power_mw,25.8947
+hzc_remap,setup_slack_ns,0.025629
+hzc_remap,synth_cells,4232
 hzc_remap,timed_endpoints,6262
-hzc_remap,wire_length_um,43110.3
-hzc_slice,bench_cycles,4331
+hzc_remap,wire_length_um,43127.3
+hzc_slice,bench_cycles,4392
 hzc_slice,bench_latency_max_cycles,14
 hzc_slice,bench_prims_per_kcycle,750
-hzc_slice,cell_area_um2,868.618
+hzc_slice,cell_area_um2,840.829
 hzc_slice,core_area_um2,11942.1
 hzc_slice,die_area_um2,12424.7
 hzc_slice,excepted_endpoints,0
 hzc_slice,exceptions,2
-hzc_slice,hold_slack_ns,0.010211
-hzc_slice,period_ns,0.892
-hzc_slice,power_mw,34.1367
-hzc_slice,setup_slack_ns,0.018495
-hzc_slice,synth_cells,5537
+hzc_slice,hold_slack_ns,0.010607
+hzc_slice,period_ns,0.833
+hzc_slice,power_mw,35.1116
+hzc_slice,setup_slack_ns,0.026622
+hzc_slice,synth_cells,5649
 hzc_slice,timed_endpoints,4395
-hzc_slice,wire_length_um,80979.1
+hzc_slice,wire_length_um,80563.7
 hzc_top,bench_cycles,4331
 hzc_top,bench_latency_max_cycles,14
 hzc_top,bench_prims_per_kcycle,750
