@@ -10,7 +10,7 @@ BUDGET_VIEW_MARGIN_LATE := 12
 BUDGET_VIEW_MARGIN_EARLY := 0
 
 # Scan outputs keep their own arcs. The scan stitch chains three slices' and the remap's scan
-# outputs straight into the next partition's scan inputs, where the two late budgets (425 ps after
-# the output, 455 ps up to the input) together exceed the cycle. Flat timing judges those paths at
-# the receiving input, and the last slice's path to the scan_out ports at the output.
+# outputs straight into the next partition's scan inputs, where at 892 ps the two late budgets
+# (425 ps after the output, 455 ps up to the input) together exceeded the cycle. Flat timing judges
+# those paths at the receiving input, and the last slice's path to the scan_out ports at the output.
 BUDGET_VIEW_REAL := scan_out*
