@@ -29,22 +29,22 @@ hzc_slice,setup_slack_ns,0.026622
 hzc_slice,synth_cells,5649
 hzc_slice,timed_endpoints,4395
 hzc_slice,wire_length_um,80563.7
-hzc_top,bench_cycles,4331
+hzc_top,bench_cycles,4392
 hzc_top,bench_latency_max_cycles,14
 hzc_top,bench_prims_per_kcycle,750
-hzc_top,cell_area_um2,1436.68
+hzc_top,cell_area_um2,1466.47
 hzc_top,core_area_um2,64156.4
 hzc_top,die_area_um2,65428.8
-hzc_top,excepted_endpoints,863
+hzc_top,excepted_endpoints,870
 hzc_top,exceptions,15
-hzc_top,hold_slack_ns,0.002061
-hzc_top,max_delays_ns,10.892
-hzc_top,period_ns,0.892
-hzc_top,power_mw,164.186
-hzc_top,setup_slack_ns,0.032121
-hzc_top,synth_cells,5497
-hzc_top,timed_endpoints,11553
-hzc_top,wire_length_um,144009
+hzc_top,hold_slack_ns,0.004129
+hzc_top,max_delays_ns,10.833
+hzc_top,period_ns,0.833
+hzc_top,power_mw,169.575
+hzc_top,setup_slack_ns,0.023756
+hzc_top,synth_cells,5488
+hzc_top,timed_endpoints,11568
+hzc_top,wire_length_um,146912
 hzc_top_eco,bench_cycles,4331
 hzc_top_eco,bench_latency_max_cycles,14
 hzc_top_eco,bench_prims_per_kcycle,750
