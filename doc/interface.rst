@@ -30,7 +30,7 @@ and the sender must hold valid and data until then.
      - in
      - 1
      - south
-     - core clock, 892 ps
+     - core clock, 833 ps (1.2 GHz)
    * - ``rst_n``
      - in
      - 1
@@ -363,7 +363,8 @@ sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
      - ``ID``
      - R
      - pclk
-     - 0x485A_0101 (release 1.3; 0x485A_0100 in releases 1.0 to 1.2)
+     - 0x485A_0101 (releases 1.3 and 2.0; 0x485A_0100 in releases 1.0 to
+       1.2)
    * - 0x004
      - ``CTRL``
      - W
