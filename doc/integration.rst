@@ -1,13 +1,12 @@
 Grebe-HZC integration
 =====================
 
-This page is for the team that places Grebe-HZC (``hzc_top``) in the GPU. It
-gives the outline, the pins, the clocks, resets, scan and power, the port
-budgets, the spare cells and the known limits of release 1.3, and what release
-1.3 changed against release 1.2.
-What the ports and registers do is specified in the interface document
-(*Grebe-HZC interface*). Every figure names the run that made it; the runs are
-listed by title at the end with their files.
+Grebe-HZC (``hzc_top``) is placed in the GPU as one hard block. Release 2.0
+runs ``clk`` at 833 ps (1.2 GHz), with the function of release 1.3 cycle for
+cycle and every level laid out again. This page is for the team that places
+the block. What the ports and registers do is specified in the interface
+document (*Grebe-HZC interface*). Every figure names the run that made it, and
+the runs are listed by title at the end.
 
 Outline
 -------
@@ -29,18 +28,19 @@ Outline
      - signals on M2 to M7, supply mesh on M8 and M9, supply pins on M9;
        the partitions use M1 to M6 beneath themselves
    * - source
-     - final DEF of the patched top in *Release 1.3* (SHA-256
-       ``86c232419f03...``, the DEF that its sign-off run read); its cells,
-       pins and outline are those of release 1.2's top (``b9798f08943b...``)
+     - final DEF of the top in *Release 2.0* (SHA-256
+       ``27bae9e9ddc8d8b6d3183352b422c0faddfba03e66e6de5b44186fe8995a109d``,
+       the DEF that its sign-off run read)
 
 Pins
 ----
 
 Sides and layers are set by the pin placement script of the flow; the order of
 the pins within a side is the pin placer's and may change when the top is laid
-out again. Positions are pin centres along the edge, in um from the south-west
-corner, from the final DEF above. Signal pins are 0.084 x 0.024 um on M4
-(west and east edges) and 0.024 x 0.084 um on M5 (north and south edges).
+out again, as it was for release 2.0. Positions are pin centres along the edge,
+in um from the south-west corner, from the final DEF above. Signal pins are
+0.084 x 0.024 um on M4 (west and east edges) and 0.024 x 0.084 um on M5 (north
+and south edges).
 
 .. list-table::
    :header-rows: 1
@@ -57,55 +57,55 @@ corner, from the final DEF above. Signal pins are 0.084 x 0.024 um on M4
      - 1, 112
      - west
      - M4
-     - y 18.540 to 71.532
+     - y 19.692 to 69.324
    * - ``prim_ready``
      - out
      - 1
      - west
      - M4
-     - y 3.180
+     - y 2.124
    * - ``verdict_valid``, ``verdict_data``
      - out
      - 1, 10
      - east
      - M4
-     - y 1.356 to 3.084
+     - y 1.260 to 3.180
    * - ``verdict_ready``
      - in
      - 1
      - east
      - M4
-     - y 2.028
+     - y 1.740
    * - ``upd_valid``, ``upd_data``
      - in
      - 1, 72
      - south
      - M5
-     - x 250.860 to 363.372
+     - x 245.004 to 363.372
    * - ``upd_ready``
      - out
      - 1
      - south
      - M5
-     - x 81.132
+     - x 39.276
    * - ``clk``
      - in
      - 1
      - south
      - M5
-     - x 287.916
+     - x 285.132
    * - ``rst_n``
      - in
      - 1
      - south
      - M5
-     - x 38.700
+     - x 38.124
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - south
      - M5
-     - x 225.420, x 176.364
+     - x 225.228, x 176.268
    * - ``scan_in``
      - in
      - 4
@@ -117,20 +117,20 @@ corner, from the final DEF above. Signal pins are 0.084 x 0.024 um on M4
      - 4
      - south
      - M5
-     - x 389.868 to 395.148
+     - x 389.292 to 395.436
    * - ``pclk``, ``presetn``
      - in
      - 1 each
      - north
      - M5
-     - x 34.764, x 38.412
+     - x 33.804, x 38.028
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``,
        ``apb_pwdata``
      - in
      - 1, 1, 1, 10, 32
      - north
      - M5
-     - x 1.164 to 35.820
+     - x 1.260 to 35.916
    * - ``apb_paddr[1:0]``
      - in
      - 2
@@ -142,7 +142,7 @@ corner, from the final DEF above. Signal pins are 0.084 x 0.024 um on M4
      - 32, 1, 1
      - north
      - M5
-     - x 2.124 to 35.340
+     - x 2.028 to 34.764
    * - ``VDD``, ``VSS``
      - inout
      - -
@@ -161,7 +161,7 @@ Clocks
      - period
      - expected source
    * - ``clk``
-     - 892 ps (1.12 GHz)
+     - 833 ps (1.2 GHz)
      - The GPU's core clock from the chip's tree. It drives one ``BUFx12``
        beside the pin, and the top's tree and the partitions' feeds hang on
        that buffer. The constraints model the source as an ideal edge through
@@ -184,88 +184,60 @@ earliest register, and level spread the largest less the smallest mean of the
 levels (top's own registers, each partition). The figures include 3 to 6 ps
 for the modelled port driver. SRAM clock pins, clock gates and the scan lockup
 latch are not counted. Run: *Clock insertion and skew*, on the netlists and
-parasitics of the release's sign-off runs.
+parasitics of the release's sign-off runs, which also gives the earliest,
+mean and latest arrival of every level. The hierarchy has 5,642 ``clk``
+registers and 123 ``pclk`` registers, the three registers of the cull bypass
+among them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 12 14 12 12 10 10 10
+   :widths: 12 12 24 24 28
 
    * - clock
      - corner
-     - registers
-     - earliest (ps)
-     - mean (ps)
-     - latest (ps)
      - skew (ps)
      - level spread (ps)
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 5,642
-     - 405.2
-     - 432.0
-     - 464.6
-     - 59.4
-     - 39.7
-     - 431.5
+     - 55.6
+     - 40.0
+     - 422.1
    * - ``clk``
      - TT
-     - 5,642
-     - 295.6
-     - 317.8
-     - 341.1
-     - 45.5
-     - 30.2
-     - 317.5
+     - 40.8
+     - 27.8
+     - 311.6
    * - ``clk``
      - FF
-     - 5,642
-     - 232.1
-     - 252.1
-     - 273.6
-     - 41.5
-     - 27.9
-     - 252.0
+     - 38.5
+     - 21.6
+     - 248.4
    * - ``pclk``
      - SS
-     - 123
-     - 219.2
-     - 222.3
-     - 226.1
-     - 6.9
+     - 12.0
      - top only
-     - 222.3
+     - 255.9
    * - ``pclk``
      - TT
-     - 123
-     - 159.8
-     - 164.9
-     - 170.5
-     - 10.7
+     - 12.4
      - top only
-     - 164.9
+     - 187.9
    * - ``pclk``
      - FF
-     - 123
-     - 126.0
-     - 131.9
-     - 138.1
-     - 12.1
+     - 12.7
      - top only
-     - 131.9
+     - 148.6
 
-Every partition's mean lies within 23.9 ps of the top's own mean at every
-corner (``u_slice0`` at SS is the furthest), and every partition's port
-registers within 30.4 ps of it, inside the port window of 44.6 ps (*Flat
-timing*). The ECO's three registers count among the top's own (``clk`` 5,642
-and ``pclk`` 123 against release 1.2's 5,640 and 122); the bypass register
-sits behind the read-data clock gate and is counted there. The per-level
-figures are in *Clock insertion and skew*. The port budgets below count from
-the top's own mean (last column), so the GPU's registers at the ports should be
-clocked that long after the edge at the ``clk`` or ``pclk`` port. To the chip's
-tree the ``clk``
-port is a sink with an insertion delay of 431.5 ps (SS), 317.5 ps (TT) and
-252.0 ps (FF). A tree that clocks those registers earlier or later takes the
+Every partition's mean lies within 22.0 ps of the top's own mean at every
+corner (``u_slice3`` at SS is the furthest), and every partition's port
+registers within 30.5 ps of it (*Flat timing*), against the port window of 5%
+of the period, 41.7 ps at 833 ps. The per-level figures are in *Clock
+insertion and skew*. The port budgets below count from the top's own mean
+(last column), so the GPU's registers at the ports should be clocked that long
+after the edge at the ``clk`` or ``pclk`` port. To the chip's tree the
+``clk`` port is a sink with the insertion delay of the top's mean at each
+corner. A tree that clocks those registers earlier or later takes the
 difference from the budgets.
 
 Resets
@@ -275,7 +247,7 @@ Both resets assert asynchronously and are released through a synchronizer of
 two ``DFFASRHQNx1`` on their own clock, so the release may be asynchronous too.
 The synchronizers are outside the scan chains and held released while
 ``test_mode`` is 1. The timing constraints bound each raw reset from the port
-to its synchronizer only (892 ps for ``rst_n``, 10 ns for ``presetn``); there
+to its synchronizer only (833 ps for ``rst_n``, 10 ns for ``presetn``); there
 is no hold or removal check on them. Behaviour is specified in *Grebe-HZC
 interface*, section *Resets*.
 
@@ -291,7 +263,8 @@ interface*, section *Resets*.
      - ``clk``
      - 45 ``clk`` cycles and 40 ns, with ``pclk`` running
      - Resets the whole ``clk`` domain: primitives, updates and verdicts in
-       flight are lost; counters, hazard flags and stored bounds reset.
+       flight are lost; counters, hazard flags, the cull bypass and stored
+       bounds reset.
        ``prim_ready`` and ``upd_ready`` are low from the asserting edge and
        ``verdict_valid`` falls by the second ``clk`` edge. After release the
        fill writes every word (256 cycles), and the ready outputs rise no
@@ -302,16 +275,22 @@ interface*, section *Resets*.
      - 4 ``pclk`` cycles, with ``clk`` running
      - Clears the APB registers; ``apb_pready`` is low from the asserting
        edge. An action already requested of the core is still taken once and
-       its completion is lost.
+       its completion is lost. The cull bypass is left as it is.
 
-From reset, ``prim_ready``, ``upd_ready``, ``apb_pready``, ``verdict_valid``
-and ``apb_pslverr`` were never unknown on the RTL or the final netlists, with
-both resets at their minimum lengths (run: the reset simulation record).
+The reset simulation starts the top with every register unknown and applies
+both resets at their minimum lengths. It requires ``prim_ready``,
+``upd_ready``, ``apb_pready``, ``verdict_valid`` and ``apb_pslverr`` never to
+be unknown, on the RTL and the final netlists, and the cull bypass to read 0
+in ``STATUS`` afterwards. In release 2.0 it passed on the RTL and on the
+final netlists. None of the five outputs was ever unknown, ``prim_ready`` and
+``upd_ready`` rose 267 ``clk`` cycles after ``rst_n`` was released, and
+``STATUS`` read 0x0000_0001, with the bypass clear (run: the reset simulation
+record).
 
 Inside the top, the synchronized ``clk`` reset drives the partitions'
 ``rst_n`` pins through a copy of its last gate and a buffer tree of their own,
-kept as built, apart from the 375 cells of the top that it also resets. The
-logic and the release timing at the ports are the same as in release 1.1.
+kept as built, apart from the cells of the top that it also resets. The
+reset logic and its behaviour at the ports are those of release 1.1.
 
 Scan
 ----
@@ -320,12 +299,15 @@ Four chains, muxed-D scan flops (``SDFHx1``) with ``scan_en`` as the shift
 enable. Shift runs at 100 MHz (10 ns) with ``scan_en`` and ``test_mode`` held
 at 1 and both clocks from one tester clock in phase. Each chain ``k`` runs from
 ``scan_in[k]`` through the top's segment, ``u_remap``, ``u_slice0`` to
-``u_slice3``, to ``scan_out[k]``. Chain 3's top segment holds the 120 ``pclk``
-flops of the APB block and hands over to the ``clk`` flops through the DLLx1
-lockup latch ``scan_lockup_3``; the other chains are all ``clk``. Lengths and
-polarity are from the scan shift summary, which shifted a random pattern
-through all four chains of the final netlists in the four-state simulator
-(also with ``pclk`` 2 ns ahead of ``clk``).
+``u_slice3``, to ``scan_out[k]``. Chain 3's top segment holds the ``pclk``
+flops of the APB block, ``core_wdata1`` among them, and hands over to the
+partitions' ``clk`` flops through the DLLx1 lockup latch ``scan_lockup_3``; the
+other chains are all ``clk``. Since release 2.0 the cull bypass and the
+combiner's copy of it are ``clk`` scan flops in the top's segments of chains 0
+to 2, so the top's segments gain these flops against release 1.3. Lengths and
+polarity are from the scan shift summary, which shifts a random pattern through
+all four chains of the final netlists in the four-state simulator (also with
+``pclk`` 2 ns ahead of ``clk``).
 
 .. list-table::
    :header-rows: 1
@@ -338,17 +320,17 @@ through all four chains of the final netlists in the four-state simulator
      - flops
      - ``scan_out`` vs ``scan_in``
    * - 0
-     - 652
+     - 653
      - 268
      - 164
-     - 1,576
-     - not inverted
+     - 1,577
+     - inverted
    * - 1
-     - 652
+     - 653
      - 268
      - 164
-     - 1,576
-     - not inverted
+     - 1,577
+     - inverted
    * - 2
      - 651
      - 268
@@ -356,18 +338,18 @@ through all four chains of the final netlists in the four-state simulator
      - 1,575
      - inverted
    * - 3
-     - 120 + latch
+     - 121 + latch
      - 265
      - 161
-     - 1,029
-     - inverted
+     - 1,030
+     - not inverted
 
 ``scan_out`` is defined in shift mode only. In functional use each output
 follows the last flop of its chain and may be unknown after reset; tie
 ``scan_en``, ``test_mode`` and ``scan_in`` low and leave ``scan_out``
-unobserved. Capture cycles and shift timing with delays were not simulated;
-shift timing is signed off in the sign-off runs' shift mode (*Release
-1.3*).
+unobserved. Capture cycles and shift timing with delays are not simulated;
+shift timing is signed off in the sign-off runs' shift mode
+(*Release 2.0*).
 
 Power
 -----
@@ -435,8 +417,7 @@ top and 0.5% for each partition. Each level was analysed alone with ideal
 supplies: the partitions at their M6 supply pins, the top at the bump sites,
 drawing each partition's whole current at the strap over its centre. A cell in
 a partition sees the drop of the top and of its partition together (run:
-*Release 1.3*; the ECO changed no supply wire, and the figures are those of
-release 1.2).
+*Release 2.0*).
 
 .. list-table::
    :header-rows: 1
@@ -447,24 +428,26 @@ release 1.2).
      - measured
    * - ``hzc_top``
      - 2.5%
-     - 1.21% (VDD), 1.59% (VSS)
+     - 1.24% (VDD), 1.64% (VSS)
    * - ``hzc_slice``
      - 0.5%
-     - 0.28%
+     - 0.30%
    * - ``hzc_remap``
      - 0.5%
-     - 0.47%
-   * - top and remap together
+     - 0.49%
+   * - top and a partition together
      - 3%
-     - 2.06% at most
+     - 2.13% at most (top and remap)
 
 Power on the sustained workload (bench ``+test=workload``), at the typical
 corner in functional mode, with activity from a simulation without cell delays,
 so glitches are left out. The figures are those of the sign-off runs (run:
-*Release 1.3*; the totals are in the sign-off figures table). Each SRAM
-counts with what its typical-only Liberty view states plus the specification's
-estimate for it (5 mW a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM
-part, over nine tenths of the total, is an estimate.
+*Release 2.0*; the totals are in the sign-off figures table). Each SRAM counts
+with what its typical-only Liberty view states plus the requirements' estimate
+for it (5 mW a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM part, 93%
+of the total, is an estimate. Those estimates were given for 1.12 GHz. The
+specification (*Power and IR drop*) scales them to 1.2 GHz and gives the IR
+drop that follows.
 
 .. list-table::
    :header-rows: 1
@@ -477,24 +460,24 @@ part, over nine tenths of the total, is an estimate.
      - in all
    * - ``hzc_slice``
      - 4
-     - 34.14 mW
-     - 32.64 mW: 12.64 + 20 (4 x 5)
-     - 136.55 mW
+     - 35.11 mW
+     - 33.48 mW: 13.48 + 20 (4 x 5)
+     - 140.45 mW
    * - ``hzc_remap``
      - 1
-     - 24.67 mW
-     - 22.73 mW: 15.73 + 7 (3 + 4 x 1)
-     - 24.67 mW
+     - 25.89 mW
+     - 23.78 mW: 16.78 + 7 (3 + 4 x 1)
+     - same
    * - top's own logic
      - 1
-     - 2.97 mW
+     - 3.23 mW
      - none
-     - 2.97 mW
+     - same
    * - ``hzc_top``
      -
      -
-     - 153.29 mW
-     - 164.19 mW
+     - 157.70 mW
+     - 169.58 mW
 
 Port budgets
 ------------
@@ -573,34 +556,46 @@ section *Top budgets*:
    * - ``rst_n``, ``presetn``
      - in
      - none
-     - 892 and 10,000 to the synchronizer
+     - 833 and 10,000 to the synchronizer
      - no check
 
-For example, with the top's mean at 431.3 ps (SS), 317.3 ps (TT) and
-251.9 ps (FF) after the ``clk`` port's edge (see Clocks), a ``prim_data`` bit
-must reach its pin by 330 ps after that mean (761.3, 647.3 and 581.9 ps after
-the port's edge), and must not change before the mean itself.
+These are the budgets of release 1.3 in ps. At 833 ps they take a larger share
+of the cycle, and the block is laid out to them as they stand. For example, a
+``prim_data`` bit must reach its pin by 330 ps after the top's mean ``clk``
+arrival at each corner (see Clocks), and must not change before that mean
+itself.
 
 Slice (``hzc_slice``): one set of budgets for all four instances, counted from
 the mean clock arrival of the slice's own registers. The first budgets gave
-every port 535 ps outside and 0 ps as the minimum. Each port group was then set
-once from the worst of the four instances' contexts in flat timing (late at SS
-for the maximum, early at FF for the minimum), plus 45 ps, the port window in
-which the top's tree keeps every partition, rounded outward to 5 ps. The table
-is in the specification, section *Constraints and budgets*, and the record is
-*Slice rebudget*. The slice's budgets bind the top's layout, not the GPU.
-Nothing at the top's ports changes with them.
+every port 535 ps outside and 0 ps as the minimum. At 892 ps each port group
+was then set from the worst of the four instances' contexts in flat timing
+(late at SS for the maximum, early at FF for the minimum), plus 45 ps, the
+port window in which the top's tree keeps every partition, rounded outward to
+5 ps. The table is in the specification, section *Constraints and budgets*,
+and the record is *Slice rebudget*.
 
 Remap (``hzc_remap``): 535 ps outside and 0 ps as the minimum on every port,
 except the primitive inputs, which come from the chip pins through the west
 buffers and get the top's 330 ps plus 70 ps, 400 ps.
 
+Both partitions' budgets were set again from flat timing at 833 ps in the
+same way, with a window of 42 ps, and a minimum was only ever lowered (run:
+*Speed grade at 1.2 GHz*). Every maximum of the slice fell by 85 to 130 ps
+except that of the results, which keep 685 ps, and the minimums of
+``scan_en``, ``scan_in`` and ``test_mode`` fell by 5 to 10 ps. The remap's
+primitive inputs keep 400 ps and its scan outputs 535 ps. Its other groups
+now range from 205 ps (configuration inputs, with a minimum of -10 ps) to
+560 ps (request and configuration outputs), and the timing constraints notes
+give each of them. The partitions' budgets bind the top's layout, not the
+GPU. Nothing at the top's ports changes with them.
+
 Since release 1.2 the top's flow times the partitions by these budgets rather
-than by their views, and flat timing of the release checks every port group
-of the four slice instances and the remap. Each group keeps its budget by at
-least 12 ps late and 2 ps early, the most by which flat timing came out worse
-than the flow's own figures near a budget on the tops of release 1.2 (run:
-*Partition budgets at the top*). The tightest groups in the release run:
+than by their views, and flat timing of the release checks every port group of
+the four slice instances and the remap. Each group keeps its budget by at least
+12 ps late and 2 ps early, the most by which flat timing came out worse than
+the flow's own figures near a budget on the tops of release 1.2 (run:
+*Partition budgets at the top*). The tightest groups in the release run of
+release 2.0 (``make signoff`` at commit ad6d7de) are these:
 
 .. list-table::
    :header-rows: 1
@@ -614,43 +609,37 @@ than the flow's own figures near a budget on the tops of release 1.2 (run:
      - min (ps)
    * - remap ``prim_valid``, ``prim_data``
      - in
-     - 376.1
+     - 378.4
      - 400
-     - 8.0
-     - 0
-   * - remap ``cfg_busy``
-     - out
-     - 517.6
-     - 535
-     - 107.6
+     - 12.9
      - 0
    * - remap ``req_*``
      - out
-     - 502.3
-     - 535
-     - 59.1
+     - 543.8
+     - 560
+     - 57.4
      - 0
-   * - slice ``res_*``
+   * - remap ``cfg_busy``
      - out
-     - 646.4
-     - 685
-     - 86.8
-     - 10
+     - 541.6
+     - 560
+     - 109.2
+     - 0
    * - slice ``scan_en``
      - in
-     - 351.3
-     - 480
-     - 91.1
-     - 45
+     - 358.3
+     - 395
+     - 78.6
+     - 35
    * - slice ``test_mode``
      - in
      - none
-     - 455
-     - 78.3
-     - 45
+     - 360
+     - 73.0
+     - 40
 
-The whole table is ``build/partition_budget.rst`` of the release run
-(``make partition-budget``).
+The partition budget report of the release run (``make partition-budget``)
+gives every group.
 
 APB registers
 -------------
@@ -669,15 +658,15 @@ the setup phase. Index:
      - access
      - domain
    * - 0x000
-     - ``ID`` (0x485A_0101 from release 1.3)
+     - ``ID`` (0x485A_0101 since release 1.3)
      - R
      - pclk
    * - 0x004
-     - ``CTRL`` (bit 1 the cull bypass from release 1.3)
+     - ``CTRL`` (bit 1 the cull bypass since release 1.3)
      - W
      - core
    * - 0x008
-     - ``STATUS`` (bit 4 the cull bypass from release 1.3)
+     - ``STATUS`` (bit 4 the cull bypass since release 1.3)
      - R
      - core
    * - 0x010 to 0x018
@@ -696,28 +685,23 @@ the setup phase. Index:
 Spare cells
 -----------
 
-Every level carries groups of spare cells for a fix in the metal and via
-layers alone: 12 groups in each slice, 4 in the remap and 20 in the top's
-channels, 72 in the whole design (runs: *Spare cells*, *Release 1.3*).
-Release 1.3's ECO uses 27 spares of the top in groups 0, 1, 4, 5, 8, 11 and
-14; ``runs/hzc_top_spares.rst`` lists them with their nets and what is left in
-each group (group 1 keeps an ``HB1xp67``, an ``INVx2``, an ``XOR2x1`` and an
-``XNOR2x1``). A group holds two
-``NAND2x1`` and two ``NOR2x1``, an ``AOI21x1`` and an ``OAI21x1``, two
-``INVx2``, a ``BUFx4``, an ``XOR2x1`` and an ``XNOR2x1`` (all LVT), an
-``SDFHx1`` scan flop, a ``DFFASRHQNx1`` flop with asynchronous set and reset,
-two ``HB1xp67`` delay cells, and its own ``TIELOx1`` and ``TIEHIx1`` (RVT). The
-specification (spare cells) gives the reasons and the sizing.
+Every level carries groups of spare cells for a fix in the metal and via layers
+alone: 12 groups in each slice, 4 in the remap and 18 in the top's channels,
+70 in the whole design (runs: *Spare cells*, *Release 2.0*). Every spare of
+release 2.0 is unused. A group holds two ``NAND2x1`` and two ``NOR2x1``, an
+``AOI21x1`` and an ``OAI21x1``, two ``INVx2``, a ``BUFx4``, an ``XOR2x1`` and
+an ``XNOR2x1`` (all LVT), an ``SDFHx1`` scan flop, a ``DFFASRHQNx1`` flop with
+asynchronous set and reset, two ``HB1xp67`` delay cells, and its own
+``TIELOx1`` and ``TIEHIx1`` (RVT). The specification (spare cells) gives the
+reasons and the sizing.
 
 No placed logic cell lies more than 35 um (slice) or 50 um (remap, top) from
 the centre of a group, Manhattan distance. The spare cell report of each level
-(``runs/hzc_slice_spares.rst``, ``runs/hzc_remap_spares.rst`` and
-``runs/hzc_top_spares.rst``) lists the groups with their centres in the
-level's own coordinates, and the pictures beside them show where they are.
-All five partitions are placed R0, so in the top a partition's groups lie at
-its origin plus those coordinates (``u_remap`` at 8.208, 10.8 um and
-``u_slice0`` to ``u_slice3`` at x = 39.744, 141.264, 242.784 and 344.304 um,
-y = 10.8 um).
+lists the groups with their centres in the level's own coordinates, and the
+pictures beside the reports show where they are. All five partitions are
+placed R0, so in the top a partition's groups lie at its origin plus those
+coordinates (``u_remap`` at 8.208, 10.8 um and ``u_slice0`` to ``u_slice3`` at
+x = 39.744, 141.264, 242.784 and 344.304 um, y = 10.8 um).
 
 The cells of group N are named ``spare_gNNN_<cell>_<k>`` (for example
 ``spare_g007_nand2x1_1``). The inputs of an unused spare are on the group's
@@ -730,22 +714,63 @@ An ECO takes a spare by cutting its inputs off the tie net, wiring them and
 its output into the changed logic, and routing those nets again. With the
 router, that is an incremental global route, the pin changes, removal of the
 wires of every net whose pins changed, the end of the incremental route and a
-detailed route, on the final database; ``flow/scripts/eco_patch.tcl`` does
-exactly that from a patch table, and release 1.3 is made so. A new register
-takes an ``SDFHx1`` or the ``DFFASRHQNx1``, with its clock from a nearby leaf
-that runs whenever it must capture. Its hold then needs checking at FF, and
-the group's ``HB1xp67`` cells serve for that. Release 1.3's three new
-registers are on no scan chain. A spare in a partition is reached through the
-partition's own layout, and the partition's views must be written again for
-the top.
+detailed route, on the final database. Release 1.3 was made so, by a patch
+stage that is no longer part of the flow and stays buildable from its commit
+ed7f563. A new register takes an ``SDFHx1`` or the ``DFFASRHQNx1``, with its
+clock from a nearby leaf that runs whenever it must capture. Its hold then
+needs checking at FF, and the group's ``HB1xp67`` cells serve for that.
+Release 1.3's three new registers stayed off the scan chains, because
+stitching one in changes a chain's length and order. A spare in a partition is reached through the partition's
+own layout, and the partition's views must be written again for the top.
+
+Changes in 2.0
+--------------
+
+Release 2.0 is release 1.3's function, cycle for cycle, at 833 ps. Every
+level is synthesized and laid out again, with the cull bypass and the ``ID``
+of release 1.3 in the RTL rather than in a metal patch. The die, the
+partitions' places, the pin sides and layers and the supply mesh are those of
+release 1.3. What a user of the block sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - ``clk``
+     - 833 ps (1.2 GHz), from 892 ps; ``pclk`` and the shift clock stay at
+       10 ns
+   * - port budgets
+     - unchanged in ps (see Port budgets), so they take a larger share of
+       the shorter cycle; ``rst_n`` is bounded to its synchronizer by 833 ps
+   * - ports, pin sides and layers, outline
+     - unchanged; pin positions along each edge are those of the new layout
+       (see Pins)
+   * - ``ID``, ``CTRL``, ``STATUS``
+     - unchanged: ``ID`` still reads 0x485A_0101, so software cannot tell
+       release 2.0 from release 1.3 by it
+   * - cull bypass registers
+     - ``core_wdata1`` (``pclk``), ``cull_bypass`` and the combiner's copy
+       (``clk``) are scan flops on the chains; the bypass is on the
+       free-running clock with a synchronous clear by the core reset, where
+       release 1.3 clocked it behind a clock gate with an asynchronous reset.
+       The chain lengths change by these flops (see Scan)
+   * - LEF and Liberty views of the top
+     - written again from the new layout
+   * - timing, power, IR drop
+     - figures of the new layout at 833 ps, given under Power and Known
+       limits
+
+No other port changes.
 
 Changes in release 1.3
 ----------------------
 
-Release 1.3 changes the top in its metal and via layers alone: the same
-cells in the same places, the same pins, pin order and outline, and the same
-supply wiring as release 1.2 (run: *Cull bypass as a metal-only ECO on the
-release 1.2 top*). What a user of the block sees:
+Release 1.3 changed the top of release 1.2 in its metal and via layers alone,
+at 892 ps: the same cells in the same places, the same pins, pin order and
+outline, and the same supply wiring (run: *Cull bypass as a metal-only ECO on
+the release 1.2 top*). What a user of the block saw:
 
 .. list-table::
    :header-rows: 1
@@ -762,10 +787,10 @@ release 1.2 top*). What a user of the block sees:
    * - LEF of the top
      - unchanged
    * - Liberty views of the top
-     - the same 544 arcs; the setup of ``apb_pwdata[1]`` at ``pclk`` rises by
-       48.5 ps at the slow corner (111.5 to 160.0 ps), since that input now
-       also loads ``core_wdata1``, and its hold falls by 22.2 ps (113.0 to
-       90.8 ps); every other arc moves by 6.3 ps or less, and the ``pclk``
+     - the same 544 arcs; the setup of ``apb_pwdata[1]`` at ``pclk`` rose by
+       48.5 ps at the slow corner (111.5 to 160.0 ps), since that input then
+       also loaded ``core_wdata1``, and its hold fell by 22.2 ps (113.0 to
+       90.8 ps); every other arc moved by 6.3 ps or less, and the ``pclk``
        tree's longest path by 2.9 ps (views of release 1.2 against those of
        release 1.3, slow, typical and fast)
    * - timing, power, IR drop
@@ -777,42 +802,48 @@ Known limits
 
 - Footprints over 2 x 2 windows are not tested: such a primitive gets the
   untested verdict, which the rasterizer treats as draw.
-- The throughput of 750 primitives per 1,000 cycles (at least 750 asked) and
-  the latency of 14 cycles (at most 16) hold for the stated pattern of the
-  sustained workload: primitives of one window offered every cycle, one merge
-  update every eighth cycle and ``verdict_ready`` always high (run: *Release
-  1.3*, bench ``+test=workload``, with the bypass clear). Primitives of more windows, markers,
-  clears, sweeps and verdict back-pressure lower it.
+- By design the sustained workload gives three primitives every four cycles (at
+  least 750 per 1,000 cycles asked) and a latency of 14 cycles (at most 16
+  asked): primitives of one window offered every cycle, one merge update every
+  eighth cycle and ``verdict_ready`` always high. The release run of release
+  2.0 (``make signoff`` at commit ad6d7de) gives 750 primitives per 1,000
+  cycles and a latency of 14 cycles on this workload with the bypass clear
+  (run: *Release 2.0*, bench ``+test=workload``).
+  Primitives of more windows, markers, clears, sweeps and verdict back-pressure
+  lower the throughput.
 - The SRAMs have typical views only. Every figure that rests on them is an
   estimate: timing into and out of the SRAMs (10% derate each way), the hold
   cells on their inputs, their power and the IR drop that this power causes.
+  The requirements' SRAM power estimates were given for 1.12 GHz, and the
+  sign-off runs use them unscaled.
 - Each level has one extraction for all corners; the corners differ by their
   libraries alone.
-- Hold margins are small: the top's worst hold slack is +6.7 ps at sign-off
-  and +7.3 ps in flat timing. Setup has +31.9 ps at the top and +18.5 ps
-  flat, inside a slice (runs: *Release 1.3*, *Flat timing*).
-- The remap's primitive inputs keep their budget with the least room: 23.9 ps
-  late and 8.0 ps early. Their 400 ps budget leaves the top about 70 ps for
-  its buffer and wire, and each input carries one delay cell for the early
-  side.
+- The top's worst hold slack is +4.1 ps at sign-off and +4.1 ps in flat
+  timing, at FF in shift mode, from the ``pclk`` side's index register to the
+  enable of ``u_core_regs.u_cfg_gate``. Setup has +23.8 ps at the top and
+  +26.4 ps flat, both at SS from ``prim_data[66]`` into the remap (runs:
+  *Release 2.0*, *Flat timing*).
+- The remap's primitive inputs have a 400 ps budget, which leaves the top
+  about 70 ps for its buffer and wire, and each input carries one delay cell
+  for the early side. Up to release 1.3 they kept their budget with the least
+  room of any group.
 - The top's nets over the partitions have no noise cures from the router, and
   no crosstalk is analysed.
-- Release 1.3's three new registers (``core_wdata1``, ``cull_bypass`` and
-  the combiner's copy) are on no scan chain, and stuck-at faults that only
-  they would show are left to functional test.
 - A verdict in flight while ``CTRL`` is written may take the old or the new
   bypass setting (interface, *Cull bypass*).
-- DRC runs on sampled windows at each level. The release drew further windows
-  until the draws added up to each die's window count, and found nothing, but
-  draws may overlap (*DRC over the whole die*).
+- DRC runs on sampled windows at each level, and draws may overlap. The
+  sign-off runs of the release run drew 36 of the slice's 140 windows, 36 of
+  the remap's 42 and 135 of the top's 675. Further draws on layouts with the
+  same final DEFs brought these to 144, 72 and 675, and no draw found a
+  violation (run: *Release 2.0*, section *DRC over the whole die*).
 
 Runs
 ----
 
-The runs cited here are the run records *Release 1.3*, *Cull bypass as a
-metal-only ECO on the release 1.2 top*, *Release 1.2*, *Partition budgets at
-the top*, *Spare cells*, *Slice rebudget*, *DRC over the whole die*, *Flat
-timing* and *Clock insertion and skew* in
-``runs/``, together with the sign-off figures table, the scan shift summary,
-the reset simulation record and the layout figures, which ``make signoff``
-writes there.
+The runs cited here are the run records *Release 2.0*, *Speed grade at
+1.2 GHz*, *Release 1.3*, *Cull bypass as a metal-only
+ECO on the release 1.2 top*, *Partition budgets at the top*, *Spare cells*,
+*Slice rebudget*, *DRC over the whole die*, *Flat timing* and *Clock insertion
+and skew*, together with the sign-off figures table, the scan shift summary,
+the reset simulation record, the layout figures and the spare cell reports,
+which ``make signoff`` writes beside them.

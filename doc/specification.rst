@@ -7,10 +7,15 @@ reads the shading rate of every 32 x 32-pixel region that the box touches, and
 tests the covered cells against stored depth bounds. A primitive whose depth
 range lies behind everything drawn in its footprint is culled. The depth unit
 sends new bounds back, and software loads the warp tables and the rate map over
-APB. It is built in ASAP7 at 1.12 GHz (892 ps) as three levels: one remap
+APB. It is built in ASAP7 at 1.2 GHz (833 ps) as three levels: one remap
 partition, four instances of one cull slice partition, and the top that joins
 them. What is seen at the ports and registers is specified in the interface
 document (Grebe-HZC interface); this document explains how the design does it.
+
+Releases 1.0 to 1.3 ran at 1.12 GHz (892 ps). Release 2.0 is the faster speed
+grade: the function of release 1.3, cycle for cycle, with every level laid out
+again for the shorter period. Where this document gives a figure of an earlier
+release, it says so, and that figure was measured at 892 ps.
 
 Levels and units
 ----------------
@@ -439,7 +444,7 @@ at ``E + 2`` takes it.
 Clocks, resets and modes
 ------------------------
 
-``clk`` is the core clock at 892 ps and ``pclk`` the APB clock at 10 ns,
+``clk`` is the core clock at 833 ps and ``pclk`` the APB clock at 10 ns,
 asynchronous to it. Core register accesses cross from ``pclk`` to ``clk``
 through a four-phase request and acknowledge handshake with the address and
 data held stable; each direction is qualified by a two-flop synchronizer, and
@@ -453,12 +458,13 @@ Each ready output is its register ANDed with the synchronized reset. The core
 reset is also synchronized into the ``pclk`` domain, so that a pending access
 can end with PSLVERR.
 
-At the top, the synchronized core reset reaches 375 cells of the top and the
-``rst_n`` pins of the five partitions. The partitions' pins hang on a copy of
-the reset's last gate with a buffer tree of their own, which the layout keeps
-as built, so that repair cannot hang them deep in the top's own reset tree.
-This is a layout measure: the logic, and so the reset release latency, stay as
-above and as the interface states them.
+At the top, the synchronized core reset reaches 374 cells of the top in
+release 2.0 (run: *Release 2.0*) and the ``rst_n`` pins of the five
+partitions. The partitions' pins hang on a copy of the reset's last gate with
+a buffer tree of their own, which the layout keeps as built, so that repair
+cannot hang them deep in the top's own reset tree. This is a layout measure:
+the logic, and so the reset release latency, stay as above and as the
+interface states them.
 
 The modes are ``func`` and ``shift``. In shift, ``clk`` and ``pclk`` run at
 10 ns, ``scan_en`` and ``test_mode`` are held at 1, the clock gates are
@@ -475,8 +481,9 @@ off the clock before the tree is built, since the tree builder would otherwise
 give them a macro tree of their own, and each goes back on the leaf of the
 nearest register through two buffers. It is then moved up the tree, one level
 at a time, while setup into the SRAM keeps 40 ps. The partitions' insertion
-delay at the slow corner is about 160 ps (slice) and 185 ps (remap), as their
-timing views give it.
+delay at the slow corner, as their timing views give it, is about 154 ps in
+the slice and 169 ps in the remap in release 2.0, against about 160 ps and
+185 ps at 892 ps.
 
 At the top each clock port drives one ``BUFx12`` beside its pin, and the tree
 is built for the top's own registers. The partition clock pins are sinks with
@@ -484,15 +491,18 @@ their insertion delay: each hangs on a feed of two buffers, and the feed is
 tapped from the level of the top's tree that brings the partition's registers
 nearest the mean arrival of the top's registers at both corners. A feed gets a
 repeater every 90 um, so that a long one scales with the corner as the tree's
-buffers do. The remap's runs 274 um from the port with three repeaters; left
-unrepeated it put the remap 9 ps early at SS and 18 ps late at FF, which cost
-its primitive inputs both setup and hold. Since the top's own tree is
-shallower than a partition's, delay buffers stand between the port buffer and
-the register tree, as many as bring the latest partition level with the top's
-registers (three in release 1.0), and an early partition gets buffers in its
-own feed. Timed flat, the top's registers then arrive at about 431 ps (SS) and
-252 ps (FF) in release 1.2, and every partition's port registers lie within
-30 ps of that mean at both corners, inside the port window of 44.6 ps.
+buffers do. The remap's runs 274 um from the port with three repeaters. Left
+unrepeated, it put the remap 9 ps early at SS and 18 ps late at FF in the
+layouts at 892 ps, which cost its primitive inputs both setup and hold. Since
+the top's own tree is shallower than a partition's, delay buffers stand between
+the port buffer and the register tree, as many as bring the latest partition
+level with the top's registers (three in release 1.0), and an early partition
+gets buffers in its own feed. The port window is 5% of the period, 41.7 ps at
+833 ps. Timed flat, the top's registers arrive at 422.1 ps (SS) and 248.4 ps
+(FF) on average in release 2.0, and every partition's port registers lie
+within 30.5 ps of that mean at both corners (run: *Flat timing*). In release
+1.2 these were 431 ps, 252 ps and 30 ps, against the window of 44.6 ps at
+892 ps.
 
 Floorplan
 ---------
@@ -525,9 +535,97 @@ use M1 rails, M2 followpins and M5 and M6 straps crossing the SRAMs' M4 supply
 pins. The top's M8 and M9 mesh (2 um straps, each rail every 6 um) is fed at bump
 sites on a 40 um pitch for each rail, in rows 20 um apart that take VDD and VSS
 in turn, with rows over the slices' bank band. Each bump is taken as its 16 um
-pad, which lies over three M9 straps of its rail. The static IR drop limit of 3% is shared as
-2.5% for the top and 0.5% for each partition. SRAM power is taken as 5 mW for
-each 256x128, 3 mW for the 256x64 and 1 mW for each 64x28.
+pad, which lies over three M9 straps of its rail.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 3% is shared as 2.5% for the top and 0.5% for each
+partition. The requirements give a power estimate for each SRAM, which the
+sign-off limits hold and the power analysis adds to what the SRAM's typical
+view states: 5 mW for each 256x128, 3 mW for the 256x64 and 1 mW for each
+64x28. These estimates were given for 1.12 GHz. The part that the views state
+follows the clock in the analysis, but the estimates are fixed numbers, so we
+scale them to 1.2 GHz by the ratio of the periods, 0.892 / 0.833 = 1.0708. We
+treat each estimate as all dynamic power, which overstates the scaled figure,
+because leakage does not grow with the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 18 18 15 15
+
+   * - macro
+     - count
+     - each at 1.12 GHz (mW)
+     - each at 1.2 GHz (mW)
+     - all at 1.12 GHz (mW)
+     - all at 1.2 GHz (mW)
+   * - ``fakeram_256x128``
+     - 16
+     - 5.0
+     - 5.35
+     - 80.0
+     - 85.7
+   * - ``fakeram_256x64``
+     - 1
+     - 3.0
+     - 3.21
+     - 3.0
+     - 3.2
+   * - ``fakeram7_64x28``
+     - 4
+     - 1.0
+     - 1.07
+     - 4.0
+     - 4.3
+   * - all SRAMs
+     - 21
+     -
+     -
+     - 87.0
+     - 93.2
+
+A slice's four banks then take 21.4 mW instead of 20 mW, and the remap's five
+SRAMs 7.5 mW instead of 7 mW, 6.2 mW more over the design. The sign-off runs
+still use the requirements' figures. We estimate the IR drop with the scaled
+SRAM power for each level as its sign-off IR drop (the worse rail) times the
+ratio of the level's total power with the scaled SRAM power to the total power
+that its sign-off run used. The sign-off figures are those of the release run
+of release 2.0 (``make signoff`` at commit ad6d7de). The top's total holds the
+partitions' power, each slice instance and the remap with the power of its own
+run, so it grows by 4 x 1.417 + 0.496 = 6.16 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - level
+     - sign-off IR drop
+     - sign-off power (mW)
+     - power with scaled SRAMs (mW)
+     - IR drop with scaled SRAMs
+     - limit
+   * - ``hzc_slice``
+     - 0.30% (VDD)
+     - 35.11
+     - 36.53
+     - 0.31%
+     - 0.5%
+   * - ``hzc_remap``
+     - 0.49% (VDD and VSS)
+     - 25.89
+     - 26.39
+     - 0.50%
+     - 0.5%
+   * - ``hzc_top``
+     - 1.64% (VSS)
+     - 169.58
+     - 175.74
+     - 1.70%
+     - 2.5%
+
+Every level stays under its limit. The remap does so only just, at 0.4998%
+before rounding.
 
 Constraints and budgets
 -----------------------
@@ -544,22 +642,27 @@ taken off the clock before the tree is built and hung on the register tree
 after it, each through two buffers, and each SRAM's pair is moved up the tree
 while setup into that SRAM keeps 40 ps. An early SRAM clock covers most of the
 input hold and also gives its read data more of the cycle; delay cells take
-the rest, and they are counted in the runs records (495 in the slice and 481
-in the remap after routing in release 1.0, an estimate on typical-only views).
+the rest, and they are counted in the run records (495 in the slice and 481
+in the remap after routing in release 1.0 at 892 ps, an estimate on
+typical-only views).
 
-The primitive port leaves 313 ps for a path from ``prim_valid`` to
-``prim_ready``, so ``prim_ready`` comes from a register and no such path exists.
+The primitive port's budgets outside the block, 330 ps at the input and
+250 ps at the output, add up to 580 ps, 69.6% of the period. That leaves
+253 ps for a path from ``prim_valid`` to ``prim_ready`` (226 ps once the setup
+uncertainty is taken off), so ``prim_ready`` comes from a register and no such
+path exists.
 The 512 bits of bank read fan into two columns of 256, each next to its banks.
 
 Every partition port is registered on both sides, so one cycle less the setup
-uncertainty (865 ps) is shared by the two registers and the top's wire between
+uncertainty (806 ps) is shared by the two registers and the top's wire between
 them. At SS a registered output reaches its pin about 125 ps after the edge,
 and a registered input needs about 60 ps. The wire is the long part: repeated,
 it costs 50 ps per 100 um on M6 and up to 100 ps on M4, and the longest one
 carries the results of ``u_slice0`` about 350 um east to the combiner. The
-first budgets therefore give every partition input and output 60% of the
-period outside (535 ps), which leaves 330 ps inside and at least 535 ps for
-the top's wire, enough for 450 um on M4. The slice uses this one set for all
+first budgets, set at 892 ps, therefore gave every partition input and output
+60% of the period outside (535 ps), which left 330 ps inside and at least
+535 ps for the top's wire, enough for 450 um on M4. At 833 ps the same 535 ps
+are 64.2% of the period and leave 271 ps inside. The slice uses one set for all
 four instances. The remap's primitive inputs are the exception: they come from
 the chip pins through the west buffers, so they get the top's 330 ps plus 70 ps
 for a buffer and the 8 um channel, 400 ps. The timing constraints notes give
@@ -569,7 +672,7 @@ Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
 The slice started with 535 ps outside on every port and 0 ps as the minimum.
-Once the whole design was routed, the budgets were set once from its four
+Once the whole design was routed at 892 ps, the budgets were set from its four
 contexts. For each slice pin, flat timing with extracted parasitics gives the
 top's part of the worst path across it, counted from the mean clock arrival of
 that instance's own registers, as the slice's SDC counts its port delays. We
@@ -578,16 +681,28 @@ late arrival at SS sets the maximum and the early arrival at FF (func and
 shift) the minimum. Each port group takes the worst of ``u_slice0`` to
 ``u_slice3``.
 
-The margin is 45 ps on both sides, the port window of 5% of the period. The
-top's clock tree keeps every partition's port registers within that window of
-the top's own, and a later rebuild of the top may move an instance anywhere
-inside it, so a budget with less margin could be broken by the top's tree alone.
-Budgets are rounded outward to 5 ps. Most groups get more room inside the slice
-than before. The results were tightened by 150 ps, because ``u_slice0`` sends
-them about 350 um east to the combiner, and the minimum delay of the command
-inputs and scan outputs goes below zero.
+The margin was 45 ps on both sides, the port window of 5% of the period
+(44.6 ps at 892 ps) rounded up. The top's clock tree keeps every partition's
+port registers within that window of the top's own, and a later rebuild of the
+top may move an instance anywhere inside it, so a budget with less margin could
+be broken by the top's tree alone. Budgets are rounded outward to 5 ps. Most
+groups get more room inside the slice than before. The results were tightened
+by 150 ps, because ``u_slice0`` sends them about 350 um east to the combiner,
+and the minimum delay of the command inputs and scan outputs goes below zero.
 
-.. list-table:: Cull slice (``hzc_slice``), delays from the slice's mean register arrival
+At 833 ps the budgets were set again in the same way, from flat timing of the
+first full pass at the new period, with a window of 42 ps (5% of 833 ps). Two
+things differ from the first setting. The top's flow now times the partitions
+by budget views (below) and pads a minimum with hold cells wherever it reads the
+early side under it, which it does by up to 59 ps against flat timing, and
+those cells slow the same paths at SS. A minimum is therefore only lowered, and
+only where the context less the window asks for it: raising them all to the
+context less 42 ps cost the top 565 more hold cells and put the results 39 ps
+short of the combiner at SS. The results keep 685 ps, 0.3 ps short of the rule's
+window, because their part inside the slice is a register and its output
+buffer. The top's parts below are those of the first full pass.
+
+.. list-table:: Cull slice (``hzc_slice``) at 833 ps, delays from the slice's mean register arrival
    :header-rows: 1
    :widths: 40 8 13 13 13 13
 
@@ -600,11 +715,69 @@ inputs and scan outputs goes below zero.
    * - ``cmd_op``, ``cmd_addr``, ``cmd_mask``, ``cmd_zmin``, ``cmd_zmax``,
        ``cmd_rate``
      - in
+     - 410
+     - -10
+     - 363.2 (``u_slice3``)
+     - 37.9 (``u_slice2``)
+   * - ``res_valid``, ``res_farther``, ``res_nearer``
+     - out
+     - 685
+     - 10
+     - 643.3 (``u_slice0``)
+     - 90.8 (``u_slice2``)
+   * - ``rst_n``
+     - in
+     - 460
+     - 25
+     - 415.5 (``u_slice3``)
+     - 98.3 (``u_slice0``)
+   * - ``scan_en``
+     - in
+     - 395
+     - 35
+     - 351.0 (``u_slice0``)
+     - 80.4 (``u_slice2``)
+   * - ``scan_in``
+     - in
+     - 360
+     - 10
+     - 313.4 (``u_slice3``)
+     - 54.4 (``u_slice2``)
+   * - ``scan_out``
+     - out
+     - 335
+     - -15
+     - 291.8 (``u_slice3``)
+     - 34.3 (``u_slice3``)
+   * - ``test_mode``
+     - in
+     - 360
+     - 40
+     - none (no path)
+     - 82.2 (``u_slice0``)
+
+Most groups give the slice more of the cycle than at 892 ps: the command
+inputs 130 ps more, ``rst_n`` 110 ps and the scan inputs 95 ps. The two scan
+budgets now add up to less than the cycle (335 + 360 ps). The first setting's
+table, at 892 ps, was:
+
+.. list-table:: Cull slice (``hzc_slice``) at 892 ps, releases 1.0 to 1.3
+   :header-rows: 1
+   :widths: 40 8 13 13 13 13
+
+   * - ports
+     - dir
+     - max (ps)
+     - min (ps)
+     - top's part, SS late
+     - top's part, FF early
+   * - ``cmd_*``
+     - in
      - 540
      - -10
      - 494.1 (``u_slice0``)
      - 35.5 (``u_slice3``)
-   * - ``res_valid``, ``res_farther``, ``res_nearer``
+   * - ``res_*``
      - out
      - 685
      - 10
@@ -642,18 +815,18 @@ inputs and scan outputs goes below zero.
      - 45.6 (``u_slice0``)
 
 A chain's scan output feeds the next slice's scan input, so the top's part of
-``scan_in`` holds the previous slice's own path to its ``scan_out``. The two
-budgets were measured against the slices as built and add up to more than the
-cycle (425 + 455 ps), so a slice that used its whole allowance on both could
-break them. These paths shift at 100 MHz, and in functional mode flat timing
-gives them 285 ps of setup slack.
+``scan_in`` holds the previous slice's own path to its ``scan_out``. These
+paths shift at 100 MHz, and in functional mode flat timing of release 2.0
+gives them at least 332.4 ps of setup slack.
 
 ``test_mode`` is connected but read by nothing in the slice, so it has no path
 and takes the loosest of the other input budgets. For an output, the top's part
 is the cycle less the setup uncertainty less the time that the path needs
 after the pin (late), or the hold uncertainty less the time that it needs
-before the pin (early). The slice rebudget run record gives the flat slack of each group before and
-after.
+before the pin (early). The run record of the 1.2 GHz grade gives the flat
+slack of each group before and after the setting at 833 ps, and that of the
+slice rebudget the same for 892 ps. The remap's budgets were set at 833 ps in
+the same way; the timing constraints notes give them.
 
 The top of release 1.1, laid out again with its spare cells, kept these
 budgets but two: it took 579.0 ps of the 570 ps ``rst_n`` budget and gave
@@ -669,8 +842,9 @@ view with every port arc set from its budgets, the late side at SS and the
 early side at FF. A pin then has zero slack at its budget's edge, so placement,
 the tree's repair, global routing and the hold step after routing all work to
 the budgets rather than to the partition as built. The partitions' scan
-outputs keep their own arcs, because a scan output's budget and the next
-slice's scan input budget add up to more than the cycle (above). The flow
+outputs keep their own arcs, because at 892 ps a scan output's budget and the
+next slice's scan input budget added up to more than the cycle, and flat timing
+judges those paths at the receiving input. The flow
 reports the top's part of every port group after placement and after routing,
 as estimates.
 
@@ -685,13 +859,13 @@ flow reads partition inputs later and earlier than flat timing does, because
 its checks at a partition's clock pin take the OCV of the clock feed, which the
 budgets' mean arrivals leave out.
 
-The remap's primitive inputs are the closest. Their 400 ps budget leaves the
+The remap's primitive inputs were the closest up to release 1.3. Their
+400 ps budget leaves the
 top about 70 ps for its buffer and wire after the 330 ps input delay, and the
 0 ps minimum has to hold at FF as well. The top's clock step aligns each
 partition by its registers' mean arrival, as the budgets count, and the hold
 step after routing puts one ``HB1xp67`` on each primitive input. The release
 run's figures are in the README and the release record.
-
 
 Spare cells
 -----------
@@ -752,10 +926,10 @@ Every input is tied to the group's ``TIELOx1``, except the ``SETN`` pin of
 and every spare has a known output. Outputs are left open. The gates, the ties
 and the two tie nets are marked don't-touch, so no repair step removes, resizes
 or buffers them. The two flops are not marked, because the clock tree builder
-can stop on a don't-touch flop (not tried here). Their clock pins are tied low, so the tree builder
-finds no sink there, and no timing path starts or ends at them, which leaves
-repair nothing to change. The spare flops are not on the scan chains, because
-the chains are stitched before the spares are placed.
+can stop on a don't-touch flop (not tried here). Their clock pins are tied low,
+so the tree builder finds no sink there, and no timing path starts or ends at
+them, which leaves repair nothing to change. The spare flops are not on the
+scan chains, because the chains are stitched before the spares are placed.
 
 Distance
 ~~~~~~~~
@@ -774,9 +948,9 @@ flow's signal wire is r = 32.3 Ohm/um and c = 0.173 fF/um, so the added delay
 is 14.8 + 1.754 d + 0.00559 d^2 ps, with 5% more for the late derate.
 
 A typical register-to-register path of each level is taken as the median setup
-slack of the register data pins at SS on the routed release 1.0 levels
-(``make path-slack``, flow parasitics). That path should keep its slack after
-the ECO, which gives the largest distance:
+slack of the register data pins at SS on the routed release 1.0 levels at
+892 ps (``make path-slack``, flow parasitics). That path should keep its slack
+after the ECO, which gives the largest distance:
 
 .. list-table::
    :header-rows: 1
@@ -802,6 +976,10 @@ the ECO, which gives the largest distance:
 The distance is capped at 50 um. The slice's registers leave little slack, so
 its groups stand closer.
 
+The distances are kept at 833 ps, where every register path has 59 ps less of
+the cycle. They were derived at 892 ps and not derived again at 833 ps, so at
+833 ps an ECO may need a spare nearer than its level's distance.
+
 Spreading
 ~~~~~~~~~
 
@@ -814,7 +992,8 @@ cell still lies further than the level's distance from every group, the
 furthest such cell gets a group of its own, until none is left. A group takes
 three rows of at most 3 um each, so it fits the 6 um channels of the top.
 Detailed placement then legalises the groups with the rest, and every spare is
-fixed there, so that no later step moves it.
+fixed there, so that no later step moves it. Release 1.2 laid the groups out
+as follows:
 
 .. list-table::
    :header-rows: 1
@@ -845,81 +1024,158 @@ fixed there, so that no later step moves it.
      - 1,394.1
      - 3.0%
 
-With four slices the whole design holds 72 groups (1,224 spare cells), as
-release 1.2 laid them out. The top had 21 groups at release 1.1, when its
-logic took 1,680.8 um2. The
-remap needs only four groups to keep its logic within 50 um, which comes to
+With four slices the whole design held 72 groups (1,224 spare cells) in release
+1.2. The top had 21 groups at release 1.1, when its logic took 1,680.8 um2. The
+remap needed only four groups to keep its logic within 50 um, which comes to
 the low end of the usual 1% to 4%. The top's logic lies in narrow channels
 around the partitions, so it needs more groups for its area, and the slice's
-shorter distance does the same there. The spare cell report gives each
-level's groups and the furthest logic cell from them, and the spares are
-counted apart from the function's cells in every cell figure of this document.
+shorter distance does the same there. The spare cell report gives each level's
+groups and the furthest logic cell from them, and the spares are counted apart
+from the function's cells in every cell figure of this document. The spare
+cell reports of the release run of release 2.0 (``make signoff`` at commit
+ad6d7de) give these groups:
 
-Cull bypass (release 1.3)
--------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 18 18 18
 
-Release 1.3 adds the cull bypass of the interface document to a top whose
-base layers are fixed, as a change in the metal and via layers alone. The RTL
-in ``rtl/`` stays that of release 1.2, so that the flow rebuilds the base
-top exactly; the change is the patch ``eco/cull_bypass.patch``, which the
-Makefile applies to a copy of ``rtl/`` and ``tb/``. The slices and the remap
-do not change.
+   * - level
+     - groups
+     - spare cells
+     - spare area (um2)
+     - logic area (um2)
+     - share
+   * - ``hzc_slice``
+     - 12
+     - 204
+     - 25.19
+     - 815.63
+     - 3.09%
+   * - ``hzc_remap``
+     - 4
+     - 68
+     - 8.40
+     - 802.35
+     - 1.05%
+   * - ``hzc_top``
+     - 18
+     - 306
+     - 37.79
+     - 1,428.11
+     - 2.65%
 
-The bit and its register
-~~~~~~~~~~~~~~~~~~~~~~~~
+With four slices the whole design holds 70 groups (1,190 spare cells) in
+release 2.0.
 
-The bypass is written as bit 1 of ``CTRL`` and read back as bit 4 of
-``STATUS``. We chose it for the smallest patch that the spares can reach.
+Cull bypass
+-----------
 
-* The core registers' read-data clock gate (``u_core_regs.u_rdata_gate``)
-  opens exactly in the cycle in which the core acts on a request. Clocked
-  behind it, the bypass register needs only the ``CTRL`` write decode, which
-  two gates make from nets of the sweep-start decode and the index register,
-  and a two-gate multiplexer. The gate stays closed in reset, so the patched
-  RTL resets the bypass asynchronously, from the same synchronized core reset
-  as every other core register.
-* Only bit 0 of the write data crosses into the core, so bit 1 needs a new
-  ``pclk`` register, ``core_wdata1``, beside ``core_wdata``. It shares that
-  register's load-or-reset select and its reset-gated data net, so it costs
-  two gates and a flop.
-* ``STATUS`` is read through a select that is already decoded for bits 0 to
-  3, so bit 4 costs two gates. ``CTRL`` reads 0 and has no read select; a
-  read-back there would take four more.
-* A core register at the unlisted address 0x00C would move that address from
-  the ``pclk`` side's local decode to the core, where synthesis has spread the
-  core-access decode over the quick-access and read-data logic, and would
-  still need the core's own index decode for the read.
+The cull bypass of the interface document is written as bit 1 of ``CTRL`` and
+read back as bit 4 of ``STATUS``. Release 1.3 brought it, with the ``ID``
+0x485A_0101, as a change in the metal and via layers of release 1.2's routed
+top (below). From release 2.0 it is part of the RTL, so the top is synthesized
+and laid out with it like any other logic and its base layers carry it. The
+slices and the remap take no part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 22 40
+
+   * - register
+     - clock
+     - reset
+     - loaded
+   * - ``u_apb_regs.core_wdata1``
+     - ``pclk``
+     - APB reset, synchronous
+     - from ``apb_pwdata[1]`` with the request, beside ``core_wdata``
+   * - ``u_core_regs.cull_bypass``
+     - ``clk``
+     - core reset, synchronous
+     - from ``core_wdata1`` in the cycle in which the core acts on a ``CTRL``
+       write
+   * - ``u_combiner.bypass``
+     - ``clk``
+     - none
+     - from ``cull_bypass`` in every cycle
+
+All three are plain registers on free-running clocks, so synthesis maps them
+to scan flops and the stitch puts them on the chains like every other
+register. The core reset clears the bypass, and ``presetn`` alone leaves it as
+it is. ``STATUS`` bit 4 reads ``u_core_regs.cull_bypass``.
 
 ``core_wdata1`` is a ``pclk`` to ``clk`` data bit. Like ``core_wdata`` it is
 loaded with the request and held from before the request rises until the
-acknowledge is seen, so it crosses under the existing four-phase handshake and
-is listed as a qualified crossing in the sign-off configuration of the ECO.
+acknowledge is seen, so it crosses under the four-phase handshake. It falls
+under the same 833 ps bound from ``pclk`` to ``clk`` as the other held bits,
+and sign-off lists it as a qualified crossing.
 
 The core registers and the combiner stand at opposite ends of the south
-channel, about 350 um apart. Carried there directly through five spare
-repeaters, the bypass took 484 ps to arrive, and the flow read the path into
-``dec_flag`` 92.8 ps short at SS. The combiner therefore registers the bypass
-once more, and a ``CTRL`` write acts on verdicts one cycle after the core
-acts on it, well before the access ends.
+channel, about 350 um apart. The combiner therefore registers the bypass once
+more, and a ``CTRL`` write acts on verdicts one cycle after the core acts on
+it, well before the access ends. There the bypass turns the cull and accept
+terms off, so a verdict that would be cull or accept leaves as draw, and the
+hazard flags follow the verdict that leaves.
 
-The slices' results (``res_farther``, ``res_nearer``) reach the verdict
-through the combiner's cull and accept terms, and the remap's ``cfg_busy``
-reaches the core's ``act``. Both are port groups with a budget. The patch
-therefore keeps the bypass off those paths. In the combiner it masks the early
-inputs of the terms: the ``inc`` and ``dec`` flag inputs, and ``z_func`` bit 2
-in the NEVER and ALWAYS decodes. A set bypass turns every cull and accept term
-off, while the results pass the same gates as in release 1.2. A first patch
-that masked the cull term's output and loaded the bypass from ``act`` on a
-free-running clock left the slices' ``res`` group 8.8 ps from its 685 ps
-budget and took the remap's ``cfg`` outputs 21.5 ps over their 535 ps.
+The load of the bypass depends on the core's ``act``, which the remap's
+``cfg_busy`` reaches, and the slices' results (``res_farther``,
+``res_nearer``) pass the masked terms on their way to the verdict register.
+Both are port groups with a budget. Release 1.3 had to keep the bypass off
+those paths by hand (below). In release 2.0 synthesis and the layout place
+these gates, and the top's flow and flat timing hold the two groups to their
+budgets like every other group.
 
-The patch
-~~~~~~~~~
+How release 1.3 was made
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/hzc_top_patch.tsv`` lists every pin that the patch connects: the spare,
-its pin, the net and what the connection does. Nets named ``eco_*`` are new.
-No cell is added, removed, moved or resized, and only nine inputs of base
-cells move to new nets.
+Release 1.3 changed only the metal and via layers of release 1.2's routed top,
+at 892 ps. ``rtl/`` stayed that of release 1.2, so that the flow rebuilt the
+base top exactly, and the change was a patch that the Makefile applied to a
+copy of ``rtl/`` and ``tb/``. The slices and the remap did not change. The
+rebuilt release 1.2 top, the patch, its table and the patch stage have left
+the flow with release 2.0, and they stay buildable from release 1.3's commit
+ed7f563.
+
+The bit and its registers were chosen for the smallest patch that the spares
+could reach.
+
+* The core registers' read-data clock gate (``u_core_regs.u_rdata_gate``)
+  opens exactly in the cycle in which the core acts on a request. Clocked
+  behind it, the bypass register needed only the ``CTRL`` write decode, which
+  two gates made from nets of the sweep-start decode and the index register,
+  and a two-gate multiplexer. The gate stays closed in reset, so the patched
+  RTL reset the bypass asynchronously, from the same synchronized core reset
+  as every other core register. Release 2.0 moves it to the free-running
+  clock with a synchronous clear instead, so that it is a scan flop.
+* Only bit 0 of the write data crossed into the core, so bit 1 needed a new
+  ``pclk`` register, ``core_wdata1``, beside ``core_wdata``. It shared that
+  register's load-or-reset select and its reset-gated data net, so it cost
+  two gates and a flop.
+* ``STATUS`` is read through a select that was already decoded for bits 0 to
+  3, so bit 4 cost two gates. ``CTRL`` reads 0 and has no read select, and a
+  read-back there would have taken four more.
+* A core register at the unlisted address 0x00C would have moved that address
+  from the ``pclk`` side's local decode to the core, where synthesis had
+  spread the core-access decode over the quick-access and read-data logic, and
+  would still have needed the core's own index decode for the read.
+
+Carried directly to the combiner through five spare repeaters, the bypass took
+484 ps to arrive, and the flow read the path into ``dec_flag`` 92.8 ps short
+at SS. That is why the combiner registers it.
+
+The patch kept the bypass off the budgeted paths. In the combiner it masked
+the early inputs of the terms: the ``inc`` and ``dec`` flag inputs, and
+``z_func`` bit 2 in the NEVER and ALWAYS decodes. A set bypass turned every
+cull and accept term off, while the results passed the same gates as in
+release 1.2. A first patch that masked the cull term's output and loaded the
+bypass from ``act`` on a free-running clock, as the release 2.0 RTL does, left
+the slices' ``res`` group 8.8 ps from its 685 ps budget and took the remap's
+``cfg`` outputs 21.5 ps over their 535 ps.
+
+The patch table listed every pin that the patch connected: the spare, its
+pin, the net and what the connection did. Nets named ``eco_*`` were new. No
+cell was added, removed, moved or resized, and only nine inputs of base cells
+moved to new nets.
 
 .. list-table::
    :header-rows: 1
@@ -948,8 +1204,8 @@ cells move to new nets.
      - the combiner's register of the bypass, and the masks of the cull and
        accept terms' early inputs
 
-Each spare flop takes its clock from a nearby leaf that runs in every cycle in
-which the flop must capture:
+Each spare flop took its clock from a nearby leaf that ran in every cycle in
+which the flop had to capture:
 
 .. list-table::
    :header-rows: 1
@@ -957,7 +1213,7 @@ which the flop must capture:
 
    * - flop
      - clock leaf
-     - why it serves
+     - why it served
    * - ``spare_g001_sdfhx1_0`` (``core_wdata1``)
      - ``clknet_leaf_4_pclk``
      - the ungated ``pclk`` leaf of ``core_wdata`` itself, 7 um from the
@@ -967,35 +1223,32 @@ which the flop must capture:
    * - ``spare_g001_dffasrhqnx1_0`` (``cull_bypass``)
      - ``clknet_leaf_1__02333_``
      - a leaf of the read-data clock gate 4 um from the group, whose enable
-       is ``act``: it runs in exactly the cycles in which the core acts on a
+       is ``act``: it ran in exactly the cycles in which the core acted on a
        request, the ``CTRL`` write among them, and in shift mode, where the
-       gate's test enable opens it; it is closed in reset, when the
-       asynchronous reset clears the register
+       gate's test enable opened it; it was closed in reset, when the
+       asynchronous reset cleared the register
    * - ``spare_g005_sdfhx1_0`` (the combiner's copy)
      - ``clknet_leaf_18_clk``
      - the ungated leaf of the combiner and detail tap beside the group
 
-None of the three joins a scan chain. The two ``SDFHx1`` keep their scan
-enable and scan input on their group's tie-low, so they capture their
+None of the three joined a scan chain. The two ``SDFHx1`` kept their scan
+enable and scan input on their group's tie-low, so they captured their
 functional input in shift mode too, and the ``DFFASRHQNx1`` has no scan input.
-Stitching one in would move the scan input of a base flop and change a chain's
-length and order, which the scan order files and our scan shift check follow
-as they were stitched at placement. They are listed as unscanned flops: 3 of
-the 2,084 registers of the patched top, and stuck-at faults that only their
-data or outputs would show are left to functional test. The shift mode's
-constraints drop the hold check on ``pclk`` to ``clk`` data pins, since a
-scanned flop takes its scan input there; the unscanned bypass register does
-take its data in shift, but nothing reads its state in shift mode and the core
-reset clears it.
+Stitching one in would have moved the scan input of a base flop and changed a
+chain's length and order, which the scan order files and our scan shift check
+follow as they were stitched at placement. They were listed as unscanned
+flops, 3 of the 2,084 registers of the patched top, and stuck-at faults that
+only their data or outputs would show were left to functional test. Release
+2.0 has all three on the chains.
 
 The enable of ``u_core_regs.u_cfg_gate`` held the top's thinnest hold, 2.1 ps
 at FF in shift mode, on its path from the ``pclk`` side's index register. A
 spare delay cell on that input of the enable's gate, which is off the
-enable's path from ``act``, gives it margin without touching the remap's
-``cfg_busy`` budget; its setup side is a ``pclk`` to ``clk`` crossing with
-most of its 892 ps bound to spare.
+enable's path from ``act``, gave it margin without touching the remap's
+``cfg_busy`` budget. Its setup side is a ``pclk`` to ``clk`` crossing, which
+had most of its 892 ps bound to spare.
 
-The patch stage routes the touched nets again on the base's final database:
+The patch stage routed the touched nets again on the base's final database:
 incremental global routing, the touched nets' wires taken up, detailed
-routing. The filler cells stay where they are, and the platform has no metal
-density fill. The base's supply wiring does not change.
+routing. The filler cells stayed where they were, and the platform has no
+metal density fill. The base's supply wiring did not change.
