@@ -39,3 +39,9 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-26-release-1.3,hzc_top,5497,2081,908.4,0.2,443.826x147.420,,9449,85.2,7.7,32.1,0.0,46.9,2075,signoff,228.8,2.1,2105,0,1.59,PASS
 2026-12-26-release-1.3,hzc_top_eco,5522,2084,910.8,0.2,443.826x147.420,,9449,85.2,7.7,31.9,0.0,46.9,2075,signoff,228.7,6.7,2105,0,1.59,PASS
 2026-12-26-next-spin,hzc_top_spin,5522,2084,910.8,0.2,443.826x147.420,,,,,23.5,0.0,,2077,signoff,224.7,8.1,2208,0,1.59,FAIL record only
+2026-12-26-1.2ghz-first-pass,hzc_slice,5617,653,697.0,20.0,95.472x130.140,,,,,21.1,,,653,signoff timing,71.3,10.4,456,,,run stopped after timing; SLVT 46.7% by a count of the final netlist
+2026-12-26-1.2ghz-first-pass,hzc_remap,,1069,,,25.488x130.140,,,,,17.5,,,1069,signoff timing,131.1,8.7,556,,,run stopped after timing
+2026-12-26-1.2ghz-first-pass,hzc_top,,2084,,,443.826x147.420,,,,,,,,,signoff timing,,-0.1,2211,,,FAIL slack (hold -0.1 ps at prim_data[85]); run stopped after timing
+2026-12-26-release-2.0,hzc_slice,5649,653,718.6,11.7,95.472x130.140,53.1,6262,54.5,25.6,26.6,0.0,33.3,653,signoff,71.2,10.6,147,0,0.30,PASS
+2026-12-26-release-2.0,hzc_remap,4232,1069,604.6,3.7,25.488x130.140,55.5,5589,63.4,5.3,25.6,0.0,30.3,1069,signoff,164.6,8.8,621,0,0.49,PASS
+2026-12-26-release-2.0,hzc_top,5488,2084,909.2,0.1,443.826x147.420,,9883,85.2,9.0,23.8,0.0,42.8,2078,signoff,167.6,4.1,2468,0,1.64,PASS
