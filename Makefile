@@ -172,6 +172,13 @@ SIGNOFF_QUICK := lock,design,bench,mutants,coverage
 signoff-quick-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_QUICK) -j $(THREADS) --out $(BUILD)/signoff/$*.quick
 
+# The three levels' quick runs side by side. Each builds the whole design's bench in the simulator
+# again, which takes most of its time: about 11 minutes a level one after another, 12 for all three
+# at once.
+.PHONY: signoff-quick
+signoff-quick:
+	$(MAKE) -j3 $(foreach level,$(LEVELS),signoff-quick-$(level))
+
 signoff-early-%: $(BUILD)/%/placed.def
 	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
@@ -179,7 +186,7 @@ include model/model.mk
 
 # The README's test command
 ci: tools-present sim ci-flow place check spare-report-placed $(foreach level,$(LEVELS),signoff-early-$(level)) \
-  $(foreach level,$(LEVELS),signoff-quick-$(level))
+  signoff-quick
 
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
 # top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our own
