@@ -20,8 +20,8 @@ worst setup path at placement under the first class that matches it, at SS
 with wires estimated from placement and ideal clocks, the top's partitions by
 their budget views. The 0.892 ns column is release 1.3's placement (release
 build of commit ed7f563, the base top), the first-pass column the placement
-of the folded RTL at 833 ps before any change (commit 3c6fc9a, the spare step
-mended in 143b0f3 aside), and the last column the released layouts.
+of the folded RTL at 833 ps before any timing change (commit 3c6fc9a), and the
+last column the released layouts.
 
 .. list-table:: Worst setup slack (ps) and negative endpoints of each path class at placement, SS
    :header-rows: 1
