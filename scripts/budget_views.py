@@ -11,6 +11,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import port_budgets  # noqa: E402
 
 
+# Tables over the slew of the partition's clock pin
+CHECK_TEMPLATE = "budget_clock_check"
+DELAY_TEMPLATE = "budget_clock_delay"
+
+
 class Failure(Exception):
     pass
 
@@ -93,27 +98,85 @@ def scalar(indent, name, value):
     return [f"{indent}{name}(scalar) {{", f'{indent}  values("{value:.2f}");', f"{indent}}}"]
 
 
-def check_group(indent, related, kind, value):
+def table(indent, name, template, values):
+    text = ",".join(f"{value:.2f}" for value in values)
+    return [f"{indent}{name}({template}) {{", f'{indent}  values("{text}");', f"{indent}}}"]
+
+
+def numbers(text, where):
+    return [number(value.strip(), where) for value in text.split(",")]
+
+
+def clock_shift(lines, kind):
+    """Slew index of the clock pin and how far its registers move past their ideal-edge arrival at each slew.
+
+    The rising clock's clock tree path arc of the view, less its value at zero slew.
+    """
+    index = 0
+    while index < len(lines):
+        match = re.match(r"\s*pin\(\"([^\"]+)\"\)\s*\{\s*$", lines[index])
+        if not match:
+            index += 1
+            continue
+        end = block_end(lines, index)
+        attributes, groups = split_pin(lines[index + 1:end])
+        if attribute(attributes, "clock") == "true":
+            for group in groups:
+                if attribute(group, "timing_type") != kind:
+                    continue
+                found = re.search(r"cell_rise\((\w+)\)\s*\{\s*values\(\"([^\"]+)\"\)", "\n".join(group))
+                if not found:
+                    raise Failure(f"{match.group(1)}: {kind} without a cell_rise table")
+                template, values = found.group(1), numbers(found.group(2), kind)
+                axis = re.search(rf"lu_table_template\({template}\)\s*\{{[^}}]*?index_1\(\"([^\"]+)\"\)",
+                                 "\n".join(lines))
+                if not axis:
+                    raise Failure(f"no index of template {template}")
+                slews = numbers(axis.group(1), template)
+                if len(slews) != len(values) or slews[0] != 0.0:
+                    raise Failure(f"{match.group(1)}: {kind} table does not start at zero slew")
+                return slews, [value - values[0] for value in values]
+            raise Failure(f"{match.group(1)}: no {kind} arc")
+        index = end + 1
+    raise Failure("no clock pin")
+
+
+def arc(indent, name, template, values):
+    if len(set(values)) == 1:
+        return scalar(indent, name, values[0])
+    return table(indent, name, template, values)
+
+
+def check_group(indent, related, kind, values):
     lines = [f"{indent}timing() {{", f'{indent}  related_pin : "{related}";', f"{indent}  timing_type : {kind};"]
-    lines += scalar(indent + "  ", "rise_constraint", value)
-    lines += scalar(indent + "  ", "fall_constraint", value)
+    lines += arc(indent + "  ", "rise_constraint", CHECK_TEMPLATE, values)
+    lines += arc(indent + "  ", "fall_constraint", CHECK_TEMPLATE, values)
     return lines + [f"{indent}}}"]
 
 
-def output_group(group, value):
-    """The clock-to-output group with its delays set to one value and its transition tables kept."""
+def output_group(group, values):
+    """The clock-to-output group with its delays set by the clock's slew alone and its transition tables kept."""
     result = []
     index = 0
     while index < len(group):
         match = re.match(r"(\s*)(cell_rise|cell_fall)\(", group[index])
         if match and index > 0:
             end = block_end(group, index)
-            result += scalar(match.group(1), match.group(2), value)
+            result += arc(match.group(1), match.group(2), DELAY_TEMPLATE, values)
             index = end + 1
         else:
             result.append(group[index])
             index += 1
     return result
+
+
+def templates(indent, slews):
+    text = ",".join(f"{slew:g}" for slew in slews)
+    lines = []
+    for name, variable in ((CHECK_TEMPLATE, "related_pin_transition"), (DELAY_TEMPLATE, "input_net_transition")):
+        lines += [f"{indent}lu_table_template({name}) {{", f"{indent}  variable_1 : {variable};",
+                  f'{indent}  index_1("{text}");', f"{indent}}}"]
+    return lines
 
 
 def main():
@@ -129,6 +192,10 @@ def main():
     parser.add_argument("--real", default="", help="output ports that keep the view's own arcs")
     parser.add_argument("--margin-late", type=float, default=0.0, help="ps kept inside each output's maximum")
     parser.add_argument("--margin-early", type=float, default=0.0, help="ps kept inside each output's minimum")
+    parser.add_argument("--port-fed", default=os.environ.get("BUDGET_VIEW_PORT_FED", ""),
+                        help="inputs that the top drives from its own input ports (BUDGET_VIEW_PORT_FED)")
+    parser.add_argument("--feed", type=float, default=os.environ.get("BUDGET_VIEW_FEED", "0"),
+                        help="ps between the late and early clock at the partition's clock pin (BUDGET_VIEW_FEED)")
     args = parser.parse_args()
 
     try:
@@ -137,14 +204,25 @@ def main():
         sdc = read_sdc(args.sdc, "clk")
         with open(args.lib) as handle:
             lines = handle.read().split("\n")
+        slews, shift = clock_shift(lines, "max_clock_tree_path")
     except (Failure, port_budgets.BudgetError, OSError) as error:
         print(f"BUDGET VIEW FAILED: {error}")
         return 1
 
-    late, early = clock["late_mean"], clock["early_mean"]
+    # The view session takes the mean register arrival behind an ideal clock edge, and at the top's
+    # clock pin the registers come later with the pin's slew. The late view follows that slew. The
+    # early view keeps the ideal edge, because a later reference would raise the outputs' early
+    # parts, and the flow reads some of those above flat timing already.
+    if args.side == "early":
+        shift = [0.0] * len(shift)
+    late = [clock["late_mean"] + value for value in shift]
+    early = [clock["early_mean"]] * len(shift)
     period = sdc["period"]
+    fed = args.port_fed.split()
     output, rows = [], []
     tighter = {"setup": [], "hold": [], "late": [], "early": []}
+    placed = False
+    fed_count = 0
     index = 0
     try:
         while index < len(lines):
@@ -154,6 +232,9 @@ def main():
                 output.append(re.sub(r"library\s*\((\w+)\)", r"library (\1_budget)", line))
                 index += 1
                 continue
+            if re.match(r"\s*cell\s*\(", line) and args.side == "late" and not placed:
+                output += templates(re.match(r"\s*", line).group(0), slews)
+                placed = True
             if not match:
                 output.append(line)
                 index += 1
@@ -181,19 +262,24 @@ def main():
             if direction == "input":
                 if any(kind not in ("setup_rising", "hold_rising") for kind, _, _ in kinds):
                     raise Failure(f"{name}: input arcs {[kind for kind, _, _ in kinds]}")
+                # The top's setup check takes the clock feed's early side, where the budget counts
+                # from its late side. A path from a register of the top gets the shared part of the
+                # tree back, but a path from an input port gets nothing back.
+                port = args.side == "late" and any(fnmatch.fnmatchcase(name, pattern) for pattern in fed)
+                fed_count += port
+                setup = [period - value - high - sdc["setup"] - (args.feed if port else 0.0) for value in late]
+                hold = [value + low - sdc["hold"] for value in early]
                 # A pin that the partition does not read has no arcs of its own, so both come
                 # from the budget, which keeps the arcs alike in both corners' views
-                setup = period - late - high - sdc["setup"]
-                hold = early + low - sdc["hold"]
                 unread = not groups
                 if args.side == "late" or unread:
                     new += check_group(inner, "clk", "setup_rising", setup)
-                    tighter["setup"].append(setup)
+                    tighter["setup"] += setup
                 else:
                     new += [line for group, (kind, _, _) in zip(groups, kinds) if kind == "setup_rising" for line in group]
                 if args.side == "early" or unread:
                     new += check_group(inner, "clk", "hold_rising", hold)
-                    tighter["hold"].append(hold)
+                    tighter["hold"] += hold
                 else:
                     new += [line for group, (kind, _, _) in zip(groups, kinds) if kind == "hold_rising" for line in group]
             elif direction == "output":
@@ -205,12 +291,11 @@ def main():
                         new += group
                         continue
                     if is_early:
-                        value = (early + sdc["hold"] - low) / sdc["early"]
-                        tighter["early"].append(value)
+                        values = [(value + sdc["hold"] - low) / sdc["early"] for value in early]
                     else:
-                        value = (late + period - sdc["setup"] - high) / sdc["late"]
-                        tighter["late"].append(value)
-                    new += output_group(group, value)
+                        values = [(value + period - sdc["setup"] - high) / sdc["late"] for value in late]
+                    tighter["early" if is_early else "late"] += values
+                    new += output_group(group, values)
             else:
                 raise Failure(f"{name}: direction '{direction}'")
             margins = (args.margin_early, args.margin_late) if direction == "output" else (0.0, 0.0)
@@ -234,7 +319,8 @@ def main():
     with open(args.table, "w") as handle:
         handle.write("pin\tdirection\tmin_ps\tmax_ps\tmargin_early_ps\tmargin_late_ps\n")
         handle.write("\n".join(rows) + "\n")
-    print(f"{os.path.basename(args.out)}: {len(rows)} pins, mean clock arrival late {late:.1f} early {early:.1f} ps; "
+    print(f"{os.path.basename(args.out)}: {len(rows)} pins, mean clock arrival late {late[0]:.1f} to {late[-1]:.1f}, "
+          f"early {early[0]:.1f} ps; {fed_count} port-fed inputs allow {args.feed:.1f} ps for the clock feed; "
           + ", ".join(f"{key} {min(values):.1f} to {max(values):.1f}" for key, values in tighter.items() if values))
     return 0
 
