@@ -54,16 +54,17 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
 export HZC_ECO_HOLD_MARGIN = 18
 
-# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. Timed
-# by budget views, the flow reads a partition input's late part 20 to 57 ps over flat timing's, and
-# 33 to 41 ps at the remap's primitive inputs, the only ones short of hold after routing
-# (flow/budget.mk). A delay cell may take the flow's setup slack there to -25 ps, which left flat
-# timing 28 ps inside their 400 ps budget and 7 ps above their 0 ps minimum. An HB2xp67 instead
-# gave 6 ps and 14 ps: its 7 ps more at FF cost 22 ps at SS.
+# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. A delay
+# cell may take the flow's setup slack at a partition input down to 12 ps, the late margin of flat
+# timing. The budget views allow for the clock feed at the inputs that the top drives from its
+# ports (flow/budget.mk), and on release 2.0's routed top they read the remap's primitive inputs
+# 11.6 ps over flat timing. Views without that allowance read them 50 ps over, and the limit was
+# -25 ps, which had left flat timing 28 ps inside their 400 ps budget and 7 ps above their 0 ps
+# minimum. An HB2xp67 instead gave 6 ps and 14 ps: its 7 ps more at FF cost 22 ps at SS.
 export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export HZC_ECO_HOLD_STEP = 17
 export HZC_ECO_SETUP_STEP = 36
-export HZC_ECO_SETUP_KEEP = -25
+export HZC_ECO_SETUP_KEEP = 12
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl
