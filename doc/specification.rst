@@ -848,24 +848,51 @@ judges those paths at the receiving input. The flow
 reports the top's part of every port group after placement and after routing,
 as estimates.
 
+Each arc counts from the mean clock arrival at the partition's registers, as the
+budgets do. The view session measures that arrival behind an ideal clock edge,
+while at the top's clock pin the registers come later with the pin's slew
+(7.8 ps at ``u_remap/clk``, whose slew is 25 ps at SS). The late view follows
+the slew of the clock pin by the clock tree path arc of the partition's own
+view, as the top's clock step does when it aligns the partitions.
+
+The top's setup check at a partition input also takes the clock at the
+partition's pin on its early side, while the budget counts from its late side.
+On release 2.0's routed top the two sides lie 31.0 ps apart at ``u_remap/clk``
+at SS (280.7 and 249.7 ps) and 31.4 to 36.5 ps at the slices. A path from a
+register of the top gets back the part of that spread on the tree that it
+shares with the feed, 7.5 ps at the remap and 12.9 to 26.9 ps at the slices,
+but a path from an input port of the top gets nothing back, because the timer
+gives an input delay no common-path credit. The late view therefore allows the
+inputs that the top drives from its own ports (``prim_*``, ``scan_en``,
+``test_mode``, and ``rst_n``, whose latest path starts at ``test_mode``) the
+whole 31 ps. Register-fed inputs get no allowance. The early view is left as
+it was.
+
 Flat timing with the partitions' own netlists then checks each group, at the
 slice's four instances and the remap's one. Paths launched or captured by
 another clock do not count, and a path from one partition into another is
 judged at the receiving input. A group must keep its budget by 12 ps late and
 2 ps early. These margins are the most by which flat timing came out worse
 than the flow's own estimate near a budget's edge on the tops that led to
-release 1.2 (11.9 ps, at the remap's ``prim_ready``, late; never, early). The
-flow reads partition inputs later and earlier than flat timing does, because
-its checks at a partition's clock pin take the OCV of the clock feed, which the
-budgets' mean arrivals leave out.
+release 1.2 (11.9 ps, at the remap's ``prim_ready``, late; never, early).
 
-The remap's primitive inputs were the closest up to release 1.3. Their
-400 ps budget leaves the
-top about 70 ps for its buffer and wire after the 330 ps input delay, and the
-0 ps minimum has to hold at FF as well. The top's clock step aligns each
-partition by its registers' mean arrival, as the budgets count, and the hold
-step after routing puts one ``HB1xp67`` on each primitive input. The release
-run's figures are in the README and the release record.
+On release 2.0's routed top the flow read the primitive inputs 49.8 ps over
+flat timing with the views of release 2.0, and 11.6 ps over it with the
+present ones. Of these 11.6 ps, 8.7 ps come from the reference register of the
+top's port delays, which the flow picks on estimated wires and which lies
+8.7 ps after the top's mean arrival once the routed wires are extracted. The
+other port-fed inputs read within 6 ps of flat timing, and register-fed inputs
+14 to 25 ps over it. The early side reads as before, from 17 ps under to 9 ps
+over flat timing, and the primitive inputs 6.5 ps under it. The run record
+*Budget view gap at the remap's primitive inputs* gives the terms.
+
+The remap's primitive inputs were the closest up to release 1.3. Their 400 ps
+budget leaves the top about 70 ps for its buffer and wire after the 330 ps
+input delay, and the 0 ps minimum has to hold at FF as well. The top's clock
+step aligns each partition by its registers' mean arrival, as the budgets
+count, and the hold step after routing puts one ``HB1xp67`` on each primitive
+input, as long as the flow's setup slack there keeps 12 ps. The release run's
+figures are in the README and the release record.
 
 Spare cells
 -----------
@@ -948,11 +975,54 @@ flow's signal wire is r = 32.3 Ohm/um and c = 0.173 fF/um, so the added delay
 is 14.8 + 1.754 d + 0.00559 d^2 ps, with 5% more for the late derate.
 
 A typical register-to-register path of each level is taken as the median setup
-slack of the register data pins at SS on the routed release 1.0 levels at
-892 ps (``make path-slack``, flow parasitics). That path should keep its slack
-after the ECO, which gives the largest distance:
+slack of the register data pins at SS on the routed layouts (``make
+path-slack``, flow parasitics). That path should keep its slack after the ECO,
+so the distance is where the added delay with its 5% derate uses up the median.
+The distance is capped at 50 um.
 
-.. list-table::
+At 833 ps we derived the distances again on the routed layouts of release 2.0
+(the path slack commands on the build of ``make signoff`` at commit ad6d7de,
+four threads). The spare cell reports of the same run give the furthest logic
+cell from its nearest group:
+
+.. list-table:: Spare distance at 833 ps, release 2.0
+   :header-rows: 1
+   :widths: 16 14 16 18 16 20
+
+   * - level
+     - endpoints
+     - median slack (ps)
+     - distance from slack (um)
+     - distance used (um)
+     - furthest logic cell (um)
+   * - ``hzc_slice``
+     - 588
+     - 87.9
+     - 35.3
+     - 35
+     - 32.2
+   * - ``hzc_remap``
+     - 787
+     - 273.5
+     - 105
+     - 50
+     - 32.9
+   * - ``hzc_top``
+     - 1,962
+     - 466.7
+     - 162
+     - 50
+     - 46.9
+
+The slice was laid out and closed again at 833 ps, and its median moved from
+87.0 to 87.9 ps, so its groups still stand at 35 um. The medians of the remap
+and the top fell by 68 and 54 ps, which leaves both far beyond the cap. Every
+level keeps its distance, and the spare groups of every released level meet
+it. A top laid out at 833 ps takes 50 um.
+
+The distances were first derived at 892 ps on the routed levels of release 1.0:
+
+.. list-table:: Spare distance at 892 ps, release 1.0
    :header-rows: 1
    :widths: 20 25 25 30
 
@@ -973,12 +1043,8 @@ after the ECO, which gives the largest distance:
      - 208
      - 50
 
-The distance is capped at 50 um. The slice's registers leave little slack, so
-its groups stand closer.
-
-The distances are kept at 833 ps, where every register path has 59 ps less of
-the cycle. They were derived at 892 ps and not derived again at 833 ps, so at
-833 ps an ECO may need a spare nearer than its level's distance.
+The formula gives 176 um for the top's 520.7 ps, not 208 um. Both lie far
+beyond the cap, so the distance used is the same.
 
 Spreading
 ~~~~~~~~~
