@@ -1,6 +1,6 @@
 # Implementation flow of Grebe-HZC, each level from synthesis through placement
 
-LEVELS := hzc_slice hzc_remap hzc_top
+LEVELS := hzc_slice hzc_remap hzc_top hzc_top_2x2
 BUILD := build
 BUILD_DIR := $(abspath $(BUILD))
 THREADS ?= 4
@@ -20,6 +20,11 @@ RTL_hzc_remap := $(COMMON_RTL) $(REMAP_RTL)
 RTL_hzc_top := $(COMMON_RTL) $(SLICE_RTL) $(REMAP_RTL) $(TOP_RTL)
 $(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(level)_func.sdc))
 
+# The derivative top lays out the product top's module, netlist and constraints in its own outline
+TOPS := hzc_top hzc_top_2x2
+RTL_hzc_top_2x2 := $(RTL_hzc_top)
+SDC_hzc_top_2x2 := $(SDC_hzc_top)
+
 # Libraries: slow corner, all three Vt, macros last
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_LIBS := $(foreach vt,LVT RVT SLVT,\
@@ -30,12 +35,15 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 MACROS_hzc_slice := fakeram_256x128
 MACROS_hzc_remap := fakeram_256x64 fakeram7_64x28
 BOXES_hzc_top := hzc_remap hzc_slice
+BOXES_hzc_top_2x2 := $(BOXES_hzc_top)
 RESETS_hzc_slice := rst_n
 RESETS_hzc_remap := rst_n
 RESETS_hzc_top := rst_n presetn
+RESETS_hzc_top_2x2 := $(RESETS_hzc_top)
 LEFS_hzc_slice := $(foreach macro,$(MACROS_hzc_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
 LEFS_hzc_remap := $(foreach macro,$(MACROS_hzc_remap),$(PLATFORM_DIR)/lef/$(macro).lef)
 LEFS_hzc_top := $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/views/$(level).lef)
+LEFS_hzc_top_2x2 := $(LEFS_hzc_top)
 
 # The platform's unused cells and DFFHQx4, which has no scan twin. They go on make's command line,
 # since the platform's config overwrites any earlier setting.
@@ -77,8 +85,8 @@ endef
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) check-$(1) picture-$(1) clean-$(1)
 
-$(BUILD)/$(1)/synth.v: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl scripts/cell_mix.py
-	$$(call synthesize,$(1),$(BUILD)/$(1),$(RTL_$(1)))
+$(if $(filter hzc_top_2x2,$(1)),,$(BUILD)/$(1)/synth.v: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl scripts/cell_mix.py
+	$$(call synthesize,$(1),$(BUILD)/$(1),$(RTL_$(1))))
 
 $(call results,$(1))/1_synth.odb: $(BUILD)/$(1)/synth.v $(SDC_$(1))
 	mkdir -p $(call results,$(1))
@@ -87,7 +95,8 @@ $(call results,$(1))/1_synth.odb: $(BUILD)/$(1)/synth.v $(SDC_$(1))
 	rm -f $(call results,$(1))/1_synth.*
 	$$(call orfs,$(1)) synth
 
-$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb flow/$(1)/config.mk $(FLOORPLAN_HOOKS)
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_synth.odb flow/$(1)/config.mk $(FLOORPLAN_HOOKS) \
+    $(wildcard flow/$(1)/*.tcl)
 	rm -f $(call results,$(1))/2_*
 	$$(call orfs,$(1)) floorplan
 
@@ -122,13 +131,23 @@ include tools/sim.mk
 
 # Each level's own grid, and the top's clock and final-report hooks
 $(foreach level,$(BOXES_hzc_top),$(call results,$(level))/2_floorplan.odb): flow/scripts/pdn.tcl
-$(call results,hzc_top)/2_floorplan.odb: flow/scripts/pdn_top.tcl $(PNR_SETTINGS_hzc_top)
+$(foreach top,$(TOPS),$(call results,$(top))/2_floorplan.odb): flow/scripts/pdn_top.tcl $(PNR_SETTINGS_hzc_top)
+
+# The derivative's netlist is the product top's, from the same RTL and constraints
+PNR_SETTINGS_hzc_top_2x2 = $(PNR_SETTINGS_hzc_top)
+PNR_LATE_SETTINGS_hzc_top_2x2 = $(PNR_LATE_SETTINGS_hzc_top)
+$(call results,hzc_top_2x2)/2_floorplan.odb: flow/hzc_top/config.mk
+
+$(BUILD)/hzc_top_2x2/synth.v: $(BUILD)/hzc_top/synth.v
+	mkdir -p $(@D)/synth
+	cp $(BUILD)/hzc_top/synth/cells.txt $(BUILD)/hzc_top/synth/mix.txt $(@D)/synth/
+	cp $< $@
 
 # The top takes the routed partitions by their views, and its flow times their ports by budget
 # views, whose arcs are the port budgets of each partition's sign-off configuration
 include flow/budget.mk
 BUDGET_VIEWS := $(foreach level,$(BOXES_hzc_top),$(foreach corner,slow fast,$(BUILD)/hzc_top/budget/$(level)_$(corner).lib))
-$(call results,hzc_top)/1_synth.odb: $(LEFS_hzc_top) $(BUDGET_VIEWS)
+$(foreach top,$(TOPS),$(call results,$(top))/1_synth.odb): $(LEFS_hzc_top) $(BUDGET_VIEWS)
 
 $(BUILD)/hzc_top/budget/%.lib: $(LEFS_hzc_top) scripts/budget_views.py scripts/port_budgets.py $(SDC_hzc_top) flow/budget.mk \
     $(foreach level,$(BOXES_hzc_top),signoff/$(level).toml)
@@ -140,9 +159,10 @@ $(BUILD)/hzc_top/budget/%.lib: $(LEFS_hzc_top) scripts/budget_views.py scripts/p
 	  --real '$(BUDGET_VIEW_REAL)' --side $(if $(filter %_slow,$*),late,early) \
 	  --out $@ --table $(BUILD)/hzc_top/budget/$$level.tsv
 
-$(call results,hzc_top)/4_cts.odb: flow/scripts/partition_clocks.tcl $(PNR_LATE_SETTINGS_hzc_top)
-$(call results,hzc_top)/5_route.odb: flow/scripts/hold_eco.tcl
-$(BUILD)/hzc_top/final.def: flow/scripts/final_rc.tcl $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/final.gds)
+$(foreach top,$(TOPS),$(call results,$(top))/4_cts.odb): flow/scripts/partition_clocks.tcl $(PNR_LATE_SETTINGS_hzc_top)
+$(foreach top,$(TOPS),$(call results,$(top))/5_route.odb): flow/scripts/hold_eco.tcl
+$(foreach top,$(TOPS),$(BUILD)/$(top)/final.def): flow/scripts/final_rc.tcl \
+  $(foreach level,$(BOXES_hzc_top),$(BUILD)/$(level)/final.gds)
 
 # Die sizes from the partitions' synthesis, to be copied into their configs by hand
 sizes: $(BUILD)/hzc_slice/synth.v $(BUILD)/hzc_remap/synth.v

@@ -18,17 +18,24 @@ proc um {value} {
   expr {$value / double($dbu)}
 }
 
-# Flow settings, as the stock flow reads them from the level's config and the common one
+# Flow settings, as the stock flow reads them from the level's config, the configs it includes and
+# the common one
 set settings {}
-foreach config [list flow/common.mk flow/$level/config.mk] {
+proc read_settings {config} {
+  global settings
   set file [open $config]
   foreach line [split [read $file] \n] {
+    if {[regexp {^include\s+\$\(PROJECT_DIR\)/(flow/\S+/config\.mk)$} $line -> included]} {
+      read_settings $included
+    }
     if {[regexp {^export\s+(\w+)\s*\+?=\s*(.*)$} $line -> name value]} {
       dict set settings $name [string trim $value]
     }
   }
   close $file
 }
+read_settings flow/common.mk
+read_settings flow/$level/config.mk
 
 foreach lef $::env(HZC_LEFS) {
   read_lef $lef
@@ -45,6 +52,7 @@ set targets {
   hzc_slice {utilization 53 top_layer M6 pin_layers {M4 M5} grid_layers {M1 M2 M5 M6}}
   hzc_remap {utilization 55 top_layer M6 pin_layers {M4 M5} grid_layers {M1 M2 M5 M6}}
   hzc_top {utilization 0 top_layer M7 pin_layers {M4 M5} grid_layers {M1 M2 M5 M8 M9}}
+  hzc_top_2x2 {utilization 0 top_layer M7 pin_layers {M4 M5} grid_layers {M1 M2 M5 M8 M9}}
 }
 set target [dict get $targets $level]
 
@@ -64,7 +72,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * double([$core dy])}]
 set least [dict get $target utilization]
-if {$level eq "hzc_top"} {
+if {$level in {hzc_top hzc_top_2x2}} {
   set utilization [expr {100.0 * ($area - $macro_area) / ($core_area - $macro_area)}]
   set what "of the channels"
 } else {
@@ -177,6 +185,7 @@ set sides {
   hzc_slice {* south}
   hzc_remap {prim_* west req_* south/east cfg_* south/east * south}
   hzc_top {prim_* west verdict_* east apb_* north pclk north presetn north * south}
+  hzc_top_2x2 {prim_* west verdict_* east apb_* north pclk north presetn north * south}
 }
 set wrong 0
 set east_end {}
@@ -300,6 +309,58 @@ switch $level {
         fail [format "die is %.3f:1, not 3:1" $aspect]
       }
       pass [format "remap and four slices in a row, die %.3f:1" $aspect]
+    }
+  }
+  hzc_top_2x2 {
+    # North row remap, u_slice0, u_slice1 in R0; south row u_slice2 under u_slice0 and u_slice3,
+    # mirrored about the x axis, so that both rows' pins face the spine channel
+    set plan {u_remap R0 north u_slice0 R0 north u_slice1 R0 north u_slice2 MX south u_slice3 MX south}
+    set boxes {}
+    foreach {name orient row} $plan {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        fail "no partition $name"
+        continue
+      }
+      if {[$inst getOrient] ne $orient} {
+        fail "$name is [$inst getOrient], not $orient"
+      }
+      dict set boxes $name [$inst getBBox]
+    }
+    if {[dict size $boxes] == 5} {
+      set remap [dict get $boxes u_remap]
+      set near [dict get $boxes u_slice0]
+      set far [dict get $boxes u_slice1]
+      set below [dict get $boxes u_slice2]
+      set corner [dict get $boxes u_slice3]
+      if {[$below xMin] != [$near xMin] || [$corner xMin] != [$far xMin]} {
+        fail "the south row's slices do not stand under u_slice0 and u_slice1"
+      }
+      if {[$near yMin] != [$remap yMin] || [$far yMin] != [$remap yMin] || [$corner yMin] != [$below yMin]} {
+        fail "partitions of a row do not share their south edge"
+      }
+      set channels [list "west of u_remap" [um [expr {[$remap xMin] - [$die xMin]}]] 8 \
+        "between u_remap and u_slice0" [um [expr {[$near xMin] - [$remap xMax]}]] 6 \
+        "between u_slice0 and u_slice1" [um [expr {[$far xMin] - [$near xMax]}]] 6 \
+        "between u_slice2 and u_slice3" [um [expr {[$corner xMin] - [$below xMax]}]] 6 \
+        "east of u_slice1" [um [expr {[$die xMax] - [$far xMax]}]] 4 \
+        "east of u_slice3" [um [expr {[$die xMax] - [$corner xMax]}]] 4 \
+        "north of the north row" [um [expr {[$die yMax] - [$remap yMax]}]] 6 \
+        "spine between the rows" [um [expr {[$remap yMin] - [$below yMax]}]] 10 \
+        "south of the south row" [um [expr {[$below yMin] - [$die yMin]}]] 6]
+      foreach {name width least} $channels {
+        if {$width < $least || $width > $least + 1.0 || $width > 12.0} {
+          fail [format "channel %s is %.3f um, not %.1f um (up to 1 um more for the track grid, 12 um at most)" $name $width $least]
+        }
+      }
+      # The top's own logic region under the remap, west of u_slice2, is not a channel
+      pass [format "logic region under u_remap %.3f x %.3f um" [um [expr {[$below xMin] - [$die xMin]}]] \
+        [um [expr {[$remap yMin] - [$die yMin]}]]]
+      if {[um [$die dx]] > 241.0 || [um [$die dy]] > 285.0} {
+        fail [format "die %.3f x %.3f um exceeds the slot of 241.0 x 285.0 um" [um [$die dx]] [um [$die dy]]]
+      } else {
+        pass [format "two rows of partitions, die %.3f x %.3f um in the 241.0 x 285.0 um slot" [um [$die dx]] [um [$die dy]]]
+      }
     }
   }
 }
@@ -451,7 +512,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   if {![dict exists $recorded $chain] || [dict get $recorded $chain] ne $found} {
     fail "chain $chain differs from its record in $::env(HZC_SCAN_ORDER)"
   }
-  if {$level eq "hzc_top" && $partitions ne {u_remap u_slice0 u_slice1 u_slice2 u_slice3}} {
+  if {$level in {hzc_top hzc_top_2x2} && $partitions ne {u_remap u_slice0 u_slice1 u_slice2 u_slice3}} {
     fail "chain $chain passes the partitions [join $partitions {, }], not u_remap and u_slice0 to u_slice3"
   }
   if {$failures > $before} continue

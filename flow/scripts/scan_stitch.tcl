@@ -164,6 +164,21 @@ foreach entry $orders {
   set loads [lmap iterm [$from getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set from [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+
+    # Timing-driven placement may have buffered the port's long wire as well: those buffers go
+    while {1} {
+      set loads [lmap iterm [$from getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+      set extra [[lindex $loads 0] getInst]
+      set next [[$extra findITerm Y] getNet]
+      foreach iterm [$next getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $from
+        }
+      }
+      odb::dbInst_destroy $extra
+      odb::dbNet_destroy $next
+    }
   } elseif {[llength $loads] == 0} {
     port_buffer $block [$block findBTerm "scan_in\[$chain\]"] $from $chain scan_in
     set from [$block findNet "scan_in_buffer_${chain}_out"]
@@ -229,6 +244,14 @@ foreach entry $orders {
         set net [[$buffer findITerm A] getNet]
         set driver [driver_of $net]
       }
+
+      # Timing-driven placement may have buffered the tie's long wire as well: those buffers go
+      set extra {}
+      while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend extra [$driver getInst] $net
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [driver_of $net]
+      }
       if {$driver ne "NULL"} {
         if {![string match TIE* [[[$driver getInst] getMaster] getName]]} {
           utl::error FLW 734 "scan_out\[$chain\] is driven by [[$driver getInst] getName], not a tie"
@@ -243,6 +266,10 @@ foreach entry $orders {
       } else {
         $port disconnect
         port_buffer $block $port $from $chain
+      }
+      foreach {inst extra_net} $extra {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $extra_net
       }
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         odb::dbNet_destroy $net

@@ -132,10 +132,12 @@ proc nearest {x y groups} {
   }
   return $best
 }
+set inside {}
 while {1} {
   set far ""
   foreach cell $logic {
     lassign $cell x y
+    if {[lsearch -exact $inside [list $x $y]] >= 0} continue
     set distance [nearest $x $y $groups]
     if {$distance > $limit && ($far eq "" || $distance > [lindex $far 0])} {
       set far [list $distance $x $y]
@@ -143,8 +145,43 @@ while {1} {
   }
   if {$far eq ""} break
   set spot [place_point {*}[lrange $far 1 2]]
+
+  # Global placement can leave a cell a few um inside a partition at its pin edge, where no row
+  # lies within reach: the group then goes to the nearest row that spans the cell's x
+  if {$spot eq ""} {
+    lassign [lrange $far 1 2] x y
+    set nearest_y ""
+    foreach row $::spare_rows {
+      lassign $row x_low y_low x_high y_high
+      set middle [expr {$y_low + 3 * $::spare_row_height / 2}]
+      if {$x < $x_low || $x >= $x_high} continue
+      if {$nearest_y eq "" || abs($middle - $y) < abs($nearest_y - $y)} {
+        set nearest_y $middle
+      }
+    }
+    if {$nearest_y ne ""} {
+      set spot [place_point $x $nearest_y]
+    }
+  }
   if {$spot eq "" || [lsearch -exact $groups $spot] >= 0} {
-    utl::error FLW 761 "no room for a spare group near [lrange $far 1 2]"
+    # A buffer that timing-driven placement left inside a partition is legalised later, beside
+    # the partition, and is not a place for a group
+    lassign [lrange $far 1 2] x y
+    set within ""
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] getType] eq "BLOCK" && [$box xMin] < $x && $x < [$box xMax]
+          && [$box yMin] < $y && $y < [$box yMax]} {
+        set within [$inst getName]
+      }
+    }
+    if {$within eq ""} {
+      utl::error FLW 761 "no room for a spare group near $x $y"
+    }
+    utl::warn FLW 765 "a cell at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] lies inside\
+      $within before legalisation, and gets no group of its own"
+    lappend inside [list $x $y]
+    continue
   }
   lappend groups $spot
 }
