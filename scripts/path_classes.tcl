@@ -18,6 +18,9 @@ foreach name {HZC_LEVEL HZC_DB HZC_SDC HZC_LIBS HZC_OUT} {
   }
 }
 set level $::env(HZC_LEVEL)
+
+# The derivative top lays out the product top's module
+set design [expr {$level eq "hzc_top_2x2" ? "hzc_top" : $level}]
 set out $::env(HZC_OUT)
 set spef ""
 if {[info exists ::env(HZC_SPEF)]} {
@@ -65,10 +68,10 @@ set rules {
     "register to register" {$from_register && $to_register}
   }
 }
-if {![dict exists $rules $level]} {
-  fail "HZC_LEVEL is '$level', not one of [dict keys $rules]"
+if {![dict exists $rules $design]} {
+  fail "HZC_LEVEL is '$level', not one of [dict keys $rules] hzc_top_2x2"
 }
-set classes [concat [dict keys [dict get $rules $level]] other]
+set classes [concat [dict keys [dict get $rules $design]] other]
 
 proc partition {cell} {
   foreach pattern $::partitions {
@@ -85,8 +88,8 @@ foreach library $::env(HZC_LIBS) {
 }
 step {read_db $::env(HZC_DB)}
 set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne $level} {
-  fail "$::env(HZC_DB) holds no block $level"
+if {$block eq "NULL" || [$block getName] ne $design} {
+  fail "$::env(HZC_DB) holds no block $design"
 }
 
 # Stop on a macro without a timing view, since it would drop out of every path.
@@ -168,7 +171,7 @@ step {
     set from_clock [clock_name [get_property $path startpoint_clock]]
     set to_clock [clock_name [get_property $path endpoint_clock]]
     set class other
-    foreach {name rule} [dict get $rules $level] {
+    foreach {name rule} [dict get $rules $design] {
       if {[expr $rule]} {
         set class $name
         break

@@ -19,3 +19,11 @@ export HZC_SPINE = 10.0
 export HZC_GAP = 6.0
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/hzc_top_2x2/macro_place.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/hzc_top_2x2/pins.tcl
+
+# Hold repair margin. The top's 20 ps came from the largest difference between the flow's final hold
+# slack and sign-off's, 20.8 ps, but that and every difference over 8 ps lay at endpoints with 85
+# to 210 ps of hold slack. At the endpoints that the flow read under 30 ps, release 2.0's top
+# differed by +6.2 ps at most (+1.2 ps on average, hold census), and the partitions by +5.5 ps. With
+# 20 ps the repair put a cell on 1,656 of the 2,078 scan inputs, 1,246 of them not needed. The
+# derivative repairs to the partitions' 10 ps.
+export HOLD_SLACK_MARGIN = 10

@@ -7,12 +7,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The port budgets count from the registers' mean arrival, which the hold cells have moved since
-# the tree was built, so the constraints are read again as sign-off reads them.
-set ::clock_tree_built 1
-source $::env(HZC_SDC)
-set_propagated_clock [all_clocks]
-
 # Extraction alone leaves timing on the earlier wire estimates, and without the routed wires the
 # remap's primitive inputs looked about 12 ps shorter on hold than in the final report. The routed
 # parasitics reach timing through a SPEF written and read back.
@@ -23,6 +17,14 @@ proc extracted {} {
   read_spef $spef
 }
 extracted
+
+# The port budgets count from the registers' mean arrival, which the hold cells have moved since
+# the tree was built, so the constraints are read again on the routed wires, as sign-off reads
+# them. Read on the wire estimates, the reference register came 8.7 ps late at the remap's
+# primitive inputs.
+set ::clock_tree_built 1
+source $::env(HZC_SDC)
+set_propagated_clock [all_clocks]
 set margin $::env(HZC_ECO_HOLD_MARGIN)
 
 proc short_inputs {block margin} {
@@ -70,9 +72,10 @@ if {[llength $short] > 0} {
     set affordable [expr {max(0, int(floor(($setup - $setup_keep) / $setup_step)))}]
     set cells [expr {min($wanted, $affordable)}]
     lassign [lrange [$iterm getAvgXY] end-1 end] x y
+    set side [expr {[[$iterm getInst] getOrient] eq "MX" ? 2.0 : -2.0}]
     for {set i 0} {$i < $cells} {incr i} {
       insert_buffer -buffer_cell $::env(HZC_ECO_HOLD_CELL) -load_pins $pin \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 2.0}]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $side}]] \
         -buffer_name hold_eco -net_name hold_eco_net
     }
     puts $report [format "%s hold %.1f ps setup %.1f ps, %d of %d delay cells" \

@@ -292,15 +292,17 @@ if {[llength $partitions] > 0} {
     set repeaters [feed_repeaters $first]
     estimate_parasitics -placement
 
-    # An early partition gets buffers in its own feed, each about 20 ps at the slow corner
+    # An early partition gets buffers in its own feed, each about 20 ps at the slow corner. They
+    # stand 2 um off the pin edge on the channel side, which is north for a mirrored partition.
     set added 0
+    set side [expr {[$inst getOrient] eq "MX" ? 2.0 : -2.0}]
     while {[lindex [corner_error $inst $top_late $top_early] 1] < $top_late} {
       set pin [$inst findITerm clk]
       set net [$pin getNet]
       lassign [lrange [$pin getAvgXY] end-1 end] pin_x pin_y
       set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) \
         -load_pins [get_pins [$inst getName]/clk] -buffer_name sram_clock -net_name sram_clock_net \
-        -location [list [expr {$pin_x / double($dbu)}] [expr {($pin_y / double($dbu)) - 2.0}]]]
+        -location [list [expr {$pin_x / double($dbu)}] [expr {($pin_y / double($dbu)) + $side}]]]
       estimate_parasitics -placement
       set new_error [lindex [corner_error $inst $top_late $top_early] 0]
       if {$new_error >= $error} {
