@@ -261,6 +261,15 @@ def compare(level, slacks):
 
 # Record
 
+def shown(level, args):
+    """A level as the record names it: the top by its run, such as a derivative laid out from hzc_top."""
+    return args.top_run if level == "hzc_top" else level
+
+
+def session_name(session, args):
+    return " ".join((shown(session[0], args),) + tuple(session[1:]))
+
+
 def ps(value):
     return "-" if value is None else f"{value:.1f}"
 
@@ -299,7 +308,8 @@ def write_rst(path, args, inputs, levels, figures, comparisons, runs, reports, n
     for level in levels:
         cells = figures[level]["cells"]
         comparison = comparisons[level]
-        rows.append([level, str(len(cells)), str(sum(1 for c in cells.values() if c["status"] == "margin")),
+        rows.append([shown(level, args), str(len(cells)),
+                     str(sum(1 for c in cells.values() if c["status"] == "margin")),
                      str(sum(1 for c in cells.values() if c["status"] == "needed")),
                      str(sum(1 for c in cells.values() if c["status"] == "off")),
                      ps(comparison["signoff"]), ps(comparison["flow"]), f"{comparison['mean']:+.1f}",
@@ -312,7 +322,7 @@ def write_rst(path, args, inputs, levels, figures, comparisons, runs, reports, n
         figure = figures[level]
         cells = figure["cells"]
         comparison = comparisons[level]
-        lines += [level, "-" * len(level), ""]
+        lines += [shown(level, args), "-" * len(shown(level, args)), ""]
         kinds = [kind for kind in KINDS + ["none"] if any(c["kind"] == kind for c in cells.values())]
         rows = []
         for kind in kinds + ["total"]:
@@ -322,7 +332,7 @@ def write_rst(path, args, inputs, levels, figures, comparisons, runs, reports, n
                         [str(len(chosen)), str(sum(1 for c in chosen if c["logic"]))] +
                         [str(sum(1 for c in chosen if c["status"] == status))
                          for status in ("margin", "needed", "off")])
-        lines += [f"Hold cells of ``{level}`` by the kind of endpoint that they protect, by name and by the "
+        lines += [f"Hold cells of ``{shown(level, args)}`` by the kind of endpoint that they protect, by name and by the "
                   "margin estimate.", ""]
         lines += table(["endpoint", NAME_TEXT["hold"], NAME_TEXT["hold_eco"], NAME_TEXT["other_name"], "total",
                         "via logic", "margin", "needed", "not judged"], rows)
@@ -354,7 +364,7 @@ def write_rst(path, args, inputs, levels, figures, comparisons, runs, reports, n
 
         largest, largest_at = comparison["largest"]
         smallest, smallest_at = comparison["smallest"]
-        lines += [f"Hold slack of ``{level}`` at FF with the flow's parasitics against the sign-off's, the same "
+        lines += [f"Hold slack of ``{shown(level, args)}`` at FF with the flow's parasitics against the sign-off's, the same "
                   "netlist and constraints, each endpoint at the worse of func and shift. The difference is "
                   "flow minus sign-off in ps over the endpoints that both time.", ""]
         lines += table(["figure", "value", "endpoint"], [
@@ -373,7 +383,7 @@ def write_rst(path, args, inputs, levels, figures, comparisons, runs, reports, n
         report = reports.get(session)
         memory = "-" if entry.get("memory") is None else f"{entry['memory']:.2f}"
         worst = "-" if report is None else f"{report['worst'][0]:.1f}"
-        rows.append([" ".join(session), f"{entry['seconds']:.0f}", memory, worst])
+        rows.append([session_name(session, args), f"{entry['seconds']:.0f}", memory, worst])
     lines += ["Sessions", "--------", "",
               "One sta session for each level, mode and set of parasitics, at FF; the worst hold slack over "
               f"all endpoints in ps. Their folders are under {args.out}.", ""]
@@ -480,7 +490,7 @@ def main():
     reports = {}
     slacks = {}
     for session, entry in runs.items():
-        name = " ".join(session)
+        name = session_name(session, args)
         log = os.path.join(entry["folder"], "session.log")
         if entry.get("timed_out"):
             failures.append(f"{name}: timed out after {entry['seconds']:.0f} s")
@@ -516,7 +526,7 @@ def main():
             failures.append(str(error))
 
     for session, entry in runs.items():
-        print(f"{' '.join(session)}: {entry['seconds']:.0f} s, exit {entry['code']}")
+        print(f"{session_name(session, args)}: {entry['seconds']:.0f} s, exit {entry['code']}")
     if failures:
         for line in failures:
             print(f"HOLD FAILED: {line}")
@@ -529,10 +539,10 @@ def main():
             report = reports[(level, mode, "signoff")]
             references = ", ".join(f"``{clock}`` at ``{pin}``" for clock, pin in sorted(report["reference"].items()))
             if references:
-                notes.append(f"{level} {mode}: the constraints placed the port delays of {references}.")
+                notes.append(f"{shown(level, args)} {mode}: the constraints placed the port delays of {references}.")
     for session, entry in runs.items():
         for text, count in sorted(warnings(os.path.join(entry["folder"], "session.log")).items()):
-            notes.append(f"{' '.join(session)} warned {count} times: {text}")
+            notes.append(f"{session_name(session, args)} warned {count} times: {text}")
     sources = (f"{args.netlist}, {args.signoff_spef}, {args.flow_spef}, {args.views} (top), {args.sdc}, "
                "the ASAP7 libraries of the flow at FF and the macros' typical views")
     write_rst(args.report, args, sources, levels, figures, comparisons, runs, reports, notes)
@@ -540,7 +550,7 @@ def main():
     for level in levels:
         cells = figures[level]["cells"]
         comparison = comparisons[level]
-        print(f"{level}: {len(cells)} hold cells, "
+        print(f"{shown(level, args)}: {len(cells)} hold cells, "
               f"{sum(1 for c in cells.values() if c['status'] == 'margin')} margin, "
               f"{sum(1 for c in cells.values() if c['status'] == 'needed')} needed, "
               f"{sum(1 for c in cells.values() if c['status'] == 'off')} not judged; "

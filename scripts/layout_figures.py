@@ -8,6 +8,7 @@ import sys
 
 STARTING_UTILIZATION = {"hzc_slice": 53.0, "hzc_remap": 55.0}
 PLANNED_CHANNELS = {"west": 8.0, "east": 4.0, "south": 12.0, "north": 6.0, "between": 6.0}
+PLANNED_TWO_ROWS = {"west": 8.0, "between": 6.0, "east": 4.0, "north": 6.0, "spine": 10.0, "south": 6.0}
 WIDTH_STEP = 0.432
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 SWAPPED = {"E", "W", "FE", "FW"}
@@ -280,11 +281,82 @@ def channels(layout, partitions):
     return [found[key] for key in sorted(found)]
 
 
+def rows_of(partitions):
+    """Partitions grouped into rows of overlapping height, south row first."""
+    rows = []
+    for block in sorted(partitions, key=lambda entry: entry["box"][1]):
+        if rows and block["box"][1] < max(other["box"][3] for other in rows[-1]):
+            rows[-1].append(block)
+        else:
+            rows.append([block])
+    return rows
+
+
+def two_row_channels(layout, partitions):
+    """Channels of a top whose partitions stand in two rows, named as the floorplan check names them,
+    and the top's own logic region in the corner under the north row and west of the south row."""
+    die = tuple(value / layout["dbu"] for value in layout["die"])
+    south_row, north_row = rows_of(partitions)
+    region = (die[0], die[1], min(block["box"][0] for block in south_row),
+              min(block["box"][1] for block in north_row))
+
+    def in_region(box):
+        return (region[0] <= box[0] < box[2] <= region[2]) and (region[1] <= box[1] < box[3] <= region[3])
+
+    found = {}
+    for block in partitions:
+        x0, y0, x1, y1 = block["box"]
+        sides = {"west": (x0 - die[0], None, (die[0], y0, x0, y1)),
+                 "east": (die[2] - x1, None, (x1, y0, die[2], y1)),
+                 "south": (y0 - die[1], None, (x0, die[1], x1, y0)),
+                 "north": (die[3] - y1, None, (x0, y1, x1, die[3]))}
+        for other in partitions:
+            if other is block:
+                continue
+            a0, b0, a1, b1 = other["box"]
+            if a0 < x1 and a1 > x0 and b0 < y1 and b1 > y0:
+                raise Unreadable(f"{block['name']} overlaps {other['name']}")
+            if b0 < y1 and b1 > y0:
+                if a1 <= x0 and x0 - a1 < sides["west"][0]:
+                    sides["west"] = (x0 - a1, other, None)
+                if a0 >= x1 and a0 - x1 < sides["east"][0]:
+                    sides["east"] = (a0 - x1, other, None)
+            if a0 < x1 and a1 > x0:
+                if b1 <= y0 and y0 - b1 < sides["south"][0]:
+                    sides["south"] = (y0 - b1, other, None)
+                if b0 >= y1 and b0 - y1 < sides["north"][0]:
+                    sides["north"] = (b0 - y1, other, None)
+
+        # Keys sort the north row first and then from west to east, as the floorplan check lists them
+        for side, (width, other, strip) in sides.items():
+            if other is not None and side in ("west", "east"):
+                west, east = sorted((block, other), key=lambda entry: entry["box"][0])
+                found[(1, -west["box"][1], west["box"][0])] = (
+                    f"between {west['name']} and {east['name']}", width, PLANNED_TWO_ROWS["between"])
+            elif other is not None:
+                south, north = sorted((block, other), key=lambda entry: entry["box"][1])
+                found[(4, 0, north["box"][0])] = (
+                    f"spine between the rows ({north['name']}, {south['name']})", width, PLANNED_TWO_ROWS["spine"])
+            elif in_region(strip):
+                continue
+            elif side == "north" and block in north_row:
+                found[(3, 0, x0)] = (f"north of the north row ({block['name']})", width, PLANNED_TWO_ROWS["north"])
+            elif side == "south" and block in south_row:
+                found[(5, 0, x0)] = (f"south of the south row ({block['name']})", width, PLANNED_TWO_ROWS["south"])
+            else:
+                order = {"west": 0, "east": 2, "north": 3, "south": 5}[side]
+                planned = PLANNED_TWO_ROWS[side] if side in ("west", "east") else None
+                found[(order, -y0, x0)] = (f"{side} of {block['name']}", width, planned)
+    return [found[key] for key in sorted(found)], region
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", nargs="+", required=True, help="LEFs of cells, macros and partitions")
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "DEF", "CELLS"),
                         help="level, its final DEF and its synthesis cell list")
+    parser.add_argument("--module", action="append", default=[], metavar="NAME=MODULE",
+                        help="a level laid out from another level's module, e.g. a derivative top")
     parser.add_argument("--out", required=True, help="summary to write")
     parser.add_argument("--tolerance", type=float, default=1.0, help="points around the starting utilization")
     parser.add_argument("--max-channel", type=float, default=12.0, help="widest top channel in um")
@@ -299,16 +371,18 @@ def main():
         lines.append(f"FAILED: {text}")
 
     read = [shown(path) for path in args.lef]
+    modules = dict(item.split("=", 1) for item in args.module)
     for name, def_path, cells_path in args.level:
         read += [shown(def_path), shown(cells_path)]
     try:
         masters, sites = read_lefs(args.lef)
         levels = {}
         for name, def_path, cells_path in args.level:
+            module = modules.get(name, name)
             layout = read_def(def_path)
-            if layout["design"] != name:
-                raise Unreadable(f"{def_path} holds {layout['design']}, not {name}")
-            synthesized, synthesized_macros = read_cells(cells_path, name)
+            if layout["design"] != module:
+                raise Unreadable(f"{def_path} holds {layout['design']}, not {module}")
+            synthesized, synthesized_macros = read_cells(cells_path, module)
             areas, vt, blocks = measure(layout, masters, def_path)
             core = tuple(value / layout["dbu"] for value in core_of(layout, sites, def_path))
             placed_macros = collections.Counter(block["master"] for block in blocks)
@@ -322,6 +396,8 @@ def main():
         levels = None
 
     if levels:
+        named = max(10, *(len(name) for name in levels))
+
         # Utilization
         lines.append("Utilization: standard cells and macros over the core, in um2 and percent. The starting "
                      "figure takes the synthesized cells, the final one the placed cells, spare cells and "
@@ -329,7 +405,7 @@ def main():
         lines.append(f"The starting figure must lie within {args.tolerance:.1f} point of the target, about one "
                      f"{WIDTH_STEP} um step of the core width in the narrowest partition (step column).")
         lines.append("")
-        lines.append(f"{'level':10} {'core':>9} {'synth':>8} {'macros':>9} {'start':>6} {'target':>6} "
+        lines.append(f"{'level':{named}} {'core':>9} {'synth':>8} {'macros':>9} {'start':>6} {'target':>6} "
                      f"{'step':>5} {'cells':>8} {'spare':>6} {'taps':>6} {'decap':>7} {'fill':>6} {'final':>6}")
         for name, level in levels.items():
             x0, y0, x1, y1 = level["core"]
@@ -339,7 +415,7 @@ def main():
             final = 100 * (areas["cell"] + areas["spare"] + areas["tap"] + areas["macro"]) / core
             target = STARTING_UTILIZATION.get(name)
             step = start * WIDTH_STEP / (x1 - x0)
-            lines.append(f"{name:10} {core:9.1f} {level['synthesized']:8.1f} {areas['macro']:9.1f} "
+            lines.append(f"{name:{named}} {core:9.1f} {level['synthesized']:8.1f} {areas['macro']:9.1f} "
                          f"{start:6.1f} {target if target else '-':>6} {step:5.2f} {areas['cell']:8.1f} {areas['spare']:6.1f} "
                          f"{areas['tap']:6.1f} {areas['decap']:7.1f} {areas['fill']:6.1f} {final:6.1f}")
             if target is not None and abs(start - target) > args.tolerance:
@@ -357,19 +433,37 @@ def main():
             partitions = level["blocks"]
             x0, y0, x1, y1 = level["core"]
             die = tuple(value / level["layout"]["dbu"] for value in level["layout"]["die"])
-            lines.append(f"Channels of {name}, from each partition to its neighbour or to the die edge, in um. "
-                         f"The core lies {x0 - die[0]:.2f} um inside the die.")
+            rows = rows_of(partitions)
+            region = None
+            if len(rows) == 1:
+                lines.append(f"Channels of {name}, from each partition to its neighbour or to the die edge, in um. "
+                             f"The core lies {x0 - die[0]:.2f} um inside the die.")
+            else:
+                lines.append(f"Channels of {name}, from each partition to its neighbour or to the die edge, in um. "
+                             f"The die is {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um with the partitions "
+                             f"in two rows, and the core lies {x0 - die[0]:.2f} um inside it.")
             lines.append("")
-            lines.append(f"{'channel':36} {'width':>7} {'planned':>7}")
             try:
-                measured = channels(level["layout"], partitions)
+                if len(rows) == 1:
+                    measured = channels(level["layout"], partitions)
+                elif len(rows) == 2:
+                    measured, region = two_row_channels(level["layout"], partitions)
+                else:
+                    raise Unreadable(f"the partitions stand in {len(rows)} rows, not one or two")
             except Unreadable as error:
                 fail(f"{name}: {error}")
                 measured = []
+            labelled = max([36] + [len(label) for label, _, _ in measured])
+            lines.append(f"{'channel':{labelled}} {'width':>7} {'planned':>7}")
             for label, width, planned in measured:
-                lines.append(f"{label:36} {width:7.3f} {planned:7.1f}")
+                lines.append(f"{label:{labelled}} {width:7.3f} {'-' if planned is None else f'{planned:.1f}':>7}")
                 if width > args.max_channel:
                     fail(f"{name}: channel {label} is {width:.3f} um, over {args.max_channel:.0f} um")
+            if region:
+                lines.append("")
+                lines.append(f"The top's own logic region in the south-west corner, under the north row and west of "
+                             f"the south row, is {region[2] - region[0]:.3f} x {region[3] - region[1]:.3f} um. It is "
+                             f"no channel, so its size is not held to {args.max_channel:.0f} um.")
             lines.append("")
 
         # Vt share, the hierarchy counting each partition once an instance

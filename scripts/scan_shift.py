@@ -489,7 +489,7 @@ def trace_level(level, netlists, model_files, orders):
     return top, sorted(chains)
 
 
-def bench(level, top, chains, margin, seed, pclk_lead):
+def bench(level, top, chains, margin, seed, pclk_lead, module=None):
     lengths = [len(segment["stages"]) for _, segment in chains]
     cycles = max(lengths) + margin
     generator = random.Random(seed)
@@ -533,7 +533,7 @@ def bench(level, top, chains, margin, seed, pclk_lead):
         "  bit flipped [CHAINS];",
         "  int failures = 0;",
         "",
-        f"  {level} dut (",
+        f"  {module or level} dut (",
         ",\n".join(f"    {connection}" for connection in connections),
         "  );",
         "",
@@ -693,6 +693,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     generate = commands.add_parser("generate", help="trace the chains and write the bench")
     generate.add_argument("--level", required=True)
+    generate.add_argument("--module", help="the level's module, when the level is a layout of another "
+                          "level's module under its own name")
     generate.add_argument("--netlist", action="append", required=True,
                           help="the level's netlist and those of its partitions")
     generate.add_argument("--models", action="append", required=True,
@@ -714,7 +716,8 @@ def main():
             summary(arguments.directories, arguments.out)
             return 0
         orders = dict(item.split("=", 1) for item in arguments.order)
-        top, chains = trace_level(arguments.level, arguments.netlist, arguments.models, orders)
+        top, chains = trace_level(arguments.module or arguments.level, arguments.netlist, arguments.models,
+                                  orders)
         if arguments.margin < 32:
             raise CheckError("a margin under 32 cycles cannot tell the lengths apart")
         if not 0 <= arguments.pclk_lead <= 2:
@@ -722,7 +725,7 @@ def main():
         out = Path(arguments.out)
         out.mkdir(parents=True, exist_ok=True)
         (out / "scan_tb.sv").write_text(bench(arguments.level, top, chains, arguments.margin,
-                                              arguments.seed, arguments.pclk_lead))
+                                              arguments.seed, arguments.pclk_lead, arguments.module))
         clocks = f"pclk {arguments.pclk_lead} ns ahead of clk" if "pclk" in top.ports else "clk"
         (out / "chains.txt").write_text(report(arguments.level, arguments.netlist, orders, chains,
                                                clocks))

@@ -806,6 +806,8 @@ def report_lines(args, inputs, figures, failed, plan):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", required=True, help="level name, the DEF's design")
+    parser.add_argument("--design", help="the DEF's design and the netlist's module, when they are not the "
+                        "level's name, e.g. of a derivative top")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF of the level")
     parser.add_argument("--netlist", help="structural Verilog of the level, compared on the spare cells")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and partition LEFs")
@@ -831,12 +833,13 @@ def main():
         masters = read_lefs(args.lef)
         recipe = read_recipe(args.recipe, args.ties, masters)
         plan = read_plan(args.groups)
+        design = args.design or args.level
         layout = read_def(args.def_path)
-        if layout["design"] != args.level:
-            raise Unreadable(f"{args.def_path} holds {layout['design']}, not {args.level}")
+        if layout["design"] != design:
+            raise Unreadable(f"{args.def_path} holds {layout['design']}, not {design}")
         place(layout, masters, args.def_path)
         patch = read_patch(args.patch) if args.patch else None
-        netlist = read_netlist(args.netlist, args.level, patch or ()) if args.netlist else None
+        netlist = read_netlist(args.netlist, design, patch or ()) if args.netlist else None
         placed = read_placed(args.cells) if args.cells else None
         figures, failures = check(layout, masters, plan, placed, recipe, args.ties, args.distance, netlist, patch)
         for kind, lines in failures.items():

@@ -68,6 +68,7 @@ class Level:
     def __init__(self, args):
         self.args = args
         self.level = args.level
+        self.module = args.module or args.level
         self.failures = []
         self.notes = []
         self.libs = keyed(args.lib, CORNERS, "--lib")
@@ -135,7 +136,7 @@ class Level:
 
         with open(os.path.join(args.signoff, "report.json")) as handle:
             self.report = json.load(handle)
-        if self.report.get("top") != self.level:
+        if self.report.get("top") != self.module:
             self.fail(f"the sign-off run in {args.signoff} is of {self.report.get('top')}")
             return
         verdict = self.report.get("verdict")
@@ -149,7 +150,7 @@ class Level:
         self.recorded(f"{self.level}/final.def", args.final_def, "final DEF")
         self.recorded(f"{self.level}/final.gds", args.gds, "final GDS")
         for mode, path in self.sdcs.items():
-            self.recorded(f"{self.level}_{mode}.sdc", path, f"{mode} SDC")
+            self.recorded(f"{self.module}_{mode}.sdc", path, f"{mode} SDC")
 
         # The final DEF and netlist are the finish stage's own, where those are still beside it
         for copy, original in ((args.final_def, args.flow_def), (args.netlist, args.flow_netlist)):
@@ -170,15 +171,15 @@ class Level:
                               + ("make abstract-" + self.level if args.made == "abstract" else "make views"))
 
         for extraction, path in self.spefs.items():
-            if f'*DESIGN "{self.level}"' not in head(path, 1024):
-                self.fail(f"{path} is not a SPEF of {self.level}")
+            if f'*DESIGN "{self.module}"' not in head(path, 1024):
+                self.fail(f"{path} is not a SPEF of {self.module}")
         with open(args.netlist, encoding="latin-1") as handle:
             netlist = handle.read()
-        if f"module {self.level}" not in netlist:
-            self.fail(f"{args.netlist} has no module {self.level}")
+        if f"module {self.module}" not in netlist:
+            self.fail(f"{args.netlist} has no module {self.module}")
         structures = gds_structures(args.gds)
-        if self.level not in structures:
-            self.fail(f"{args.gds} has no structure {self.level}")
+        if self.module not in structures:
+            self.fail(f"{args.gds} has no structure {self.module}")
 
         # The top: merged GDS, and the partitions' views those that its sign-off run read
         for part in args.part or []:
@@ -194,8 +195,8 @@ class Level:
         if final or self.views_ready():
             with open(args.lef, encoding="latin-1") as handle:
                 lef = handle.read()
-            if f"MACRO {self.level}" not in lef:
-                self.fail(f"{args.lef} has no MACRO {self.level}")
+            if f"MACRO {self.module}" not in lef:
+                self.fail(f"{args.lef} has no MACRO {self.module}")
             for corner, path in self.libs.items():
                 if f"library ({self.level}_{corner})" not in head(path):
                     self.fail(f"{path} is not the {corner} Liberty of {self.level}")
@@ -290,6 +291,10 @@ def write(level, args):
              f"- final database: ``{args.final_def}``, with the GDS and netlist beside it, copies of "
              "the finish stage's 6_final files.",
              ""]
+    if level.module != name:
+        lines += [f"{name} is a layout of the module ``{level.module}``, so the GDS structure, the LEF macro, "
+                  "the Liberty cell, the netlist module and the SPEF design all carry that name. The files "
+                  "are named after the layout.", ""]
     lines += table(rows)
     lines += ["",
               "Each Liberty model comes from a session of its own on the final database, with that "
@@ -328,6 +333,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("step", choices=("check", "write"))
     parser.add_argument("--level", required=True)
+    parser.add_argument("--module", help="the level's module, when it is laid out under another name")
     parser.add_argument("--out", required=True, help="the level's views folder")
     parser.add_argument("--made", choices=("abstract", "views"), required=True,
                         help="LEF and Liberty from make abstract-LEVEL, or from make views' own sessions")
