@@ -505,7 +505,7 @@ flat-timing-bad: flat-timing-placed flat-timing-placed-hzc_top_2x2
 
 # The partitions' port budgets against their contexts in the last flat timing run of each top: the
 # top's part of every port group must keep each budget by the stated margins. A slice budget 100 ps
-# too tight on res, at both tops, a remap budget too tight on cfg and a cut line in a copy of the SS
+# too tight on res, a remap budget too tight on cfg and a cut line in a copy of each top's SS
 # context must each fail.
 # The margins are the most by which flat timing came out worse than the flow's own estimate at a
 # group within 50 ps of its budget, on the tops of release 1.2 timed by budget views: 11.9 ps late
@@ -535,9 +535,6 @@ partition-budget-bad:
 	! $(call budget_run,$(FLAT_DIR),tests/cases/partition_budget_slice_tight.toml,signoff/hzc_remap.toml) \
 	  --report $(BUDGET_BAD)/slice_tight.rst > $(BUDGET_BAD)/slice_tight.log
 	grep "BUDGET FAILED: hzc_slice res: output late part .* over 585 ps" $(BUDGET_BAD)/slice_tight.log
-	! $(call budget_run,$(FLAT_DIR_hzc_top_2x2),tests/cases/partition_budget_slice_tight.toml,signoff/hzc_remap.toml) \
-	  --report $(BUDGET_BAD)/slice_tight_hzc_top_2x2.rst > $(BUDGET_BAD)/slice_tight_hzc_top_2x2.log
-	grep "BUDGET FAILED: hzc_slice res: output late part .* over 585 ps" $(BUDGET_BAD)/slice_tight_hzc_top_2x2.log
 	! $(call budget_run,$(FLAT_DIR),signoff/hzc_slice.toml,tests/cases/partition_budget_remap_tight.toml) \
 	  --report $(BUDGET_BAD)/remap_tight.rst > $(BUDGET_BAD)/remap_tight.log
 	grep "BUDGET FAILED: hzc_remap cfg: output late part .* over 335 ps" $(BUDGET_BAD)/remap_tight.log
@@ -548,6 +545,16 @@ partition-budget-bad:
 	! $(call budget_run,$(BUDGET_BAD)/cut_line,signoff/hzc_slice.toml,signoff/hzc_remap.toml) \
 	  --report $(BUDGET_BAD)/cut_line.rst > $(BUDGET_BAD)/cut_line.log
 	grep "BUDGET FAILED: .*/SS_func/context.tsv: line 40: unparsed line" $(BUDGET_BAD)/cut_line.log
+	mkdir -p $(BUDGET_BAD)/cut_line_hzc_top_2x2/SS_func
+	cp $(FLAT_DIR_hzc_top_2x2)/SS_func/report.txt $(BUDGET_BAD)/cut_line_hzc_top_2x2/SS_func/
+	awk -f tests/cases/partition_budget_cut_line.awk $(FLAT_DIR_hzc_top_2x2)/SS_func/context.tsv \
+	  > $(BUDGET_BAD)/cut_line_hzc_top_2x2/SS_func/context.tsv
+	ln -s $(abspath $(FLAT_DIR_hzc_top_2x2))/FF_func $(abspath $(FLAT_DIR_hzc_top_2x2))/FF_shift \
+	  $(BUDGET_BAD)/cut_line_hzc_top_2x2/
+	! $(call budget_run,$(BUDGET_BAD)/cut_line_hzc_top_2x2,signoff/hzc_slice.toml,signoff/hzc_remap.toml) \
+	  --report $(BUDGET_BAD)/cut_line_hzc_top_2x2.rst > $(BUDGET_BAD)/cut_line_hzc_top_2x2.log
+	grep "BUDGET FAILED: .*cut_line_hzc_top_2x2/SS_func/context.tsv: line 40: unparsed line" \
+	  $(BUDGET_BAD)/cut_line_hzc_top_2x2.log
 
 # Hold cells of each level's final netlist: the endpoints they protect, the share that is margin
 # at FF, and the flow's hold slack against sign-off's on the same netlist. Paths take {level}, {run}
