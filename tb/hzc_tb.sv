@@ -651,6 +651,25 @@ module hzc_tb;
     pclk_edge++;
   end
 
+  // Read data held from the end of a read until the next access
+  bit        read_held;
+  bit [31:0] read_data_held;
+
+  always @(posedge pclk) if (model != null) begin
+    if (!presetn) begin
+      read_held = 0;
+    end else if (apb_psel && apb_penable && apb_pready === 1'b1) begin
+      read_held      = !apb_pwrite;
+      read_data_held = apb_prdata;
+    end else if (apb_psel) begin
+      read_held = 0;
+    end else if (read_held && apb_prdata !== read_data_held) begin
+      fail($sformatf("apb_prdata changed from %08h to %08h after a read, with no access", read_data_held,
+                     apb_prdata));
+      read_held = 0;
+    end
+  end
+
   function automatic bit core_register(bit [11:0] address);
     return address[11:2] == 10'h001 || address[11:2] == 10'h002 || address[11:2] == 10'h007 ||
            (address[11:2] >= 10'h008 && address[11:2] <= 10'h00F);
@@ -1389,6 +1408,59 @@ module hzc_tb;
     config_end();
   endtask
 
+  // Reach of a rate-64 square: window (5, 6) of the left eye at rate 64, every
+  // cell far but the four of one open region. A box in the open region's own
+  // square draws, and a box in each other square, next to the open one, culls.
+  // Every region of the window takes its turn as the open one.
+  task automatic square_reach();
+    int        wx;
+    int        wy;
+    int        address;
+    bit [63:0] saved;
+    bit [63:0] word;
+    wx      = 5;
+    wy      = 6;
+    address = 8 * wy + wx / 2;
+    saved   = model.rate_map[address];
+    word    = saved;
+    for (int region = 0; region < 16; region++) word[region_bits(wx, region % 4, region / 4) +: 2] = 2'd2;
+    config_begin();
+    cfg_load(4, address, word);
+    config_end();
+
+    for (int region = 0; region < 16; region++) begin
+      int i;
+      int j;
+      i = region % 4;
+      j = region / 4;
+      for (int square = 0; square < 4; square++)
+        set_square(0, 8 * wx + 4 * (square % 2), 8 * wy + 4 * (square / 2), 24'h100000, 24'h200000);
+      upd_queue.push_back(make_update(OP_CLEAR, 0, 1, 8 * wx + 2 * i, 8 * wy + 2 * j, 24'h0, 24'hFFFFFF));
+      marker_now();
+      wait_updates();
+      cycles(12);
+
+      // In the open square the box takes the region across from the open one
+      for (int square = 0; square < 4; square++) begin
+        int sx;
+        int sy;
+        int lx;
+        int ly;
+        sx = square % 2;
+        sy = square / 2;
+        lx = (sx == i / 2) ? 2 * (i ^ 1) : (sx == 0) ? 3 : 4;
+        ly = (sy == j / 2) ? 2 * (j ^ 1) : (sy == 0) ? 3 : 4;
+        send_expect(cell_prim(0, 8 * wx + lx, 8 * wy + ly, 'h7800, Z_LESS),
+                    (sx == i / 2 && sy == j / 2) ? RESULT_DRAW : RESULT_CULL);
+      end
+      drain();
+    end
+
+    config_begin();
+    cfg_load(4, address, saved);
+    config_end();
+  endtask
+
   // Boxes starting or ending left of or above the screen
   task automatic guard_edges();
     int values [3];
@@ -1525,6 +1597,7 @@ module hzc_tb;
     // Guard band, expansion of every lane, warped edges at cell boundaries
     guard_edges();
     expansion_lanes();
+    square_reach();
     warp_edges();
     check_counters();
   endtask
@@ -1775,6 +1848,92 @@ module hzc_tb;
     end
   endtask
 
+  // Ranks of the four lanes of a region for one of the twelve ordered pairs:
+  // the pair's first lane ranks 0, its second 1, the other two 2 and 3
+  function automatic void lane_ranks(int pair, bit swap, output int rank [4]);
+    int first;
+    int second;
+    int rest [$];
+    first  = pair / 3;
+    second = (first + 1 + pair % 3) % 4;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != first && lane != second) rest.push_back(lane);
+    rank[first]             = 0;
+    rank[second]            = 1;
+    rank[rest[swap ? 1 : 0]] = 2;
+    rank[rest[swap ? 0 : 1]] = 3;
+  endfunction
+
+  // Sweep widening under every order of the two lowest mins and of the two
+  // highest maxes. In three stale windows each bank meets all twelve ordered
+  // lane pairs, one window and slice each. In the first pass the lowest min is
+  // 0 and the highest max 0x4000, so any lane taken into the widest bounds by
+  // mistake adds bits to them. In the second the winners differ from the
+  // runners-up in the lowest bits only.
+  task automatic sweep_lane_orders();
+    int        window_x [3];
+    int        window_y [3];
+    bit        window_eye [3];
+    int        address [3];
+    bit [63:0] saved [3];
+    int        min_codes [2][4];
+    int        max_codes [2][4];
+    window_x   = '{9, 4, 2};
+    window_y   = '{1, 7, 10};
+    window_eye = '{1, 0, 1};
+    min_codes  = '{'{'h0000, 'h0AAA, 'h1555, 'h1FFF}, '{'h1248, 'h1249, 'h1A00, 'h1F0F}};
+    max_codes  = '{'{'h4000, 'h3FFF, 'h2AAA, 'h2000}, '{'h6ED4, 'h6ED3, 'h5000, 'h2001}};
+    for (int n = 0; n < 3; n++) address[n] = 128 * window_eye[n] + 8 * window_y[n] + window_x[n] / 2;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // Rate map: every region of the three windows stale
+      config_begin();
+      for (int n = 0; n < 3; n++) begin
+        bit [63:0] word;
+        saved[n] = model.rate_map[address[n]];
+        word     = saved[n];
+        for (int region = 0; region < 16; region++)
+          word[region_bits(window_x[n], region % 4, region / 4) +: 2] = 2'(pass + 1);
+        cfg_load(4, address[n], word);
+      end
+      config_end();
+
+      // Lanes apart at rate 16
+      for (int n = 0; n < 3; n++)
+        for (int region = 0; region < 16; region++) begin
+          int i;
+          int j;
+          int low_rank [4];
+          int high_rank [4];
+          i = region % 4;
+          j = region / 4;
+          lane_ranks((3 * j + n + 5 * i) % 12, pass == 1, low_rank);
+          lane_ranks((3 * j + n + 5 * i + 7) % 12, pass == 0, high_rank);
+          for (int lane = 0; lane < 4; lane++) begin
+            int cx;
+            int cy;
+            cx = 8 * window_x[n] + 2 * i + lane % 2;
+            cy = 8 * window_y[n] + 2 * j + lane / 2;
+            set_cell(window_eye[n], cx, cy, code_lo(min_codes[pass][low_rank[lane]]),
+                     code_hi(max_codes[pass][high_rank[lane]]));
+            expect_bounds(window_eye[n], cx, cy, min_codes[pass][0], max_codes[pass][0]);
+          end
+        end
+
+      marker_now();
+      wait_updates();
+      cycles(12);
+      start_sweep();
+      wait_sweep(800);
+
+      // Rate 16 again, so that each lane is tested alone
+      config_begin();
+      for (int n = 0; n < 3; n++) cfg_load(4, address[n], saved[n]);
+      config_end();
+      check_bounds();
+    end
+  endtask
+
   task automatic run_sweep();
     sweep_every_window();
     sweep_region_rates();
@@ -1822,6 +1981,7 @@ module hzc_tb;
     quiesce();
     check_status();
     check_counters();
+    sweep_lane_orders();
   endtask
 
   task automatic run_malformed();
@@ -3108,6 +3268,11 @@ module hzc_tb;
       "hazards":      run_hazards();
       "apb":          run_apb();
       "bypass":       run_bypass();
+      "widening":     sweep_lane_orders();
+      "squares": begin
+        min_verdicts = 60;
+        square_reach();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
