@@ -4,6 +4,7 @@ EQ_DIR := $(BUILD)/eq
 EQ_BUDGET ?= 600
 EQ_REF_CMD = gatesyn ref
 EQ_CMD = eqcheck
+EQ_SYNTH_CMD = gatesyn
 EQ_NETLIST_CMD = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 
 EQ_CLOCKS_hzc_slice := clk
@@ -71,3 +72,162 @@ equiv-bad-$(1): $(EQ_DIR)/$(1)/in/ref.v $(EQ_DIR)/$(1)/in/bad.v $(EQ_DIR)/$(1)/i
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call eq_rules,$(level))))
+
+# Slice mutant with the enable of column A's first merge gate stuck at 1 (survivor 3 of release
+# 2.0's draw). The slice's own ports show it: a WRITE with no read-modify-write before it writes
+# another word, and the banks' write data changes in reads. The proof therefore drives the slice as
+# the head does, with a WRITE exactly two slots after each read-modify-write, with its address and
+# mask, and no other WRITE, and lets the write data reach the bank macros only in a write. The
+# golden is the slice as written and the candidate the mutated copy, synthesized.
+EQ_GATE_DIR := $(EQ_DIR)/mutant_merge_gate
+EQ_GATE_RTL := rtl/common/hzc_clock_gate.sv rtl/slice/hzc_slice_column.sv rtl/slice/hzc_slice_merge.sv
+EQ_GATE_BUDGET ?= 900
+
+define EQ_GATE_HARNESS
+module hzc_slice_harness (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out,
+  input  logic [2:0]  op,
+  input  logic [7:0]  addr,
+  input  logic [15:0] mask,
+  input  logic [14:0] zmin,
+  input  logic [14:0] zmax,
+  input  logic [7:0]  rate,
+  output logic        res_valid,
+  output logic        res_farther,
+  output logic        res_nearer
+);
+
+  logic [2:0]  op_1, op_2;
+  logic [7:0]  addr_1, addr_2;
+  logic [15:0] mask_1, mask_2;
+  logic [2:0]  cmd_op;
+  logic [7:0]  cmd_addr;
+  logic [15:0] cmd_mask;
+  logic        write_due;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_1 <= 3'd0;
+      op_2 <= 3'd0;
+    end else begin
+      op_1 <= cmd_op;
+      op_2 <= op_1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_1 <= cmd_addr;
+    addr_2 <= addr_1;
+    mask_1 <= cmd_mask;
+    mask_2 <= mask_1;
+  end
+
+  assign write_due = (op_2 == 3'd2) || (op_2 == 3'd3) || (op_2 == 3'd4);
+  assign cmd_op    = write_due ? 3'd5 : (op == 3'd5) ? 3'd0 : op;
+  assign cmd_addr  = write_due ? addr_2 : addr;
+  assign cmd_mask  = write_due ? mask_2 : mask;
+
+  hzc_slice u_slice (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .cmd_op     (cmd_op),
+    .cmd_addr   (cmd_addr),
+    .cmd_mask   (cmd_mask),
+    .cmd_zmin   (zmin),
+    .cmd_zmax   (zmax),
+    .cmd_rate   (rate),
+    .res_valid  (res_valid),
+    .res_farther(res_farther),
+    .res_nearer (res_nearer)
+  );
+
+endmodule
+endef
+
+define EQ_GATE_BANK
+module hzc_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata & {128{ce && we}}),
+    .rd_out (rdata)
+  );
+
+endmodule
+endef
+
+# The merge register has no reset, so its power-up value is picked after the reset
+define EQ_GATE_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/mutant.v', 'in/ref.v.boxes']
+verilog_design1_top: 'hzc_slice_harness'
+verilog_design2_top: 'hzc_slice_harness'
+liberty_files: [$(call eq_list,$(call eq_libs,hzc_slice))]
+mode: reset
+reset: {rst_n: 0}
+reset_cycles: 3
+unset_registers: chosen_after_reset
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+threads: $(THREADS)
+budget_wall_s: $(EQ_GATE_BUDGET)
+report_json: 'gate.json'
+log_file: 'gate.log'
+endef
+
+.PHONY: equiv-mutant-merge-gate
+
+$(EQ_GATE_DIR)/in:
+	mkdir -p $@
+
+$(EQ_GATE_DIR)/in/harness.sv: tools/equivalence.mk | $(EQ_GATE_DIR)/in
+	$(file >$@,$(EQ_GATE_HARNESS))
+
+$(EQ_GATE_DIR)/in/bank.sv: tools/equivalence.mk | $(EQ_GATE_DIR)/in
+	$(file >$@,$(EQ_GATE_BANK))
+
+$(EQ_GATE_DIR)/gate.yaml: tools/equivalence.mk | $(EQ_GATE_DIR)/in
+	$(file >$@,$(EQ_GATE_JOB))
+
+# The mutated copy, which must differ from the slice as written
+$(EQ_GATE_DIR)/in/hzc_slice.sv: rtl/slice/hzc_slice.sv | $(EQ_GATE_DIR)/in
+	sed 's/\.merge_enable(lane_merge_enable\[1:0\]),/.merge_enable({lane_merge_enable[1], 1'"'"'b1}),/' $< > $@
+	! cmp -s $< $@
+
+$(EQ_GATE_DIR)/in/ref.v: rtl/slice/hzc_slice.sv $(EQ_GATE_RTL) $(EQ_GATE_DIR)/in/harness.sv $(EQ_GATE_DIR)/in/bank.sv
+	$(EQ_REF_CMD) --top hzc_slice_harness $(addprefix --lib ,$(call eq_libs,hzc_slice)) -o $@ \
+	  rtl/slice/hzc_slice.sv $(EQ_GATE_RTL) $(EQ_GATE_DIR)/in/bank.sv $(EQ_GATE_DIR)/in/harness.sv \
+	  > $(EQ_GATE_DIR)/ref.log 2>&1 || (tail -20 $(EQ_GATE_DIR)/ref.log; false)
+
+$(EQ_GATE_DIR)/in/mutant.v: $(EQ_GATE_DIR)/in/hzc_slice.sv $(EQ_GATE_RTL) $(EQ_GATE_DIR)/in/harness.sv \
+  $(EQ_GATE_DIR)/in/bank.sv
+	$(EQ_SYNTH_CMD) --top hzc_slice_harness $(addprefix --lib ,$(call eq_libs,hzc_slice)) --threads $(THREADS) \
+	  --same-polarity -o $@ $(EQ_GATE_DIR)/in/hzc_slice.sv $(EQ_GATE_RTL) $(EQ_GATE_DIR)/in/bank.sv \
+	  $(EQ_GATE_DIR)/in/harness.sv > $(EQ_GATE_DIR)/mutant.log 2>&1 || (tail -20 $(EQ_GATE_DIR)/mutant.log; false)
+
+# Only exit 0 is a proof. Exit 2, no answer, leaves the mutant open.
+equiv-mutant-merge-gate: $(EQ_GATE_DIR)/in/ref.v $(EQ_GATE_DIR)/in/mutant.v $(EQ_GATE_DIR)/gate.yaml
+	cd -P $(EQ_GATE_DIR) && $(EQ_CMD) --config gate.yaml > gate.out 2>&1 || (tail -5 gate.out; false)
+	grep -m1 Verdict $(EQ_GATE_DIR)/gate.out
