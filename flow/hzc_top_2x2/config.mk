@@ -27,3 +27,12 @@ export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/hzc_top_2x2/pins.tcl
 # 20 ps the repair put a cell on 1,656 of the 2,078 scan inputs, 1,246 of them not needed. The
 # derivative repairs to the partitions' 10 ps.
 export HOLD_SLACK_MARGIN = 10
+
+# Clock targets. The remap's request outputs and primitive inputs keep their budgets' margins only
+# with its registers 0 to +13 ps after the top's mean at SS and at most +20 ps at FF. The primitive
+# inputs are tight both ways (late part 12 ps and early part 2 ps inside the budget), and a remap
+# later at SS than at FF widens their window. Sign-off's clock report read the remap 3.4 ps later
+# than the flow at SS and 0.7 ps earlier at FF, so the flow aims it 5 ps after the mean at SS and
+# 2 ps at FF. The buffer that drives each partition's clock pin is then sized to the target.
+export HZC_CLOCK_OFFSETS = u_remap {5.0 2.0}
+export HZC_CLOCK_TRIM_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L

@@ -138,11 +138,48 @@ proc feed_repeaters {first} {
   set length [expr {abs($run_x) + abs($run_y)}]
   set count [expr {int(ceil($length / $::env(HZC_CLOCK_FEED_SPACING))) - 1}]
   set pins [list [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]]
-  for {set i $count} {$i >= 1} {incr i -1} {
-    # Along x first, then y, as the router will run the wire
-    set along [expr {$length * $i / ($count + 1.0)}]
-    set x [expr {$from_x / double($dbu) + ($run_x < 0 ? -1 : 1) * min($along, abs($run_x))}]
-    set y [expr {$from_y / double($dbu) + ($run_y < 0 ? -1 : 1) * max(0.0, $along - abs($run_x))}]
+
+  # Along x first, then y, as the router will run the wire, unless a repeater would then stand
+  # over a partition, as from the logic region to a pin on the spine of the two-row top: the
+  # legaliser would take it out far from its place, and the wire with it. Then y first.
+  set boxes {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {[[$other getMaster] getType] eq "BLOCK"} {
+      lappend boxes [$other getBBox]
+    }
+  }
+  set places {}
+  foreach order {x_first y_first} {
+    set places {}
+    set blocked 0
+    for {set i $count} {$i >= 1} {incr i -1} {
+      set along [expr {$length * $i / ($count + 1.0)}]
+      if {$order eq "x_first"} {
+        set x [expr {$from_x / double($dbu) + ($run_x < 0 ? -1 : 1) * min($along, abs($run_x))}]
+        set y [expr {$from_y / double($dbu) + ($run_y < 0 ? -1 : 1) * max(0.0, $along - abs($run_x))}]
+      } else {
+        set y [expr {$from_y / double($dbu) + ($run_y < 0 ? -1 : 1) * min($along, abs($run_y))}]
+        set x [expr {$from_x / double($dbu) + ($run_x < 0 ? -1 : 1) * max(0.0, $along - abs($run_y))}]
+      }
+      lappend places [list $x $y]
+      # A repeater within 2 um of a partition's edge, as at the end of a feed, lands just outside
+      set edge [expr {2 * $dbu}]
+      foreach box $boxes {
+        if {$x * $dbu > [$box xMin] + $edge && $x * $dbu < [$box xMax] - $edge
+            && $y * $dbu > [$box yMin] + $edge && $y * $dbu < [$box yMax] - $edge} {
+          set blocked 1
+        }
+      }
+    }
+    if {!$blocked} break
+    if {$order eq "x_first"} {
+      set first_places $places
+    } else {
+      set places $first_places
+    }
+  }
+  foreach place $places {
+    lassign $place x y
     set buffer [insert_buffer -buffer_cell $::env(HZC_MACRO_CLOCK_BUFFER) -load_pins $pins \
       -location [list $x $y] -buffer_name clock_feed -net_name clock_feed_net]
     set pins [list [get_pins [get_full_name $buffer]/A]]
@@ -171,9 +208,21 @@ if {[info exists ::env(HZC_CLOCK_PORTS)]} {
   estimate_parasitics -placement
 }
 
+# Each partition's target lies HZC_CLOCK_OFFSETS after the top's mean (instance, then ps at the
+# slow and the fast corner), where its budgets leave more room on one side; 0 by default
+proc clock_offset {inst {corner slow}} {
+  if {[info exists ::env(HZC_CLOCK_OFFSETS)] && [dict exists $::env(HZC_CLOCK_OFFSETS) [$inst getName]]} {
+    lassign [dict get $::env(HZC_CLOCK_OFFSETS) [$inst getName]] slow fast
+    return [expr {$corner eq "slow" ? $slow : $fast}]
+  }
+  return 0.0
+}
+
 proc corner_error {inst top_late top_early} {
   lassign [partition_arrivals $inst] late early
-  list [expr {max(abs($late - $top_late), abs($early - $top_early))}] $late $early
+  set slow [clock_offset $inst slow]
+  set fast [clock_offset $inst fast]
+  list [expr {max(abs($late - $top_late - $slow), abs($early - $top_early - $fast))}] $late $early
 }
 
 proc report_spread {report partitions root} {
@@ -296,7 +345,7 @@ if {[llength $partitions] > 0} {
     # stand 2 um off the pin edge on the channel side, which is north for a mirrored partition.
     set added 0
     set side [expr {[$inst getOrient] eq "MX" ? 2.0 : -2.0}]
-    while {[lindex [corner_error $inst $top_late $top_early] 1] < $top_late} {
+    while {[lindex [corner_error $inst $top_late $top_early] 1] < $top_late + [clock_offset $inst]} {
       set pin [$inst findITerm clk]
       set net [$pin getNet]
       lassign [lrange [$pin getAvgXY] end-1 end] pin_x pin_y
@@ -318,7 +367,28 @@ if {[llength $partitions] > 0} {
       set error $new_error
       incr added
     }
-    puts $report "[$inst getName] tap [$tap getName] repeaters $repeaters feed_buffers $added"
+
+    # A finer step: the buffer that drives the partition's clock pin takes the size among
+    # HZC_CLOCK_TRIM_SIZES that brings the partition nearest its target, a few ps a size
+    set trimmed ""
+    if {[info exists ::env(HZC_CLOCK_TRIM_SIZES)]} {
+      set driver [[driver_of [[$inst findITerm clk] getNet]] getInst]
+      set best [list [[$driver getMaster] getName] $error]
+      foreach size $::env(HZC_CLOCK_TRIM_SIZES) {
+        replace_cell [get_cells [$driver getName]] [get_lib_cells */$size]
+        estimate_parasitics -placement
+        set trial [lindex [corner_error $inst $top_late $top_early] 0]
+        puts $report [format "%s %s as %s: %.1f ps off target" [$inst getName] [$driver getName] $size $trial]
+        if {$trial < [lindex $best 1]} {
+          set best [list $size $trial]
+        }
+      }
+      replace_cell [get_cells [$driver getName]] [get_lib_cells */[lindex $best 0]]
+      estimate_parasitics -placement
+      set error [lindex $best 1]
+      set trimmed " driver [lindex $best 0]"
+    }
+    puts $report "[$inst getName] tap [$tap getName] repeaters $repeaters feed_buffers $added$trimmed"
   }
   report_spread $report $partitions $root
   close $report
