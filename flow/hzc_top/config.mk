@@ -54,19 +54,16 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
 export HZC_ECO_HOLD_MARGIN = 18
 
-# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. A delay
-# cell may take the flow's setup slack at a partition input down to 0 ps. The budget views allow
-# for the clock feed at the inputs that the top drives from its ports (flow/budget.mk), and there
-# the flow reads the remap's primitive inputs about 12 ps over flat timing, which keeps the late
-# margin. With the limit at 12 ps, the flow's 46 ps of setup paid for no cell, and the primitive
-# inputs kept -5.9 ps of hold in the flow's early view, under the 2 ps early margin of flat timing.
-# One HB1xp67 an input, as at release 2.0, had left flat timing 21.6 ps inside the 400 ps budget
-# and 12.9 ps above the 0 ps minimum. An HB2xp67 instead gave 6 ps and 14 ps at release 1.3: its
-# 7 ps more at FF cost 22 ps at SS.
+# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. Timed
+# by budget views, the flow reads a partition input's late part 20 to 57 ps over flat timing's, and
+# 33 to 41 ps at the remap's primitive inputs, the only ones short of hold after routing
+# (flow/budget.mk). A delay cell may take the flow's setup slack there to -25 ps, which left flat
+# timing 28 ps inside their 400 ps budget and 7 ps above their 0 ps minimum. An HB2xp67 instead
+# gave 6 ps and 14 ps: its 7 ps more at FF cost 22 ps at SS.
 export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export HZC_ECO_HOLD_STEP = 17
 export HZC_ECO_SETUP_STEP = 36
-export HZC_ECO_SETUP_KEEP = 0
+export HZC_ECO_SETUP_KEEP = -25
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl
