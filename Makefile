@@ -146,18 +146,24 @@ $(BUILD)/hzc_top_2x2/synth.v: $(BUILD)/hzc_top/synth.v
 # The top takes the routed partitions by their views, and its flow times their ports by budget
 # views, whose arcs are the port budgets of each partition's sign-off configuration
 include flow/budget.mk
-BUDGET_VIEWS := $(foreach level,$(BOXES_hzc_top),$(foreach corner,slow fast,$(BUILD)/hzc_top/budget/$(level)_$(corner).lib))
-$(foreach top,$(TOPS),$(call results,$(top))/1_synth.odb): $(LEFS_hzc_top) $(BUDGET_VIEWS)
+# Each top has budget views of its own, built with its settings in flow/budget.mk
+budget_views_of = $(foreach level,$(BOXES_hzc_top),$(foreach corner,slow fast,$(BUILD)/$(1)/budget/$(level)_$(corner).lib))
+$(foreach top,$(TOPS),$(call results,$(top))/1_synth.odb): $(LEFS_hzc_top)
 
-$(BUILD)/hzc_top/budget/%.lib: $(LEFS_hzc_top) scripts/budget_views.py scripts/port_budgets.py $(SDC_hzc_top) flow/budget.mk \
+define budget_view_rules
+$(call results,$(1))/1_synth.odb: $(call budget_views_of,$(1))
+
+$(BUILD)/$(1)/budget/%.lib: $(LEFS_hzc_top) scripts/budget_views.py scripts/port_budgets.py $(SDC_hzc_top) flow/budget.mk \
     $(foreach level,$(BOXES_hzc_top),signoff/$(level).toml)
-	mkdir -p $(@D)
-	level=$$(echo $* | sed 's/_[a-z]*$$//'); \
-	python3 scripts/budget_views.py --lib $(BUILD)/$$level/views/$*.lib \
-	  --clock $(BUILD)/$$level/views/$*_clock.txt --config signoff/$$level.toml --sdc $(SDC_hzc_top) \
+	mkdir -p $$(@D)
+	level=$$$$(echo $$* | sed 's/_[a-z]*$$$$//'); \
+	python3 scripts/budget_views.py --lib $(BUILD)/$$$$level/views/$$*.lib \
+	  --clock $(BUILD)/$$$$level/views/$$*_clock.txt --config signoff/$$$$level.toml --sdc $(SDC_hzc_top) \
 	  --margin-late $(BUDGET_VIEW_MARGIN_LATE) --margin-early $(BUDGET_VIEW_MARGIN_EARLY) \
-	  --real '$(BUDGET_VIEW_REAL)' --side $(if $(filter %_slow,$*),late,early) \
-	  --out $@ --table $(BUILD)/hzc_top/budget/$$level.tsv
+	  --real '$(BUDGET_VIEW_REAL)' --side $$(if $$(filter %_slow,$$*),late,early) $(BUDGET_VIEW_ARGS_$(1)) \
+	  --out $$@ --table $(BUILD)/$(1)/budget/$$$$level.tsv
+endef
+$(foreach top,$(TOPS),$(eval $(call budget_view_rules,$(top))))
 
 $(foreach top,$(TOPS),$(call results,$(top))/4_cts.odb): flow/scripts/partition_clocks.tcl $(PNR_LATE_SETTINGS_hzc_top)
 $(foreach top,$(TOPS),$(call results,$(top))/5_route.odb): flow/scripts/hold_eco.tcl
@@ -658,7 +664,7 @@ path-classes: $(foreach level,$(LEVELS),$(call results,$(level))/3_place.odb)
 	mkdir -p $(PATH_CLASS_DIR)
 	$(foreach level,$(LEVELS),HZC_LEVEL=$(level) HZC_DB=$(call results,$(level))/3_place.odb HZC_SDC=$(SDC_$(level)) \
 	  HZC_LIBS='$(VT_LIBS) $(foreach macro,$(MACROS_$(level)),$(LIB_DIR)/$(macro).lib) \
-	    $(foreach box,$(BOXES_$(level)),$(BUILD)/hzc_top/budget/$(box)_slow.lib)' \
+	    $(foreach box,$(BOXES_$(level)),$(BUILD)/$(level)/budget/$(box)_slow.lib)' \
 	  HZC_RC=$(PLATFORM_DIR)/setRC.tcl HZC_OUT=$(PATH_CLASS_DIR)/$(level).txt \
 	  $(PNR_CMD) scripts/path_classes.tcl > $(PATH_CLASS_DIR)/$(level).log 2>&1 \
 	  || { tail -5 $(PATH_CLASS_DIR)/$(level).log; exit 1; };)

@@ -17,11 +17,15 @@ BUDGET_VIEW_MARGIN_EARLY := 0
 # therefore allow the inputs that the top drives from its ports the whole 31 ps. Their rst_n counts
 # among them, because its latest path starts at test_mode. Register-fed inputs get none, which leaves
 # the flow 14 to 25 ps over flat timing there. The spread is about 11% of the feed's latency, so a
-# top with another clock tree needs it measured again. The view generator reads both settings from
-# the environment.
+# top with another clock tree needs it measured again.
 BUDGET_VIEW_FEED := 31
 BUDGET_VIEW_PORT_FED := prim_* rst_n scan_en test_mode
-export BUDGET_VIEW_FEED BUDGET_VIEW_PORT_FED
+
+# The derivative top is the first laid out with these views. The product top keeps release 2.0's
+# layout, whose views count both sides from the ideal clock edge with no feed allowance, until its
+# next release.
+BUDGET_VIEW_ARGS_hzc_top := --feed 0 --port-fed '' --ideal-edge
+BUDGET_VIEW_ARGS_hzc_top_2x2 := --feed $(BUDGET_VIEW_FEED) --port-fed '$(BUDGET_VIEW_PORT_FED)'
 
 # Scan outputs keep their own arcs. The scan stitch chains three slices' and the remap's scan
 # outputs straight into the next partition's scan inputs, where at 892 ps the two late budgets

@@ -196,6 +196,8 @@ def main():
                         help="inputs that the top drives from its own input ports (BUDGET_VIEW_PORT_FED)")
     parser.add_argument("--feed", type=float, default=os.environ.get("BUDGET_VIEW_FEED", "0"),
                         help="ps between the late and early clock at the partition's clock pin (BUDGET_VIEW_FEED)")
+    parser.add_argument("--ideal-edge", action="store_true",
+                        help="both sides count from the mean arrival behind an ideal clock edge, as up to release 2.0")
     args = parser.parse_args()
 
     try:
@@ -213,7 +215,7 @@ def main():
     # clock pin the registers come later with the pin's slew. The late view follows that slew. The
     # early view keeps the ideal edge, because a later reference would raise the outputs' early
     # parts, and the flow reads some of those above flat timing already.
-    if args.side == "early":
+    if args.side == "early" or args.ideal_edge:
         shift = [0.0] * len(shift)
     late = [clock["late_mean"] + value for value in shift]
     early = [clock["early_mean"]] * len(shift)

@@ -9,6 +9,17 @@ export HZC_OUT = $(BUILD_DIR)/hzc_top_2x2
 export HZC_SCAN_ORDER = $(HZC_OUT)/scan_chains.tsv
 export HZC_SPARE_DISTANCE = $(SPARE_DISTANCE_hzc_top_2x2)
 
+# Budget views of its own, which allow for the clock feed at the inputs that the top drives from
+# its ports (flow/budget.mk)
+HZC_BUDGET_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/hzc_top_2x2/budget/$(level)$(1))
+
+# Hold after routing. The constraints are read again on the routed wires, since on the wire
+# estimates the reference register of the port budgets came 8.7 ps late at the remap's primitive
+# inputs. The budget views read those inputs about 12 ps over flat timing, which keeps the late
+# margin, so a delay cell may take the flow's setup slack there down to 0 ps.
+export HZC_ECO_ROUTED_SDC = 1
+export HZC_ECO_SETUP_KEEP = 0
+
 # Floorplan: the slot's die, 240.786 x 283.5 um. The south row is mirrored about the x axis, so
 # that both rows' pin edges face the spine channel.
 export DIE_AREA = 0 0 240.786 283.500

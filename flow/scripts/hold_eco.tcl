@@ -16,15 +16,21 @@ proc extracted {} {
   write_spef $spef
   read_spef $spef
 }
-extracted
 
 # The port budgets count from the registers' mean arrival, which the hold cells have moved since
-# the tree was built, so the constraints are read again on the routed wires, as sign-off reads
-# them. Read on the wire estimates, the reference register came 8.7 ps late at the remap's
-# primitive inputs.
+# the tree was built, so the constraints are read again as sign-off reads them. With
+# HZC_ECO_ROUTED_SDC they are read on the routed wires: on the wire estimates the reference
+# register came 8.7 ps late at the remap's primitive inputs.
+set routed_sdc [expr {[info exists ::env(HZC_ECO_ROUTED_SDC)] && $::env(HZC_ECO_ROUTED_SDC)}]
+if {$routed_sdc} {
+  extracted
+}
 set ::clock_tree_built 1
 source $::env(HZC_SDC)
 set_propagated_clock [all_clocks]
+if {!$routed_sdc} {
+  extracted
+}
 set margin $::env(HZC_ECO_HOLD_MARGIN)
 
 proc short_inputs {block margin} {
