@@ -234,11 +234,22 @@ bumps: $(foreach top,$(TOPS),$(BUILD)/$(top)/final.def)
 	  && diff signoff/$(top).bumps.toml $(BUILD)/$(top)/bumps.toml || failed="$$failed $(top)";) \
 	test -z "$$failed" || { echo "bump sites differ from the committed ones:$$failed"; exit 1; }
 
+# The partitions' runs go side by side, then the two tops' runs, which read the partitions' runs.
+# Each run's console goes to build/signoff/LEVEL.log, printed when the pair is done.
 signoff: gds abstract
 	failed=""; \
 	$(MAKE) bumps || failed="$$failed bumps"; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || failed="$$failed $$level"; \
+	mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/*.failed; \
+	for group in "$(PARTITIONS)" "$(TOPS)"; do \
+	  for level in $$group; do \
+	    { signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level \
+	      > $(BUILD)/signoff/$$level.log 2>&1 || echo "$$level" > $(BUILD)/signoff/$$level.failed; } & \
+	  done; \
+	  wait; \
+	  for level in $$group; do \
+	    cat $(BUILD)/signoff/$$level.log; \
+	    if test -e $(BUILD)/signoff/$$level.failed; then failed="$$failed $$level"; rm $(BUILD)/signoff/$$level.failed; fi; \
+	  done; \
 	done; \
 	$(MAKE) views || failed="$$failed views"; \
 	for script in $(SIGNOFF_SCRIPTS); do $(MAKE) $$script || failed="$$failed $$script"; done; \

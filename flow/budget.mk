@@ -25,7 +25,12 @@ BUDGET_VIEW_PORT_FED := prim_* rst_n scan_en test_mode
 # layout, whose views count both sides from the ideal clock edge with no feed allowance, until its
 # next release.
 BUDGET_VIEW_ARGS_hzc_top := --feed 0 --port-fed '' --ideal-edge
-BUDGET_VIEW_ARGS_hzc_top_2x2 := --feed $(BUDGET_VIEW_FEED) --port-fed '$(BUDGET_VIEW_PORT_FED)'
+
+# The derivative's first layouts with the whole 31 ps left the remap's primitive inputs 2.9 ps and
+# the slices' scan_en 4.0 ps over their budgets in flat timing, where the flow had read them within
+# 2 ps of flat timing: its feeds spread less between the early and late sides. It allows 15 ps.
+BUDGET_VIEW_FEED_hzc_top_2x2 := 15
+BUDGET_VIEW_ARGS_hzc_top_2x2 := --feed $(BUDGET_VIEW_FEED_hzc_top_2x2) --port-fed '$(BUDGET_VIEW_PORT_FED)'
 
 # Scan outputs keep their own arcs. The scan stitch chains three slices' and the remap's scan
 # outputs straight into the next partition's scan inputs, where at 892 ps the two late budgets

@@ -20,6 +20,9 @@ HZC_BUDGET_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/hzc_top_2x2/
 export HZC_ECO_ROUTED_SDC = 1
 export HZC_ECO_SETUP_KEEP = 0
 
+# Constraints that the flow adds to the top's, from the clock tree on
+export HZC_FLOW_SDC = $(PROJECT_DIR)/flow/hzc_top_2x2/scan_out.sdc
+
 # Floorplan: the slot's die, 240.786 x 283.5 um. The south row is mirrored about the x axis, so
 # that both rows' pin edges face the spine channel.
 export DIE_AREA = 0 0 240.786 283.500

@@ -88,6 +88,9 @@ foreach iterm $::hzc_macro_clocks {
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(HZC_SDC)
+if {[info exists ::env(HZC_FLOW_SDC)]} {
+  source $::env(HZC_FLOW_SDC)
+}
 estimate_parasitics -placement
 
 # SRAM slacks: worst setup of the read data, worst setup and hold at the inputs

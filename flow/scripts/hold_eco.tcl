@@ -27,6 +27,9 @@ if {$routed_sdc} {
 }
 set ::clock_tree_built 1
 source $::env(HZC_SDC)
+if {[info exists ::env(HZC_FLOW_SDC)]} {
+  source $::env(HZC_FLOW_SDC)
+}
 set_propagated_clock [all_clocks]
 if {!$routed_sdc} {
   extracted
