@@ -243,3 +243,21 @@ flat timing and sign-off of such a top were not run. The 31 ps come from this
 top alone. A top with another clock tree, the 2 x 2 derivative included, needs
 its feeds measured. The hold step's outcome was worked from its rule and the
 release's figures, not run.
+
+First top built with the new views (26 December, later)
+-------------------------------------------------------
+
+The derivative top ``hzc_top_2x2`` is the first top laid out with the new
+views, and its hold step reads the constraints on the routed wires (run
+record *Derivative top hzc_top_2x2*). The +12 ps limit above was not kept.
+The new views read the primitive inputs about 12 ps over flat timing, as much
+as the late margin, so the derivative's hold step may take their setup down
+to 0 ps. Its feeds spread less between their early and late sides than the
+product top's, and with the whole 31 ps its layout of 15:52 left the remap's
+primitive inputs 2.9 ps and the slices' ``scan_en`` 4.0 ps over their budgets
+in flat timing. It allows 15 ps, and on the working build at ac74a76 every
+budget is kept, the primitive inputs with 14.2 ps late and 13.5 ps early.
+
+The product top laid out with the new views kept its primitive inputs by only
+1.8 ps, because its remap feed landed 11 ps early. It keeps release 2.0's
+views and hold step (a limit of -25 ps) until its next release.
