@@ -537,6 +537,216 @@ sites on a 40 um pitch for each rail, in rows 20 um apart that take VDD and VSS
 in turn, with rows over the slices' bank band. Each bump is taken as its 16 um
 pad, which lies over three M9 straps of its rail.
 
+Derivative top
+--------------
+
+A second SoC places the culler in a slot of at most 241.0 x 285.0 um, with
+the setup unit to the west, the rasterizer to the east, the depth unit to the
+south and the APB bridge to the north. The derivative top ``hzc_top_2x2`` is
+the RTL module ``hzc_top`` with the same netlist and constraints at 833 ps,
+laid out around release 2.0's hardened ``hzc_remap`` and ``hzc_slice``. The
+partitions are not laid out again, so their layouts, views and budgets are
+those of release 2.0. The figures below come from the working build at
+ac74a76, the layout of the flow at commit ac74a76, and the run record
+*Derivative top hzc_top_2x2* gives the runs.
+
+Outline
+~~~~~~~
+
+The partitions stand in two rows of two. The north row holds ``u_remap``,
+``u_slice0`` and ``u_slice1`` in R0, with their pins on their south edges.
+The south row holds ``u_slice2`` under ``u_slice0`` and ``u_slice3`` under
+``u_slice1``, mirrored about the x axis (MX), so that their pins lie on their
+north edges. Every partition pin then faces the channel between the rows,
+which carries the spine. The mirror also keeps each slice's banks on the
+outer edge of its row.
+
+Origins stand on the release grids: 0.432 um in x, where the sites and the M5
+tracks repeat, and 2.16 um in y, where the rows and the M4 tracks repeat. The
+channels were asked at 8 um west, 6 um between partitions, 4 um east, 6 um
+south and 10 um for the spine, and each origin rounds up to its grid:
+
+.. list-table:: Outline of the derivative top (um)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - across (x)
+     - width
+     - note
+   * - west channel
+     - 8.208
+     - primitive port buffers, 8 um rounded up to 19 x 0.432
+   * - ``u_remap``
+     - 25.488
+     - north row
+   * - channel
+     - 6.048
+     - 6 um rounded up to 14 x 0.432
+   * - ``u_slice0``, ``u_slice2``
+     - 95.472
+     -
+   * - channel
+     - 6.048
+     -
+   * - ``u_slice1``, ``u_slice3``
+     - 95.472
+     -
+   * - east channel
+     - 4.050
+     - what the die width leaves
+   * - die width
+     - 240.786
+     - slot 241.0
+
+In the south row the first three columns, 39.744 um, are the top's own logic
+region (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - up (y)
+     - height
+     - note
+   * - south channel
+     - 6.480
+     - 6 um rounded up to 3 x 2.16
+   * - south row
+     - 130.140
+     - partition height
+   * - spine channel
+     - 10.260
+     - the north row's origin, 146.62 um, rounded up to 146.88 um
+   * - north row
+     - 130.140
+     -
+   * - north channel
+     - 6.480
+     - what the die height leaves
+   * - die height
+     - 283.500
+     - slot 285.0
+
+The die is 240.786 x 283.5 um, 68,262.8 um2, against the slot's 68,685 um2.
+The spine is 10.26 um because the north row's origin must stand on the
+2.16 um grid. 10 um asked puts it at 146.62 um, which rounds up to 146.88 um.
+The next step of the grid would give a 12.42 um spine, over the 12 um that a
+channel may take, and a die 285.66 um tall, over the slot. The product top's
+south channel is 10.8 um for the same spine, and 10.26 um is the only step
+between 10 and 12 um.
+
+The remap is 70 um narrower than a slice, so the area under it, west of
+``u_slice2``, is 39.744 x 146.880 um. That area is the top's own logic region.
+It holds what the product top spreads along its south channel. In the
+working build most cells of the head, the four taps, the combiner, the
+counters, the update decode, the APB and core registers and the reset
+synchronizers lie there, each block's median x between 5 and 23 um. Every
+other gap is a channel of at most 12 um. The spine runs from the remap's
+south-east corner (x 33.696 um, y 146.88 um) to the east edge, 207.1 um,
+where the product top's runs 410.1 um. The verdict pins stand at its east
+end, so the verdict port's wires cross the whole spine from the combiner.
+
+Pins
+~~~~
+
+Pin sides follow the data flow of the slot. Layers are those of the product
+top: M4 on the west and east edges, M5 on the north and south edges. The pin
+placer orders the pins within each region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - ports
+     - edge
+     - region
+   * - ``prim_*``
+     - west
+     - along the remap's west edge, y 147.88 to 276.02 um
+   * - ``apb_*``, ``pclk``, ``presetn``
+     - north
+     - over the remap, x 9.208 to 32.696 um
+   * - ``verdict_*``
+     - east
+     - at the spine, y 136.62 to 146.88 um
+   * - ``upd_*``, ``scan_in``, ``scan_en``, ``clk``, ``rst_n``,
+       ``test_mode``
+     - south
+     - under the logic region, x 2 to 37.744 um
+   * - ``scan_out``
+     - south
+     - at the east end, x 224.736 to 234.736 um, under ``u_slice3``, where
+       the chains end
+
+Clocking
+~~~~~~~~
+
+The clock is built as in the product top (*Clocks, resets and modes*), with
+three additions. A feed's repeaters are placed along x first and then y, as
+the router runs the wire, unless one would then stand over a partition, as on
+a feed from the logic region to a pin on the spine. That feed runs y first.
+Each partition has a target after the top's mean arrival at each corner, set
+from the room that its budgets leave. The remap's request outputs and
+primitive inputs keep their margins with its registers 0 to +13 ps after the
+top's mean at SS and at most +20 ps at FF. The flow aims it 5 ps after at SS
+and 2 ps after at FF, since the sign-off clock report read the remap 3.4 ps
+later than the flow at SS and 0.7 ps earlier at FF. The slices' target is the
+mean. The buffer that drives each partition's clock pin is then sized to its
+target, from ``BUFx4`` to ``BUFx16f``. In a mirrored slice the feed and hold
+cells stand on the channel (north) side of its pins.
+
+On the working build the top's own registers arrive at 385.6 ps (SS) and
+230.7 ps (FF) on average. The remap lies 10.0 ps (SS) and 2.6 ps (FF) after
+that mean, the slices between -4.2 and +8.2 ps at SS and between -5.9 and
++3.5 ps at FF, and the skew over the hierarchy is 29.7 ps at SS (clock
+report).
+
+Power
+~~~~~
+
+The supply is the product top's: M1 rails and M2 followpins and M5 straps in
+the channels and the logic region, and an M8 and M9 mesh of 2 um straps, each
+rail every 6 um, over the whole die. The stacks from M5 to M8 take at most six
+rows of V7 cuts, because M6 and M7 may be at most 640 nm wide, and M9 joins
+the partitions' M6 supply pins. The M9 straps run the full height, VDD at
+x = 9.08 + 6k um and VSS at x = 6.08 + 6k um.
+
+The derivative has a bump map of its own, generated from its layout as the
+product top's is (``signoff/hzc_top_2x2.bumps.toml``). It holds 42 VDD and
+33 VSS bumps in rows 20 um apart over the whole height, VDD and VSS in turn.
+Each bump is a 16 um pad over the straps of its rail that lie wholly under
+it, three, or two at the west and east ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 8 56
+
+   * - rail
+     - row centre y (um)
+     - bumps
+     - pad centres x (um)
+   * - VDD
+     - 16.071, 96.071, 176.071, 256.071
+     - 6 each
+     - 9.08, 51.08, 87.08, 129.08, 171.08, 207.08
+   * - VDD
+     - 56.071, 136.071, 216.071
+     - 6 each
+     - 27.08, 69.08, 111.08, 147.08, 189.08, 231.08
+   * - VSS
+     - 36.071, 116.071, 196.071
+     - 6 each
+     - 12.08, 54.08, 90.08, 132.08, 174.08, 210.08
+   * - VSS
+     - 76.071, 156.071, 236.071
+     - 5 each
+     - 30.08, 72.08, 114.08, 150.08, 192.08
+
+The rows cover both rows' bank bands, y 9.4 to 93.4 um in the south row and
+190.1 to 274.1 um in the north row, the last row standing at y 256.071 um.
+The IR drop of the derivative is given with the product's in *Power and IR
+drop*.
+
 Power and IR drop
 -----------------
 
@@ -626,6 +836,34 @@ run, so it grows by 4 x 1.417 + 0.496 = 6.16 mW.
 
 Every level stays under its limit. The remap does so only just, at 0.4998%
 before rounding.
+
+The derivative top holds the same partitions, so its total with the scaled
+SRAM power grows by the same 6.16 mW. Its own logic takes 3.02 mW of the
+169.35 mW that its whole sign-off run of 16:39 gave (layout of 15:52, run
+record *Derivative top hzc_top_2x2*), so the total becomes 175.51 mW, a ratio
+of 1.0364. Its IR drop with scaled SRAMs is its sign-off IR drop on the worse
+rail times that ratio. That run passed the 2.5% limit, but its IR figures were
+not kept, and the later sign-off run on the working build at ac74a76 was
+stopped before its IR check, so the drop itself waits for the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - level
+     - sign-off IR drop
+     - sign-off power (mW)
+     - power with scaled SRAMs (mW)
+     - IR drop with scaled SRAMs
+     - limit
+   * - ``hzc_top_2x2``
+     - under 2.5%, figure not kept (run of 16:39)
+     - 169.35 (run of 16:39)
+     - 175.51
+     - 1.0364 x the sign-off figure
+     - 2.5%
+
+A drop of up to 2.41% at sign-off stays under the limit once scaled.
 
 Constraints and budgets
 -----------------------
@@ -844,16 +1082,20 @@ the tree's repair, global routing and the hold step after routing all work to
 the budgets rather than to the partition as built. The partitions' scan
 outputs keep their own arcs, because at 892 ps a scan output's budget and the
 next slice's scan input budget added up to more than the cycle, and flat timing
-judges those paths at the receiving input. The flow
-reports the top's part of every port group after placement and after routing,
-as estimates.
+judges those paths at the receiving input. The last slice's path to the top's
+``scan_out`` ports is judged at the output. The flow reports the top's part of
+every port group after placement and after routing, as estimates.
 
 Each arc counts from the mean clock arrival at the partition's registers, as the
 budgets do. The view session measures that arrival behind an ideal clock edge,
 while at the top's clock pin the registers come later with the pin's slew
-(7.8 ps at ``u_remap/clk``, whose slew is 25 ps at SS). The late view follows
-the slew of the clock pin by the clock tree path arc of the partition's own
-view, as the top's clock step does when it aligns the partitions.
+(7.8 ps at ``u_remap/clk``, whose slew is 25 ps at SS). Release 2.0's views
+count both sides from that ideal edge. In the mended views the late side
+follows the slew of the clock pin by the clock tree path arc of the
+partition's own view, as the top's clock step does when it aligns the
+partitions. The derivative top is laid out with the mended views (section
+*Derivative top*), and the product top keeps release 2.0's until its next
+release.
 
 The top's setup check at a partition input also takes the clock at the
 partition's pin on its early side, while the budget counts from its late side.
@@ -862,11 +1104,17 @@ at SS (280.7 and 249.7 ps) and 31.4 to 36.5 ps at the slices. A path from a
 register of the top gets back the part of that spread on the tree that it
 shares with the feed, 7.5 ps at the remap and 12.9 to 26.9 ps at the slices,
 but a path from an input port of the top gets nothing back, because the timer
-gives an input delay no common-path credit. The late view therefore allows the
-inputs that the top drives from its own ports (``prim_*``, ``scan_en``,
-``test_mode``, and ``rst_n``, whose latest path starts at ``test_mode``) the
-whole 31 ps. Register-fed inputs get no allowance. The early view is left as
-it was.
+gives an input delay no common-path credit. The mended late view therefore
+gives the inputs that the top drives from its own ports (``prim_*``,
+``scan_en``, ``test_mode``, and ``rst_n``, whose latest path starts at
+``test_mode``) an allowance for the feed's spread. Register-fed inputs get no
+allowance, and the early view is left as it was. The derivative's feeds spread
+less than the product top's. With the whole 31 ps its layout left the remap's
+primitive inputs 2.9 ps and the slices' ``scan_en`` 4.0 ps over their budgets
+in flat timing, and it allows 15 ps. The product top, laid out with the
+mended views and 31 ps, had its remap feed land 11 ps early, and flat timing
+kept its primitive inputs by only 1.8 ps, under the 12 ps margin. That is why
+it keeps release 2.0's views.
 
 Flat timing with the partitions' own netlists then checks each group, at the
 slice's four instances and the remap's one. Paths launched or captured by
@@ -878,7 +1126,7 @@ release 1.2 (11.9 ps, at the remap's ``prim_ready``, late; never, early).
 
 On release 2.0's routed top the flow read the primitive inputs 49.8 ps over
 flat timing with the views of release 2.0, and 11.6 ps over it with the
-present ones. Of these 11.6 ps, 8.7 ps come from the reference register of the
+mended ones. Of these 11.6 ps, 8.7 ps come from the reference register of the
 top's port delays, which the flow picks on estimated wires and which lies
 8.7 ps after the top's mean arrival once the routed wires are extracted. The
 other port-fed inputs read within 6 ps of flat timing, and register-fed inputs
@@ -891,8 +1139,11 @@ budget leaves the top about 70 ps for its buffer and wire after the 330 ps
 input delay, and the 0 ps minimum has to hold at FF as well. The top's clock
 step aligns each partition by its registers' mean arrival, as the budgets
 count, and the hold step after routing puts one ``HB1xp67`` on each primitive
-input, as long as the flow's setup slack there keeps 12 ps. The release run's
-figures are in the README and the release record.
+input, as long as the flow's setup slack there stays above a floor. The floor
+is -25 ps in the product top, whose views read these inputs 33 to 41 ps later
+than flat timing, and 0 ps in the derivative, whose hold step reads the
+constraints again on the routed wires and whose views read them about 12 ps
+late. The release run's figures are in the README and the release record.
 
 Spare cells
 -----------
