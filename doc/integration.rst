@@ -723,6 +723,276 @@ Release 1.3's three new registers stayed off the scan chains, because
 stitching one in changes a chain's length and order. A spare in a partition is reached through the partition's
 own layout, and the partition's views must be written again for the top.
 
+Derivative top hzc_top_2x2
+--------------------------
+
+For the second SoC's slot of at most 241.0 x 285.0 um the block is also
+delivered as ``hzc_top_2x2``: the same module ``hzc_top``, with the same
+ports, registers, resets, scan chains and port budgets, laid out in two rows
+of two around release 2.0's partitions. Everything in the sections above
+holds for it except the outline, the pins' places, the clock figures and the
+power. The figures here are those of the working build at ac74a76 (run record
+*Derivative top hzc_top_2x2*), and the release run replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - die
+     - 240.786 x 283.500 um (68,262.8 um2), origin at the south-west corner
+   * - contents
+     - north row ``u_remap``, ``u_slice0``, ``u_slice1``; south row
+       ``u_slice2``, ``u_slice3``; the top's own logic in a 39.744 x
+       146.880 um region under the remap and in channels of 8.208 um west,
+       6.048 um between partitions, 4.05 um east, 6.48 um north and south
+       and 10.26 um between the rows
+   * - layers
+     - as the product top: signals on M2 to M7, supply mesh on M8 and M9,
+       supply pins on M9
+
+.. list-table:: Partitions in the derivative top
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - instance
+     - origin x, y (um)
+     - orientation
+     - pins face
+   * - ``u_remap``
+     - 8.208, 146.880
+     - R0
+     - south, onto the spine; primitive pins west
+   * - ``u_slice0``
+     - 39.744, 146.880
+     - R0
+     - south, onto the spine
+   * - ``u_slice1``
+     - 141.264, 146.880
+     - R0
+     - south, onto the spine
+   * - ``u_slice2``
+     - 39.744, 6.480
+     - MX
+     - north, onto the spine
+   * - ``u_slice3``
+     - 141.264, 6.480
+     - MX
+     - north, onto the spine
+
+The origin is the lower left corner of the placed partition. In a mirrored
+slice a point (x, y) of the slice's own coordinates, such as a spare group
+centre from its spare cell report, lies at (39.744 + x, 136.620 - y) in
+``u_slice2`` and at (141.264 + x, 136.620 - y) in ``u_slice3``.
+
+The top's own 28 spare groups do not yet reach every logic cell of the
+derivative. On the working build 6 cells lie over 50 um from every group
+(run record *Derivative top hzc_top_2x2*).
+
+Pins
+~~~~
+
+Sides are set by the derivative's pin script and follow the slot's
+neighbours. Pins are of the product top's sizes and layers, M4 on the west
+and east edges and M5 on the north and south edges. Positions are pin
+centres from the final DEF of the working build and may move within their
+region when the top is laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 10 44
+
+   * - ports
+     - dir
+     - bits
+     - edge
+     - position along the edge (um), and the region
+   * - ``prim_valid``, ``prim_data``
+     - in
+     - 1, 112
+     - west
+     - y 155.820 to 205.356, in y 147.88 to 276.02
+   * - ``prim_ready``
+     - out
+     - 1
+     - west
+     - y 147.948
+   * - ``verdict_valid``, ``verdict_data``
+     - out
+     - 1, 10
+     - east
+     - y 136.620 to 137.676, in y 136.62 to 146.88
+   * - ``verdict_ready``
+     - in
+     - 1
+     - east
+     - y 137.580
+   * - ``pclk``, ``presetn``
+     - in
+     - 1 each
+     - north
+     - x 16.812, x 16.908, in x 9.208 to 32.696
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``,
+       ``apb_pwdata``
+     - in
+     - 1, 1, 1, 10, 32
+     - north
+     - x 9.228 to 16.716
+   * - ``apb_paddr[1:0]``
+     - in
+     - 2
+     - north
+     - x 32.556 and 32.652 (not read)
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - north
+     - x 9.708 to 12.972
+   * - ``upd_valid``, ``upd_data``
+     - in
+     - 1, 72
+     - south
+     - x 15.276 to 23.244, in x 2 to 37.744
+   * - ``upd_ready``
+     - out
+     - 1
+     - south
+     - x 11.436
+   * - ``clk``, ``rst_n``
+     - in
+     - 1 each
+     - south
+     - x 37.644, x 6.924
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - x 23.340, x 37.740
+   * - ``scan_in``
+     - in
+     - 4
+     - south
+     - x 9.132 to 9.420
+   * - ``scan_out``
+     - out
+     - 4
+     - south
+     - x 224.748 to 225.036, in x 224.736 to 234.736
+   * - ``VDD``, ``VSS``
+     - inout
+     - -
+     - whole die
+     - M9 full-height straps, VDD at x = 9.08 + 6k um, VSS at
+       x = 6.08 + 6k um
+
+Clocks
+~~~~~~
+
+The clock ports, their model and the chip's tree are as for the product top
+(see Clocks). The insertion delay and skew of the derivative are measured in
+the same way, on the netlist and parasitics of the working build (run:
+*Clock insertion and skew* of ``hzc_top_2x2``). The port budgets count from
+the top's mean in the last column, so the GPU's registers at the ports should
+be clocked that long after the edge at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 24 28
+
+   * - clock
+     - corner
+     - skew (ps)
+     - level spread (ps)
+     - top's mean (ps)
+   * - ``clk``
+     - SS
+     - 29.7
+     - 14.2
+     - 385.6
+   * - ``clk``
+     - TT
+     - 23.9
+     - 11.0
+     - 287.3
+   * - ``clk``
+     - FF
+     - 19.8
+     - 9.4
+     - 230.7
+   * - ``pclk``
+     - SS
+     - 5.6
+     - top only
+     - 182.0
+   * - ``pclk``
+     - TT
+     - 4.9
+     - top only
+     - 135.5
+   * - ``pclk``
+     - FF
+     - 5.2
+     - top only
+     - 108.8
+
+Every partition's mean lies within 10.0 ps of the top's own mean at every
+corner (``u_remap`` at SS is the furthest), and every partition's port
+registers within 16.8 ps of it (flat timing), inside the 41.7 ps window.
+The derivative's ``clk`` arrives 36.5 ps earlier at SS than the product
+top's, so a chip that uses both tops must take each one's own figures.
+
+Budgets
+~~~~~~~
+
+The derivative keeps the product top's port budgets in ps (see Port
+budgets), and the partitions keep theirs. On the working build flat timing
+keeps every partition budget with the stated margins. The least room late is
+at the remap's primitive inputs (385.8 of 400 ps) and its request outputs
+(522.9 of 560 ps), the least early at the primitive inputs (13.5 ps over
+their 0 ps minimum), and the slices' ``scan_out`` and ``scan_en`` take
+307.2 of 335 ps and 365.2 of 395 ps. Flat timing gives +23.6 ps of setup at
+SS and +8.8 ps of hold at FF.
+
+Power
+~~~~~
+
+The chip must provide the derivative's own bump sites, committed in
+``signoff/hzc_top_2x2.bumps.toml``: 42 VDD and 33 VSS bumps taken as 16 um
+pads on the M9 straps, in rows 20 um apart that take VDD and VSS in turn, as
+in the specification, section *Derivative top*. Bumps placed elsewhere void
+the IR figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 8 56
+
+   * - rail
+     - row centre y (um)
+     - bumps
+     - pad centres x (um)
+   * - VDD
+     - 16.071, 96.071, 176.071, 256.071
+     - 6 each
+     - 9.08, 51.08, 87.08, 129.08, 171.08, 207.08
+   * - VDD
+     - 56.071, 136.071, 216.071
+     - 6 each
+     - 27.08, 69.08, 111.08, 147.08, 189.08, 231.08
+   * - VSS
+     - 36.071, 116.071, 196.071
+     - 6 each
+     - 12.08, 54.08, 90.08, 132.08, 174.08, 210.08
+   * - VSS
+     - 76.071, 156.071, 236.071
+     - 5 each
+     - 30.08, 72.08, 114.08, 150.08, 192.08
+
+The top's share of the IR drop stays 2.5%. The derivative's whole sign-off
+run of 16:39 (layout of 15:52) passed that limit at these sites, and gave
+169.35 mW on the sustained workload, against the product top's 169.58 mW.
+Its IR figures were not kept, and the release run gives them.
+
 Changes in 2.0
 --------------
 
@@ -846,4 +1116,6 @@ ECO on the release 1.2 top*, *Partition budgets at the top*, *Spare cells*,
 *Slice rebudget*, *DRC over the whole die*, *Flat timing* and *Clock insertion
 and skew*, together with the sign-off figures table, the scan shift summary,
 the reset simulation record, the layout figures and the spare cell reports,
-which ``make signoff`` writes beside them.
+which ``make signoff`` writes beside them. The derivative's figures come
+from the run record *Derivative top hzc_top_2x2* and the reports of its own
+checks under the name ``hzc_top_2x2``.
