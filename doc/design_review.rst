@@ -8,6 +8,11 @@ the specification and interface documents carry the fix. The last column names
 the bench run (``+test=NAME`` of the top-level testbench), assertion or layout
 run that covers the case; "open" marks a check that does not exist yet.
 
+R14 to R17 are cases of the derivative top ``hzc_top_2x2`` (specification,
+*Derivative top*). Their fixes are in its flow, and the last column names the
+check and its result. A result from the working build at ac74a76 or from an
+earlier derivative layout is named so, until the release run replaces it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 30 26
@@ -145,6 +150,59 @@ run that covers the case; "open" marks a check that does not exist yet.
      - sign-off IR drop at each level, the top with the bump sites as
        sources: slice 0.28%, remap 0.47%, top 1.59% with 2 um M8 and M9
        straps every 6 um a rail (first full pass record)
+   * - R14
+     - The remap's feed is tapped as in the product top, at the level that
+       brings it nearest the top's mean. On the first derivative layout the
+       remap came 2.0 ps early at SS, and its primitive inputs, which keep
+       their 400 ps budget with little room either way, took 408.5 ps.
+     - medium
+     - Each partition gets clock targets from the room its budgets leave:
+       the remap 0 to +13 ps after the top's mean at SS and at most +20 ps
+       at FF, aimed at +5 and +2 ps. The buffer that drives each partition's
+       clock pin is sized to its target, and feeds run y first where x first
+       would stand a repeater over a partition.
+     - clock report of ``hzc_top_2x2`` and the partition budget check.
+       Working build at ac74a76: remap +10.0 ps at SS and +2.6 ps at FF,
+       primitive inputs 385.8 of 400 ps late and 13.5 ps early, every
+       budget kept with its margins
+   * - R15
+     - The remap is 70 um narrower than a slice, so two rows of two leave a
+       39.7 x 146.9 um gap under it. Held to the 12 um channel rule, every
+       layout fails. Left out of the rule with the channels, a spine widened
+       past 12 um would pass.
+     - medium
+     - The gap is the top's own logic region, and every other gap is a
+       channel of at most 12 um.
+     - layout figures of ``hzc_top_2x2``, which list the region apart and
+       fail on a wider channel; ``make layout-figures-bad`` widens the spine
+       to 13.5 um and must fail. Working build at ac74a76: region 39.744 x
+       146.880 um, channels 4.05 to 10.26 um, check passed
+   * - R16
+     - The derivative's die and straps differ from the product top's, so the
+       product's bump sites do not fall on its M9 straps, and its IR drop
+       with them means nothing. The SRAM power estimates were given for
+       1.12 GHz.
+     - medium
+     - The product top's mesh (2 um M8 and M9 straps, each rail every 6 um,
+       stacks of at most six rows of V7 cuts) with a bump map of its own from
+       the same generator: 42 VDD and 33 VSS pads in rows 20 um apart over
+       the whole height, VDD and VSS in turn.
+     - ``make bumps`` (the committed map against the layout), sign-off IR
+       drop at the derivative's bump map, and the drop with the SRAM power
+       scaled to 1.2 GHz (specification, *Power and IR drop*). Sign-off run
+       of 16:39 on the layout of 15:52: IR passed the 2.5% limit, figure not
+       kept; the scaled drop is 1.0364 times the sign-off figure
+   * - R17
+     - The slot is 241.0 x 285.0 um, and the release grids round every
+       channel up. A spine on the next step of the 2.16 um grid (12.42 um)
+       breaks the 12 um rule and makes the die 285.66 um tall, over the slot.
+     - low
+     - Channels asked at 8 um west, 6 um between partitions and to the
+       south, 4 um east and 10 um for the spine, rounded up to the 0.432 um
+       and 2.16 um grids: die 240.786 x 283.5 um, spine 10.26 um.
+     - layout figures of ``hzc_top_2x2`` and the sign-off goal of at most
+       68,685 um2 of die. Working build at ac74a76: 68,262.8 um2, channels
+       passed; sign-off run of 16:39: goals passed
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
        LESS B at 500 is accepted too and overwrites A if accept skips the
