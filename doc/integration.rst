@@ -1092,7 +1092,10 @@ Known limits
   timing, at FF in shift mode, from the ``pclk`` side's index register to the
   enable of ``u_core_regs.u_cfg_gate``. Setup has +23.8 ps at the top and
   +26.4 ps flat, both at SS from ``prim_data[66]`` into the remap (runs:
-  *Release 2.0*, *Flat timing*).
+  *Release 2.0*, *Flat timing*). The shift constraints no longer check hold
+  from ``pclk`` registers into the clock gates' enables, which carry nothing
+  in shift (timing constraints notes, *Exceptions*), so that path drops out
+  of the next release's figures.
 - The remap's primitive inputs have a 400 ps budget, which leaves the top
   about 70 ps for its buffer and wire, and each input carries one delay cell
   for the early side. Up to release 1.3 they kept their budget with the least
