@@ -73,9 +73,9 @@ The die is 240.786 x 283.5 um (68,262.8 um2, against the slot's goal of
 4.05 um east, 6.48 um north and south, and 10.26 um for the spine. The remap
 is 70 um narrower than a slice, so the area under it, west of ``u_slice2``, is
 39.744 x 146.880 um. That area is the top's own logic region and not a
-channel. In the working build's DEF the head, the taps, the combiner, the
-counters, the update decode, the APB and core registers and the reset
-synchronizers all lie in it, with their cells' median x between 5 and 23 um.
+channel. In the working build's DEF most cells of the head, the taps, the
+combiner, the counters, the update decode, the APB and core registers and the
+reset synchronizers lie in it, each block's median x between 5 and 23 um.
 
 The spine was measured in the final DEF of the working build at ac74a76 from
 the remap's south-east corner, its origin plus its LEF size (25.488 x
