@@ -95,7 +95,7 @@ Paths by class at placement
 
 ``make path-classes`` on each top's ``3_place.odb`` (SS, wires estimated from
 placement, ideal clocks, partitions by the top's budget views). The derivative
-column is its first placement (commit c65eb9e). At that time the product top
+column is the first derivative placement. At that time the product top
 had also been placed with the mended budget views (run record *Budget view
 gap at the remap's primitive inputs*), and that placement is the first
 column. The second is release 2.0's placement, timed again with its own
@@ -297,8 +297,9 @@ against the slice's 335 ps budget.
 
 A constraint read by the flow alone (``flow/hzc_top_2x2/scan_out.sdc``,
 through ``HZC_FLOW_SDC``, from the clock tree on) raises the ``scan_out``
-ports' output delay to 292 ps, the 132.5 ps of slack that a 323 ps part (the
-budget less the 12 ps margin) would leave and 10 ps more. Repair then buffers
+ports' output delay from the top's 150 ps to 292 ps, by the 132.5 ps of slack
+that a 323 ps part (the budget less the 12 ps margin) would leave and 10 ps
+more. Repair then buffers
 the wire, and flat timing reads 307.2 ps. Sign-off and flat timing read the
 top's own constraints unchanged.
 
