@@ -340,6 +340,15 @@ window of both eyes. In each 128-bit word whose lanes' tags differ from the
 region's new rate, every lane is set to the widest bounds of the four lanes,
 with the new rate as tag.
 
+A sweep has 288 steps, one for each window of both eyes, and each step takes a
+read slot and a write slot. With no primitive or update in flight, ``STATUS``
+bit 1 is set for 1,731 ``clk`` cycles, from the edge at which the sweep starts
+during the ``CTRL`` write to the edge at which the bit clears. The start takes
+two cycles to reach the remap and the end two cycles to reach ``STATUS``. The
+first step takes five cycles and every later one six (rate map read, offer,
+booking, and the acknowledge falling before the next offer). Other traffic can
+delay the booking of a step, so a sweep under load takes longer.
+
 APB registers
 -------------
 

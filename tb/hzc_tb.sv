@@ -22,6 +22,9 @@ module hzc_tb;
   localparam bit [11:0] ADDR_BAD_UPDATE     = 12'h03C;
   localparam bit [31:0] ID_VALUE            = 32'h485A_0101;
 
+  // clk cycles of STATUS bit 1 in an idle sweep
+  localparam int IDLE_SWEEP_CYCLES = 1731;
+
   localparam bit [23:0] FAR_Z  = 24'hF00000;
   localparam bit [23:0] NEAR_Z = 24'h080000;
 
@@ -616,6 +619,8 @@ module hzc_tb;
   int        sweep_polls;
   int        sweep_offer;
   int        sweeps_seen_running;
+  realtime   sweep_started;
+  realtime   sweep_last_seen;
   int        trial_errors;
   int        trial_taken;
 
@@ -1101,6 +1106,8 @@ module hzc_tb;
     model.sweep_start();
     sweep_on = 1;
     apb_plain(1, ADDR_CTRL, {30'd0, bypass, 1'b1}, unused);
+    sweep_started   = $realtime;
+    sweep_last_seen = $realtime;
   endtask
 
   // Sweep steps wait behind primitives, so traffic is kept light to end the sweep
@@ -1111,6 +1118,7 @@ module hzc_tb;
     bit        seen_running;
     int        saved_offer;
     int        saved_burst;
+    realtime   poll_time;
     polls        = 0;
     seen_running = 0;
     saved_offer  = prim_offer;
@@ -1118,8 +1126,10 @@ module hzc_tb;
     prim_offer   = (prim_offer > sweep_offer) ? sweep_offer : prim_offer;
     upd_burst_percent = (upd_burst_percent > 5) ? 5 : upd_burst_percent;
     do begin
+      poll_time = $realtime;
       apb_read(ADDR_STATUS, data);
       if (data[1]) seen_running = 1;
+      if (data[1]) sweep_last_seen = poll_time;
       polls++;
     end while (data[1] && polls < limit);
     if (data[1]) fail("sweep still running");
@@ -1129,6 +1139,17 @@ module hzc_tb;
     prim_offer        = saved_offer;
     upd_burst_percent = saved_burst;
     if (seen_running) sweeps_seen_running++;
+  endtask
+
+  // Idle sweep time. STATUS bit 1 was set by the end of the CTRL write and was
+  // still set when the last poll that saw it began, so the sweep ran for at
+  // least that span. APB latency can only shorten the span, never lengthen it.
+  task automatic check_idle_sweep_time();
+    real span;
+    span = (sweep_last_seen - sweep_started) / period_ns;
+    $display("COVER idle sweep: running for at least %0.1f cycles of %0d", span, IDLE_SWEEP_CYCLES);
+    if (span > IDLE_SWEEP_CYCLES)
+      fail($sformatf("idle sweep ran for at least %0.1f cycles, %0d allowed", span, IDLE_SWEEP_CYCLES));
   endtask
 
   // Runs
@@ -1946,6 +1967,7 @@ module hzc_tb;
     probe_expect(make_prim(1, 322, 324, 322, 324, FAR_Z, FAR_Z, Z_LESS), RESULT_CULL);
     start_sweep();
     wait_sweep(200);
+    check_idle_sweep_time();
     marker_now();
     probe_expect(make_prim(1, 322, 324, 322, 324, FAR_Z, FAR_Z, Z_LESS), RESULT_DRAW);
     marker_now();
