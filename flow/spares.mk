@@ -18,4 +18,7 @@ HZC_SPARE_TILE_LOGIC = 20
 SPARE_DISTANCE_hzc_slice = 35
 SPARE_DISTANCE_hzc_remap = 50
 SPARE_DISTANCE_hzc_top = 50
-SPARE_DISTANCE_hzc_top_2x2 = 50
+# The derivative top's logic lies thinly along every channel of a nearly square die: at 50 um it
+# took 28 groups, 4.4% of its logic area against the 4% limit. An ECO path at 833 ps reaches
+# 162 um at the top (specification, spare cells), so it takes 70 um.
+SPARE_DISTANCE_hzc_top_2x2 = 70

@@ -9,6 +9,10 @@ export HZC_OUT = $(BUILD_DIR)/hzc_top_2x2
 export HZC_SCAN_ORDER = $(HZC_OUT)/scan_chains.tsv
 export HZC_SPARE_DISTANCE = $(SPARE_DISTANCE_hzc_top_2x2)
 
+# Spare groups on 40 um tiles. On the product's 30 um tiles the logic region and the spine, where
+# the derivative's logic packs, took 28 groups, 4.4% of the logic area against the 4% limit.
+export HZC_SPARE_TILE = 40
+
 # Budget views of its own, which allow for the clock feed at the inputs that the top drives from
 # its ports (flow/budget.mk)
 HZC_BUDGET_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/hzc_top_2x2/budget/$(level)$(1))

@@ -34,11 +34,4 @@ set_io_pin_constraint -region top:[expr {$west + 1}]-[expr {$west + $remap_width
   -pin_names [ports_like {apb_* pclk presetn}]
 set_io_pin_constraint -region right:[expr {$south + $height}]-$north -pin_names [ports_like verdict_*]
 set_io_pin_constraint -region bottom:2-[expr {$logic_east - 2}] \
-  -pin_names [ports_like {upd_* scan_in* scan_en clk rst_n test_mode}]
-
-# The chains end in u_slice3, whose pins face the spine at its east end: the scan outputs leave
-# by the south edge's east end, down the east channel, and not 300 um away under the logic region
-set slice_width [expr {[$slice getWidth] / double($dbu)}]
-set east [grid_up [expr {$logic_east + $slice_width + $::env(HZC_GAP)}] 0.432]
-set east [expr {$east + $slice_width}]
-set_io_pin_constraint -region bottom:[expr {$east - 12}]-[expr {$east - 2}] -pin_names [ports_like scan_out*]
+  -pin_names [ports_like {upd_* scan_* clk rst_n test_mode}]

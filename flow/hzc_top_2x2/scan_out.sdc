@@ -1,8 +1,10 @@
 # Flow only: the last slice's scan outputs held to the slice's scan_out budget
 
-# The chains end in u_slice3, 190 um of wire from the scan_out ports. The budget views keep the
-# slices' own scan_out arcs, so the flow saw 194 ps of slack there and left the wire unbuffered,
-# and flat timing read the top's part at 384.9 ps against the budget's 335 ps. The ports' output
+# The chains end in u_slice3, whose pins face the spine at its east end, some 290 um of wire from
+# the scan_out ports under the logic region. The budget views keep the slices' own scan_out arcs,
+# so the flow saw about 194 ps of slack there and left the wire unbuffered, and flat timing read the
+# top's part at 384.9 ps against the budget's 335 ps (with the ports at the south edge's east end,
+# down the east channel, where no spare group fits). The ports' output
 # delay is raised by the 132.5 ps of slack that a 323 ps part (the budget less the 12 ps margin)
 # leaves, and 10 ps more, so that repair buffers the wire.
 set_output_delay {*}[at_mean_arrival clk] -max 292 [get_ports scan_out*]
