@@ -86,9 +86,11 @@ Pins follow the data flow (``flow/hzc_top_2x2/pins.tcl``): the primitive port
 on the west edge along the remap's west pins, APB with ``pclk`` and
 ``presetn`` on the north edge over the remap, the verdict port on the east
 edge at the spine, and the update port, ``scan_in``, ``scan_en``, ``clk``,
-``rst_n`` and ``test_mode`` on the south edge under the logic region.
-``scan_out`` leaves by the south edge's east end (x 224.7 to 225.0 um), under
-``u_slice3``, where the chains end.
+``rst_n`` and ``test_mode`` on the south edge under the logic region. On the
+working build ``scan_out`` left by the south edge's east end (x 224.7 to
+225.0 um), under ``u_slice3``, where the chains end. Commit 9f859c8 put the
+scan outputs back under the logic region with the other south pins (Scan
+outputs, below).
 
 Paths by class at placement
 ---------------------------
@@ -303,6 +305,12 @@ more. Repair then buffers
 the wire, and flat timing reads 307.2 ps. Sign-off and flat timing read the
 top's own constraints unchanged.
 
+The ports at the east end had been meant to shorten that wire, but the 4 um
+east channel holds no spare group, and repair buffers there lay far from every
+group (below). Commit 9f859c8 put the ports back under the logic region, some
+290 um of wire from the chains' ends, and the same flow-only delay buffers
+that wire along the spine. No flat timing of that layout is in this record.
+
 Results
 -------
 
@@ -463,12 +471,19 @@ What went wrong
 What failed and what was not checked
 ------------------------------------
 
-- The spare report fails on every derivative layout so far. On the working
-  build 6 logic cells lie over 50 um from every group, the furthest
+- The spare report fails on every derivative layout up to the working
+  build. There 6 logic cells lie over 50 um from every group, the furthest
   (``rebuffer2207``) at 92.9 um, and the 28 groups take 4.44% of the logic
   area, over the 4% at most (``runs/hzc_top_2x2_spares.rst``). The layouts of
   14:31 and 15:52 had 7 and 8 such cells (at most 136.2 and 86.8 um), with
-  spares at 3.30% and 4.11% of the logic area.
+  spares at 3.30% and 4.11% of the logic area. The derivative's logic lies
+  thinly along every channel of a nearly square die, and repair buffers in
+  the 4 um east channel, where no group fits, lay 93 um from any group.
+  Commit 9f859c8 gives the derivative a spare distance of 70 um, within the
+  162 um that an ECO path at 833 ps reaches at the top (specification,
+  *Spare cells*), and 40 um tiles. Its commit gives 12 groups, 1.9% of the
+  logic area and the furthest cell at 52.7 um for the layout that its flow
+  made, and this record holds no spare report of that layout.
 - The derivative's whole sign-off run on the working build at ac74a76 was
   stopped after LVS. Lock, size, structure, design, grid, equivalence,
   parasitics, crossings, electrical, slack, corners and LVS had passed, and
