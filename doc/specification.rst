@@ -645,6 +645,12 @@ other gap is a channel of at most 12 um. The spine runs from the remap's
 south-east corner (x 33.696 um, y 146.88 um) to the east edge, 207.1 um,
 where the product top's runs 410.1 um. The verdict pins stand at its east
 end, so the verdict port's wires cross the whole spine from the combiner.
+The scan chains end in ``u_slice3``, at the spine's east end too, some 290 um
+of wire from the ``scan_out`` pins under the logic region. The layout flow
+buffers that wire to the slice's ``scan_out`` budget by an output delay of its
+own (flow notes, *The derivative top*). The working build at ac74a76 had the
+``scan_out`` pins at the south edge's east end instead, where the 4 um east
+channel holds no spare group.
 
 Pins
 ~~~~
@@ -669,14 +675,10 @@ placer orders the pins within each region.
    * - ``verdict_*``
      - east
      - at the spine, y 136.62 to 146.88 um
-   * - ``upd_*``, ``scan_in``, ``scan_en``, ``clk``, ``rst_n``,
-       ``test_mode``
+   * - ``upd_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``clk``,
+       ``rst_n``, ``test_mode``
      - south
      - under the logic region, x 2 to 37.744 um
-   * - ``scan_out``
-     - south
-     - at the east end, x 224.736 to 234.736 um, under ``u_slice3``, where
-       the chains end
 
 Clocking
 ~~~~~~~~
@@ -1269,7 +1271,11 @@ The slice was laid out and closed again at 833 ps, and its median moved from
 87.0 to 87.9 ps, so its groups still stand at 35 um. The medians of the remap
 and the top fell by 68 and 54 ps, which leaves both far beyond the cap. Every
 level keeps its distance, and the spare groups of every released level meet
-it. A top laid out at 833 ps takes 50 um.
+it. A top laid out at 833 ps takes 50 um. The derivative top's logic lies
+thinly along the channels of a nearly square die, and at 50 um it took 28
+groups, 4.4% of its logic area, and still left repair buffers in its 4 um east
+channel 93 um from any group. It takes 70 um, well within the 162 um that the
+top's median slack allows, on 40 um tiles.
 
 The distances were first derived at 892 ps on the routed levels of release 1.0:
 
