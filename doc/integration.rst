@@ -786,9 +786,10 @@ slice a point (x, y) of the slice's own coordinates, such as a spare group
 centre from its spare cell report, lies at (39.744 + x, 136.620 - y) in
 ``u_slice2`` and at (141.264 + x, 136.620 - y) in ``u_slice3``.
 
-The top's own 28 spare groups do not yet reach every logic cell of the
-derivative. On the working build 6 cells lie over 50 um from every group
-(run record *Derivative top hzc_top_2x2*).
+The derivative's own spare groups stand on 40 um tiles, and no placed logic
+cell of its top may lie more than 70 um from one (specification, *Spare
+cells*). The working build at ac74a76 still had 28 groups for a 50 um
+distance and failed it (run record *Derivative top hzc_top_2x2*).
 
 Pins
 ~~~~
@@ -878,7 +879,9 @@ region when the top is laid out again.
      - out
      - 4
      - south
-     - x 224.748 to 225.036, in x 224.736 to 234.736
+     - in x 2 to 37.744 since commit 9f859c8 (x 37.452 to 37.740 on its
+       working build, the layout of 17:08). The working build at ac74a76 had
+       them at x 224.748 to 225.036
    * - ``VDD``, ``VSS``
      - inout
      - -
