@@ -35,9 +35,9 @@ hzc_top,bench_prims_per_kcycle,750
 hzc_top,cell_area_um2,1466.47
 hzc_top,core_area_um2,64156.4
 hzc_top,die_area_um2,65428.8
-hzc_top,excepted_endpoints,870
-hzc_top,exceptions,15
-hzc_top,hold_slack_ns,0.004129
+hzc_top,excepted_endpoints,872
+hzc_top,exceptions,16
+hzc_top,hold_slack_ns,0.009401
 hzc_top,max_delays_ns,10.833
 hzc_top,period_ns,0.833
 hzc_top,power_mw,169.575
@@ -45,19 +45,19 @@ hzc_top,setup_slack_ns,0.023756
 hzc_top,synth_cells,5488
 hzc_top,timed_endpoints,11568
 hzc_top,wire_length_um,146912
-hzc_top_eco,bench_cycles,4331
-hzc_top_eco,bench_latency_max_cycles,14
-hzc_top_eco,bench_prims_per_kcycle,750
-hzc_top_eco,cell_area_um2,1436.68
-hzc_top_eco,core_area_um2,64156.4
-hzc_top_eco,die_area_um2,65428.8
-hzc_top_eco,excepted_endpoints,868
-hzc_top_eco,exceptions,15
-hzc_top_eco,hold_slack_ns,0.006679
-hzc_top_eco,max_delays_ns,10.892
-hzc_top_eco,period_ns,0.892
-hzc_top_eco,power_mw,164.189
-hzc_top_eco,setup_slack_ns,0.031912
-hzc_top_eco,synth_cells,5522
-hzc_top_eco,timed_endpoints,11560
-hzc_top_eco,wire_length_um,144681
+hzc_top_2x2,bench_cycles,4392
+hzc_top_2x2,bench_latency_max_cycles,14
+hzc_top_2x2,bench_prims_per_kcycle,750
+hzc_top_2x2,cell_area_um2,1378.6
+hzc_top_2x2,core_area_um2,67135
+hzc_top_2x2,die_area_um2,68262.8
+hzc_top_2x2,excepted_endpoints,872
+hzc_top_2x2,exceptions,16
+hzc_top_2x2,hold_slack_ns,0.004954
+hzc_top_2x2,max_delays_ns,10.833
+hzc_top_2x2,period_ns,0.833
+hzc_top_2x2,power_mw,169.354
+hzc_top_2x2,setup_slack_ns,0.017802
+hzc_top_2x2,synth_cells,5488
+hzc_top_2x2,timed_endpoints,11568
+hzc_top_2x2,wire_length_um,107325
