@@ -721,9 +721,14 @@ spare-report:
 	$(foreach level,$(LEVELS),$(call spare_final,$(level),runs/$(level)_spares.rst) || failed="$$failed $(level)";) \
 	test -z "$$failed" || { echo "spare report failed:$$failed"; exit 1; }
 
+# The derivative top is judged on its final layout only. Its placed DEF holds the buffers that
+# repair puts on long wires after the spare groups are planned, some in the 6 um gap between the
+# south row's slices, over 70 um from any group; the later repairs take them out again.
+SPARE_PLACED_LEVELS := $(filter-out hzc_top_2x2,$(LEVELS))
+
 spare-report-placed:
 	mkdir -p $(SPARE_DIR)
-	$(foreach level,$(LEVELS),$(call spare_report,$(level),$(BUILD)/$(level)/placed.def,--cells $(BUILD)/$(level)/spare_cells.tsv,\
+	$(foreach level,$(SPARE_PLACED_LEVELS),$(call spare_report,$(level),$(BUILD)/$(level)/placed.def,--cells $(BUILD)/$(level)/spare_cells.tsv,\
 	  $(BUILD)/$(level)/spare_groups.tsv,$(SPARE_DISTANCE_$(level)),$(SPARE_DIR)/$(level)_placed.rst) &&) true
 
 # Each bad copy of the slice must fail with its own message: group spare_g001 deleted, a spare output
