@@ -325,6 +325,9 @@ VIEW_LIBS_typical := $(subst _SS_,_TT_,$(VT_LIBS))
 VIEW_LIBS_fast := $(subst _SS_,_FF_,$(VT_LIBS))
 
 $(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
+
+# The final GDS comes with the final DEF, for the tops that read the partitions' GDS under make -j
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final.gds: $(BUILD)/$(level)/final.def))
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 .PHONY: route gds abstract
