@@ -14,20 +14,93 @@ rebuild to release 2.0's SHA-256 (slice ``92d6b7a1...``, remap
 .. image:: hzc_top_2x2_routed.png
    :width: 400
 
-The picture (``runs/hzc_top_2x2_routed.png``) is drawn from the final DEF of
-the first routed layout (14:31), whose scan outputs still left under the logic
-region. The product top stays the main product, and its layout is release
-2.0's (below).
+The picture (``runs/hzc_top_2x2_routed.png``, ``make picture-routed-hzc_top_2x2``)
+is drawn from the final DEF of the released layout. The product top stays the
+main product, and its layout is release 2.0's (below).
 
-Figures are named by the layout they come from. The working build at ac74a76
-is the layout of 16:57, made by the flow of commit ac74a76, and our own checks
-(flat timing, partition budgets, clock report, hold census, layout figures,
-spare report, scan shift, reset simulation) ran on the export of the
-derivative's whole sign-off run on that build (``runs/hzc_top_2x2_*``). That
-sign-off run was stopped after its LVS check and wrote no report, so power,
-wire length and IR drop come from the derivative's whole sign-off run of 16:39
-on the layout of 15:52 (commit 063d4a7). A release run (``make signoff`` from
-a clean clone) replaces both.
+The released layout is the one that the flow of commit 9f859c8 makes, and
+release 2.1's ``make signoff`` (commit 989b515, record *Release 2.1*) rebuilt
+it with the same SHA-256 (``18ecd53d...``) as the working build. Its figures
+are in the next section. Later sections follow the layouts of the day, which
+are named by their time or commit, to show what changed and why.
+
+Released layout
+---------------
+
+Whole sign-off run with the release bars (``signoff run
+signoff/hzc_top_2x2.toml --release``, SIGNOFF PASS, release: true) and our own
+checks of the same layout (``runs/hzc_top_2x2_*``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - derivative
+     - product top (release 2.0's layout)
+   * - setup / hold slack, worst mode and corner
+     - +17.8 / +5.0 ps
+     - +23.8 / +9.4 ps
+   * - flat timing, setup / hold
+     - +18.0 / +6.1 ps
+     - see *Release 2.1*
+   * - remap primitive inputs, late part / early part
+     - 388.2 ps (11.8 ps left, under the 12 ps margin) / 5.2 ps
+     - see *Release 2.1*
+   * - least room elsewhere
+     - slice ``scan_en`` 379.9 of 395 ps, ``scan_out`` 319.9 of 335 ps
+     -
+   * - remap mean after the top's, SS / FF
+     - +9.4 / +11.3 ps (0 to +13 and at most +20 wanted)
+     - +9.5 / +9.2 ps at release 2.0
+   * - slices' means after the top's, SS
+     - +6.5, -16.7, +4.8, -6.4 ps
+     -
+   * - clock skew of the hierarchy, SS / FF
+     - 41.7 / 25.4 ps
+     -
+   * - hold cells (of them on scan SI and SE)
+     - 2,340 (496)
+     - 2,660 (1,656)
+   * - die area (goal)
+     - 68,262.8 um2 (68,685)
+     - 65,428.8 um2 (65,430)
+   * - wire length of the top
+     - 107,325 um
+     - 146,912 um
+   * - power on the workload, TT
+     - 169.35 mW
+     - 169.58 mW
+   * - static IR drop, VDD / VSS (2.5% allowed)
+     - 1.10 / 1.64%
+     - 1.24 / 1.64%
+   * - SLVT share of the top's cells
+     - 6.1%
+     - 9.0%
+   * - spare groups, share of logic area, furthest cell
+     - 12, 1.86%, 52.7 of 70 um
+     - 18, 2.6%, 46.9 of 50 um
+   * - mutants caught, all / control
+     - 30 of 30 / 20 of 20
+     - 30 of 30 / 20 of 20
+
+Every partition budget keeps its margins but the remap's primitive inputs,
+which keep 11.8 ps of the 12 ps late margin, so ``make partition-budget``
+fails for the derivative. Two of those inputs have their port buffer about
+23 um from both their port and their remap pin, where legalisation put it.
+A scripted step that moved such buffers back to their ports after routing
+brought the flow's late part under the margin but its early part 16.5 ps
+under the minimum in the flow's view, about 2 ps under flat timing's 2 ps
+early margin, and was left out.
+
+The hold repair's 10 ps margin took the scan SI and SE cells from 1,656 to
+496. The cells on register D pins rose from 852 to 1,723, of which the census
+judges 1,304 margin. Why was not traced. A likely cause is the third one that
+the hold census points at: the fast budget views give a partition's outputs
+no credit for their own clock-to-output delay, and in the derivative the
+spine registers that take them stand close to the pin edges (the flow's
+budget report of the released layout puts 762 hold cells behind the remap's
+request outputs, against 113 at release 2.0). It stays open.
 
 Floorplan
 ---------
