@@ -10,8 +10,8 @@ run that covers the case; "open" marks a check that does not exist yet.
 
 R14 to R17 are cases of the derivative top ``hzc_top_2x2`` (specification,
 *Derivative top*). Their fixes are in its flow, and the last column names the
-check and its result. A result from the working build at ac74a76 or from an
-earlier derivative layout is named so, until the release run replaces it.
+check and its result on the released layout of release 2.1, from its
+release-bar sign-off run and our own checks.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +162,9 @@ earlier derivative layout is named so, until the release run replaces it.
        clock pin is sized to its target, and feeds run y first where x first
        would stand a repeater over a partition.
      - clock report of ``hzc_top_2x2`` and the partition budget check.
-       Working build at ac74a76: remap +10.0 ps at SS and +2.6 ps at FF,
-       primitive inputs 385.8 of 400 ps late and 13.5 ps early, every
-       budget kept with its margins
+       Released layout: remap +9.4 ps at SS and +11.3 ps at FF, inside both
+       bounds; primitive inputs 388.2 of 400 ps late, 0.2 ps under the 12 ps
+       margin (a listed miss), and 5.2 ps early; every other budget kept
    * - R15
      - The remap is 70 um narrower than a slice, so two rows of two leave a
        39.7 x 146.9 um gap under it. Held to the 12 um channel rule, every
@@ -175,8 +175,8 @@ earlier derivative layout is named so, until the release run replaces it.
        channel of at most 12 um.
      - layout figures of ``hzc_top_2x2``, which list the region apart and
        fail on a wider channel; ``make layout-figures-bad`` widens the spine
-       to 13.5 um and must fail. Working build at ac74a76: region 39.744 x
-       146.880 um, channels 4.05 to 10.26 um, check passed
+       to 13.5 um and fails. Released layout: region 39.744 x 146.880 um,
+       channels 4.05 to 10.26 um, check passed
    * - R16
      - The derivative's die and straps differ from the product top's, so the
        product's bump sites do not fall on its M9 straps, and its IR drop
@@ -189,9 +189,9 @@ earlier derivative layout is named so, until the release run replaces it.
        the whole height, VDD and VSS in turn.
      - ``make bumps`` (the committed map against the layout), sign-off IR
        drop at the derivative's bump map, and the drop with the SRAM power
-       scaled to 1.2 GHz (specification, *Power and IR drop*). Sign-off run
-       of 16:39 on the layout of 15:52: IR passed the 2.5% limit, figure not
-       kept; the scaled drop is 1.0364 times the sign-off figure
+       scaled to 1.2 GHz (specification, *Power and IR drop*). Release-bar
+       run: 1.10% (VDD) and 1.64% (VSS) against 2.5%; scaled, 1.0364 times
+       that, 1.14% and 1.70%
    * - R17
      - The slot is 241.0 x 285.0 um, and the release grids round every
        channel up. A spine on the next step of the 2.16 um grid (12.42 um)
@@ -201,8 +201,8 @@ earlier derivative layout is named so, until the release run replaces it.
        south, 4 um east and 10 um for the spine, rounded up to the 0.432 um
        and 2.16 um grids: die 240.786 x 283.5 um, spine 10.26 um.
      - layout figures of ``hzc_top_2x2`` and the sign-off goal of at most
-       68,685 um2 of die. Working build at ac74a76: 68,262.8 um2, channels
-       passed; sign-off run of 16:39: goals passed
+       68,685 um2 of die. Released layout: 68,262.8 um2, goal and channels
+       passed
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
        LESS B at 500 is accepted too and overwrites A if accept skips the
