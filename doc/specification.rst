@@ -546,9 +546,11 @@ south and the APB bridge to the north. The derivative top ``hzc_top_2x2`` is
 the RTL module ``hzc_top`` with the same netlist and constraints at 833 ps,
 laid out around release 2.0's hardened ``hzc_remap`` and ``hzc_slice``. The
 partitions are not laid out again, so their layouts, views and budgets are
-those of release 2.0. The figures below come from the working build at
-ac74a76, the layout of the flow at commit ac74a76, and the run record
-*Derivative top hzc_top_2x2* gives the runs.
+those of release 2.0. The figures below are those of the released layout,
+which the flow of commit 9f859c8 makes and release 2.1 (commit 989b515) signs
+off. They come from its release-bar sign-off run (``signoff run
+signoff/hzc_top_2x2.toml --release``, SIGNOFF PASS) and our own checks of the
+same layout, and the run record *Derivative top hzc_top_2x2* gives the runs.
 
 Outline
 ~~~~~~~
@@ -638,9 +640,9 @@ between 10 and 12 um.
 The remap is 70 um narrower than a slice, so the area under it, west of
 ``u_slice2``, is 39.744 x 146.880 um. That area is the top's own logic region.
 It holds what the product top spreads along its south channel. In the
-working build most cells of the head, the four taps, the combiner, the
-counters, the update decode, the APB and core registers and the reset
-synchronizers lie there, each block's median x between 5 and 23 um. Every
+released layout's final DEF most cells of the head, the four taps, the
+combiner, the counters, the update decode, the APB and core registers and the
+reset synchronizers lie there, each block's median x between 5 and 24 um. Every
 other gap is a channel of at most 12 um. The spine runs from the remap's
 south-east corner (x 33.696 um, y 146.88 um) to the east edge, 207.1 um,
 where the product top's runs 410.1 um. The verdict pins stand at its east
@@ -648,9 +650,9 @@ end, so the verdict port's wires cross the whole spine from the combiner.
 The scan chains end in ``u_slice3``, at the spine's east end too, some 290 um
 of wire from the ``scan_out`` pins under the logic region. The layout flow
 buffers that wire to the slice's ``scan_out`` budget by an output delay of its
-own (flow notes, *The derivative top*). The working build at ac74a76 had the
-``scan_out`` pins at the south edge's east end instead, where the 4 um east
-channel holds no spare group.
+own (flow notes, *The derivative top*). Pins at the south edge's east end
+would shorten that wire, but repair buffers there would stand in the 4 um east
+channel, which holds no spare group.
 
 Pins
 ~~~~
@@ -697,11 +699,12 @@ mean. The buffer that drives each partition's clock pin is then sized to its
 target, from ``BUFx4`` to ``BUFx16f``. In a mirrored slice the feed and hold
 cells stand on the channel (north) side of its pins.
 
-On the working build the top's own registers arrive at 385.6 ps (SS) and
-230.7 ps (FF) on average. The remap lies 10.0 ps (SS) and 2.6 ps (FF) after
-that mean, the slices between -4.2 and +8.2 ps at SS and between -5.9 and
-+3.5 ps at FF, and the skew over the hierarchy is 29.7 ps at SS (clock
-report).
+In the released layout the top's own registers arrive at 405.0 ps (SS) and
+234.2 ps (FF) on average. The remap lies 9.4 ps (SS) and 11.3 ps (FF) after
+that mean, inside the 0 to +13 ps and the +20 ps that its budgets allow. The
+slices lie between -16.7 and +6.5 ps at SS and between -2.0 and +13.0 ps at
+FF. The skew over the hierarchy is 41.7 ps at SS and 25.4 ps at FF (clock
+report on the netlist and parasitics of the release-bar sign-off run).
 
 Power
 ~~~~~
@@ -840,13 +843,12 @@ Every level stays under its limit. The remap does so only just, at 0.4998%
 before rounding.
 
 The derivative top holds the same partitions, so its total with the scaled
-SRAM power grows by the same 6.16 mW. Its own logic takes 3.02 mW of the
-169.35 mW that its whole sign-off run of 16:39 gave (layout of 15:52, run
-record *Derivative top hzc_top_2x2*), so the total becomes 175.51 mW, a ratio
-of 1.0364. Its IR drop with scaled SRAMs is its sign-off IR drop on the worse
-rail times that ratio. That run passed the 2.5% limit, but its IR figures were
-not kept, and the later sign-off run on the working build at ac74a76 was
-stopped before its IR check, so the drop itself waits for the release run.
+SRAM power grows by the same 6.16 mW. The release-bar sign-off run of its
+released layout (``signoff run signoff/hzc_top_2x2.toml --release``) gives
+169.35 mW on the workload at TT, of which its own logic takes 3.01 mW, so the
+total becomes 175.51 mW, a ratio of 1.0364. The same run gives a static IR
+drop of 1.10% on VDD and 1.64% on VSS. Scaled by that ratio, they become
+1.14% and 1.70%.
 
 .. list-table::
    :header-rows: 1
@@ -859,13 +861,13 @@ stopped before its IR check, so the drop itself waits for the release run.
      - IR drop with scaled SRAMs
      - limit
    * - ``hzc_top_2x2``
-     - under 2.5%, figure not kept (run of 16:39)
-     - 169.35 (run of 16:39)
+     - 1.64% (VSS)
+     - 169.35
      - 175.51
-     - 1.0364 x the sign-off figure
+     - 1.70%
      - 2.5%
 
-A drop of up to 2.41% at sign-off stays under the limit once scaled.
+The derivative stays under its limit on both rails.
 
 Constraints and budgets
 -----------------------
