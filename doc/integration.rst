@@ -731,8 +731,11 @@ delivered as ``hzc_top_2x2``: the same module ``hzc_top``, with the same
 ports, registers, resets, scan chains and port budgets, laid out in two rows
 of two around release 2.0's partitions. Everything in the sections above
 holds for it except the outline, the pins' places, the clock figures and the
-power. The figures here are those of the working build at ac74a76 (run record
-*Derivative top hzc_top_2x2*), and the release run replaces them.
+power. The figures here are those of the released layout of release 2.1,
+from its release-bar sign-off run (``signoff run
+signoff/hzc_top_2x2.toml --release``, SIGNOFF PASS) and our own checks of the
+same layout (run record *Derivative top hzc_top_2x2*, section *Released
+layout*).
 
 .. list-table::
    :header-rows: 1
@@ -788,8 +791,9 @@ centre from its spare cell report, lies at (39.744 + x, 136.620 - y) in
 
 The derivative's own spare groups stand on 40 um tiles, and no placed logic
 cell of its top may lie more than 70 um from one (specification, *Spare
-cells*). The working build at ac74a76 still had 28 groups for a 50 um
-distance and failed it (run record *Derivative top hzc_top_2x2*).
+cells*). The released layout holds 12 groups, 1.86% of its logic area, and
+its furthest logic cell lies 52.7 um from a group (spare cell report of
+``hzc_top_2x2``).
 
 Pins
 ~~~~
@@ -797,7 +801,7 @@ Pins
 Sides are set by the derivative's pin script and follow the slot's
 neighbours. Pins are of the product top's sizes and layers, M4 on the west
 and east edges and M5 on the north and south edges. Positions are pin
-centres from the final DEF of the working build and may move within their
+centres from the final DEF of the released layout and may move within their
 region when the top is laid out again.
 
 .. list-table::
@@ -859,17 +863,17 @@ region when the top is laid out again.
      - out
      - 1
      - south
-     - x 11.436
+     - x 12.684
    * - ``clk``, ``rst_n``
      - in
      - 1 each
      - south
-     - x 37.644, x 6.924
+     - x 37.260, x 7.980
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - south
-     - x 23.340, x 37.740
+     - x 23.340, x 37.356
    * - ``scan_in``
      - in
      - 4
@@ -879,9 +883,7 @@ region when the top is laid out again.
      - out
      - 4
      - south
-     - in x 2 to 37.744 since commit 9f859c8 (x 37.452 to 37.740 on its
-       working build, the layout of 17:08). The working build at ac74a76 had
-       them at x 224.748 to 225.036
+     - x 37.452 to 37.740
    * - ``VDD``, ``VSS``
      - inout
      - -
@@ -894,10 +896,11 @@ Clocks
 
 The clock ports, their model and the chip's tree are as for the product top
 (see Clocks). The insertion delay and skew of the derivative are measured in
-the same way, on the netlist and parasitics of the working build (run:
-*Clock insertion and skew* of ``hzc_top_2x2``). The port budgets count from
-the top's mean in the last column, so the GPU's registers at the ports should
-be clocked that long after the edge at the port.
+the same way, on the netlist and parasitics of the released layout's
+release-bar sign-off run (run: *Clock insertion and skew* of
+``hzc_top_2x2``). The port budgets count from the top's mean in the last
+column, so the GPU's registers at the ports should be clocked that long after
+the edge at the port.
 
 .. list-table::
    :header-rows: 1
@@ -910,52 +913,55 @@ be clocked that long after the edge at the port.
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 29.7
-     - 14.2
-     - 385.6
+     - 41.7
+     - 26.1
+     - 405.0
    * - ``clk``
      - TT
-     - 23.9
-     - 11.0
-     - 287.3
+     - 30.6
+     - 17.8
+     - 296.0
    * - ``clk``
      - FF
-     - 19.8
-     - 9.4
-     - 230.7
+     - 25.4
+     - 15.0
+     - 234.2
    * - ``pclk``
      - SS
-     - 5.6
+     - 2.5
      - top only
-     - 182.0
+     - 211.7
    * - ``pclk``
      - TT
-     - 4.9
+     - 3.2
      - top only
-     - 135.5
+     - 158.8
    * - ``pclk``
      - FF
-     - 5.2
+     - 3.6
      - top only
-     - 108.8
+     - 128.8
 
-Every partition's mean lies within 10.0 ps of the top's own mean at every
-corner (``u_remap`` at SS is the furthest), and every partition's port
-registers within 16.8 ps of it (flat timing), inside the 41.7 ps window.
-The derivative's ``clk`` arrives 36.5 ps earlier at SS than the product
+Every partition's mean lies within 16.7 ps of the top's own mean at every
+corner (``u_slice1`` at SS is the furthest), and every partition's port
+registers within 25.2 ps of it (flat timing), inside the 41.7 ps window.
+The derivative's ``clk`` arrives 17.1 ps earlier at SS than the product
 top's, so a chip that uses both tops must take each one's own figures.
 
 Budgets
 ~~~~~~~
 
 The derivative keeps the product top's port budgets in ps (see Port
-budgets), and the partitions keep theirs. On the working build flat timing
-keeps every partition budget with the stated margins. The least room late is
-at the remap's primitive inputs (385.8 of 400 ps) and its request outputs
-(522.9 of 560 ps), the least early at the primitive inputs (13.5 ps over
-their 0 ps minimum), and the slices' ``scan_out`` and ``scan_en`` take
-307.2 of 335 ps and 365.2 of 395 ps. Flat timing gives +23.6 ps of setup at
-SS and +8.8 ps of hold at FF.
+budgets), and the partitions keep theirs. Flat timing of the released layout
+(run: *Flat timing* and *Partition budgets in flat timing* of
+``hzc_top_2x2``) gives +18.0 ps of setup at SS and +6.1 ps of hold at FF. It
+keeps every partition budget with the stated margins but one. The remap's
+primitive inputs take 388.2 of their 400 ps late, which leaves 11.8 ps, 0.2 ps
+under the 12 ps margin, so the budget check lists them as a miss. Their early
+part is 5.2 ps over the 0 ps minimum, the least room early. The least room
+late elsewhere is at the slices' ``scan_en`` (379.9 of 395 ps) and
+``scan_out`` (319.9 of 335 ps). The release-bar sign-off run gives +17.8 ps
+of setup (SS) and +5.0 ps of hold (FF).
 
 Power
 ~~~~~
@@ -991,10 +997,11 @@ the IR figures.
      - 5 each
      - 30.08, 72.08, 114.08, 150.08, 192.08
 
-The top's share of the IR drop stays 2.5%. The derivative's whole sign-off
-run of 16:39 (layout of 15:52) passed that limit at these sites, and gave
-169.35 mW on the sustained workload, against the product top's 169.58 mW.
-Its IR figures were not kept, and the release run gives them.
+The top's share of the IR drop stays 2.5%. At these sites the release-bar
+sign-off run of the released layout gives a static IR drop of 1.10% on VDD
+and 1.64% on VSS, and 169.35 mW on the sustained workload at TT, against the
+product top's 169.58 mW. With the SRAM power scaled to 1.2 GHz the drop
+becomes 1.14% and 1.70% (specification, *Power and IR drop*).
 
 Changes in 2.0
 --------------
