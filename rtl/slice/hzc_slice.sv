@@ -86,8 +86,20 @@ module hzc_slice #(
 
   assign bank_ce = (command_read || command_write) ? command_bank_enable : 4'b0000;
 
+  // Bank clocks, each gated by its bank's access
+  logic [3:0] bank_clk;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_clock
+    hzc_clock_gate u_bank_gate (
+      .clk        (clk),
+      .enable     (bank_ce[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (bank_clk[bank])
+    );
+  end
+
   hzc_sram_256x128 u_bank0 (
-    .clk  (clk),
+    .clk  (bank_clk[0]),
     .ce   (bank_ce[0]),
     .we   (command_write),
     .addr (command_addr),
@@ -96,7 +108,7 @@ module hzc_slice #(
   );
 
   hzc_sram_256x128 u_bank1 (
-    .clk  (clk),
+    .clk  (bank_clk[1]),
     .ce   (bank_ce[1]),
     .we   (command_write),
     .addr (command_addr),
@@ -105,7 +117,7 @@ module hzc_slice #(
   );
 
   hzc_sram_256x128 u_bank2 (
-    .clk  (clk),
+    .clk  (bank_clk[2]),
     .ce   (bank_ce[2]),
     .we   (command_write),
     .addr (command_addr),
@@ -114,7 +126,7 @@ module hzc_slice #(
   );
 
   hzc_sram_256x128 u_bank3 (
-    .clk  (clk),
+    .clk  (bank_clk[3]),
     .ce   (bank_ce[3]),
     .we   (command_write),
     .addr (command_addr),
