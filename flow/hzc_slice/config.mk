@@ -21,3 +21,11 @@ export PLACE_DENSITY = 0.50
 
 # Routing
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree: delay at the register root that keeps the gated banks' lead. Release 2.0's slice,
+# with its banks ungated on the port net, read 44.2 ps here (late arrivals at the slow corner on
+# placement parasitics), and 39.3 ps at the midpoint of early and late in its sign-off parasitics.
+export HZC_BANK_LEAD = 44
+export HZC_BANK_LEAD_TOLERANCE = 3
+export HZC_BANK_DELAY_BUFFER = BUFx12_ASAP7_75t_L
+export HZC_BANK_DELAY_LIMIT = 6
