@@ -79,3 +79,8 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 what = "unread_input"
 names = ["test_mode"]
 reason = "test controls are common to every level, and this partition's clock gates use scan_en alone"
+
+# The banks' clocks gated by their accesses: 24.3 mW predicted from the workload's bank enables
+[[goal]]
+figure = "power_mw"
+max = 25.5

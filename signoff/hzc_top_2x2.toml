@@ -183,3 +183,8 @@ scheme = "other"
 from = ["scan_lockup_3"]
 to = ["u_remap.scan_in"]
 reason = "chain 3 passes from the pclk flops through a lockup latch to the remap's chain; it carries data only in shift mode, where both clocks come in phase from the tester's shift clock"
+
+# Four slices with gated bank clocks: 126 mW predicted
+[[goal]]
+figure = "power_mw"
+max = 130
