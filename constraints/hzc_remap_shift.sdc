@@ -41,12 +41,12 @@ set primitive [get_ports {prim_valid prim_data[*]}]
 set_input_delay {*}$outside -max 400 $primitive
 set_input_delay {*}$outside -min 0 $primitive
 set_output_delay {*}$outside -max 525 [get_ports prim_ready]
-set_output_delay {*}$outside -min 0 [get_ports prim_ready]
+set_output_delay {*}$outside -min -35 [get_ports prim_ready]
 
 # Window requests to the spine head
 set request [get_ports {req_valid req_addr[*] req_mask[*] req_zmin[*] req_zmax[*] req_tag[*] req_zfunc[*] req_last req_untested req_malformed}]
 set_output_delay {*}$outside -max 560 $request
-set_output_delay {*}$outside -min 0 $request
+set_output_delay {*}$outside -min -35 $request
 set head [get_ports {req_hold req_enable}]
 set_input_delay {*}$outside -max 380 $head
 set_input_delay {*}$outside -min 0 $head
@@ -54,7 +54,7 @@ set_input_delay {*}$outside -min 0 $head
 # Sweep steps to the spine head
 set sweep [get_ports {req_sweep_valid req_sweep_addr[*] req_sweep_mask[*] req_sweep_rate[*]}]
 set_output_delay {*}$outside -max 560 $sweep
-set_output_delay {*}$outside -min 0 $sweep
+set_output_delay {*}$outside -min -35 $sweep
 set_input_delay {*}$outside -max 380 [get_ports req_sweep_ack]
 set_input_delay {*}$outside -min 0 [get_ports req_sweep_ack]
 
@@ -63,7 +63,7 @@ set configuration [get_ports {cfg_write cfg_sel[*] cfg_addr[*] cfg_data[*] cfg_s
 set_input_delay {*}$outside -max 205 $configuration
 set_input_delay {*}$outside -min -10 $configuration
 set_output_delay {*}$outside -max 560 [get_ports cfg_busy]
-set_output_delay {*}$outside -min 0 [get_ports cfg_busy]
+set_output_delay {*}$outside -min -35 [get_ports cfg_busy]
 
 # Synchronized reset and test controls
 set_input_delay {*}$outside -max 400 [get_ports rst_n]

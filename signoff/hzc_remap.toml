@@ -18,25 +18,28 @@ sdc = ["constraints/hzc_remap_shift.sdc"]
 # Partition budgets from the context in flat timing at 0.833 ns, with 42 ps of window (derived in
 # the specification, section on constraints and budgets). The primitive inputs come from the chip
 # pins through the top's west buffers, not from a register, so they keep the top's 330 ps plus
-# 70 ps for the buffers and wire.
+# 70 ps for the buffers and wire. The registered outputs reached their pins 48 ps or more after the
+# mean register arrival at FF on release 2.0's layout, so their minimum gives the top 35 ps of that
+# and leaves the remap 13 ps of output hold, over its flow's 10 ps repair margin. At 40 ps the
+# remap's flow padded 371 outputs. The scan outputs keep 0, since the top's views keep their own arcs.
 [[timing.port]]
 name = "prim_*"
 input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.525]
+output_ns = [-0.035, 0.525]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "req_*"
 input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.560]
+output_ns = [-0.035, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
 input_ns = [-0.010, 0.205]
-output_ns = [0.0, 0.560]
+output_ns = [-0.035, 0.560]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
