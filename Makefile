@@ -260,7 +260,7 @@ signoff: gds abstract
 PARTITIONS := hzc_slice hzc_remap
 late = $(call orfs,$(1)) HZC_LATE=1
 CTS_HOOKS := $(addprefix flow/scripts/,clock_prepare.tcl clock_repair.tcl)
-ROUTE_HOOKS := flow/scripts/route_report.tcl
+ROUTE_HOOKS := flow/scripts/route_report.tcl flow/scripts/route_prepare.tcl
 FINAL_HOOKS := flow/scripts/final_summary.tcl flow/scripts/budget_report.tcl
 
 define late_rules
@@ -724,10 +724,7 @@ spare-report:
 	$(foreach level,$(LEVELS),$(call spare_final,$(level),runs/$(level)_spares.rst) || failed="$$failed $(level)";) \
 	test -z "$$failed" || { echo "spare report failed:$$failed"; exit 1; }
 
-# The derivative top is judged on its final layout only. Its placed DEF holds the buffers that
-# repair puts on long wires after the spare groups are planned, some in the 6 um gap between the
-# south row's slices, over 70 um from any group; the later repairs take them out again.
-SPARE_PLACED_LEVELS := $(filter-out hzc_top_2x2,$(LEVELS))
+SPARE_PLACED_LEVELS := $(LEVELS)
 
 spare-report-placed:
 	mkdir -p $(SPARE_DIR)

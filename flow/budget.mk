@@ -21,16 +21,14 @@ BUDGET_VIEW_MARGIN_EARLY := 0
 BUDGET_VIEW_FEED := 31
 BUDGET_VIEW_PORT_FED := prim_* rst_n scan_en test_mode
 
-# The derivative top is the first laid out with these views. The product top keeps release 2.0's
-# layout, whose views count both sides from the ideal clock edge with no feed allowance, until its
-# next release.
-BUDGET_VIEW_ARGS_hzc_top := --feed 0 --port-fed '' --ideal-edge
-
 # The derivative's first layouts with the whole 31 ps left the remap's primitive inputs 2.9 ps and
 # the slices' scan_en 4.0 ps over their budgets in flat timing, where the flow had read them within
-# 2 ps of flat timing: its feeds spread less between the early and late sides. It allows 15 ps.
-BUDGET_VIEW_FEED_hzc_top_2x2 := 15
-BUDGET_VIEW_ARGS_hzc_top_2x2 := --feed $(BUDGET_VIEW_FEED_hzc_top_2x2) --port-fed '$(BUDGET_VIEW_PORT_FED)'
+# 2 ps of flat timing: its feeds spread less between the early and late sides. Both tops allow 15 ps.
+# Up to release 2.1 the product top counted both sides from the ideal clock edge with no feed
+# allowance (--ideal-edge).
+BUDGET_VIEW_FEED_ALLOWED := 15
+BUDGET_VIEW_ARGS_hzc_top := --feed $(BUDGET_VIEW_FEED_ALLOWED) --port-fed '$(BUDGET_VIEW_PORT_FED)'
+BUDGET_VIEW_ARGS_hzc_top_2x2 := $(BUDGET_VIEW_ARGS_hzc_top)
 
 # Scan outputs keep their own arcs. The scan stitch chains three slices' and the remap's scan
 # outputs straight into the next partition's scan inputs, where at 892 ps the two late budgets

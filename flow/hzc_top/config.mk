@@ -35,12 +35,23 @@ export PLACE_DENSITY = 0.60
 export HZC_BRANCH_PINS = rst_n
 export HZC_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
 
-# Clock tree onward. On the top held to the partition budgets, the flow's final hold slack exceeded
-# sign-off's by 1.9 ps on average, 12.3 ps at the 99th percentile of endpoints and 24.2 ps at most
-# (a tap register, which sign-off still holds), and sign-off's worst hold was 2.1 ps at a clock-gate
-# enable that the flow read 7.3 ps better (hold cell census). 20 ps covers all but the few largest,
-# and every endpoint past it keeps positive hold at sign-off.
-export HOLD_SLACK_MARGIN = 20
+# Hold repair margin. Release 2.0's top repaired to 20 ps, from the largest difference between the
+# flow's final hold slack and sign-off's, 20.8 ps, but that and every difference over 8 ps lay at
+# endpoints with 85 to 210 ps of hold slack. At the endpoints that the flow read under 30 ps, the
+# top differed by +6.2 ps at most (+1.2 ps on average, hold census), and the partitions by +5.5 ps.
+# With 20 ps the repair put a cell on 1,656 of the 2,078 scan inputs, 1,246 of them not needed.
+# Both tops repair to the partitions' 10 ps.
+export HOLD_SLACK_MARGIN = 10
+
+# Clock targets. The remap's request outputs and primitive inputs keep their budgets' margins only
+# with its registers 0 to +13 ps after the top's mean at SS and at most +20 ps at FF. The primitive
+# inputs are tight both ways (late part 12 ps and early part 2 ps inside the budget), and a remap
+# later at SS than at FF widens their window. Sign-off's clock report read the remap 3.4 ps later
+# than the flow at SS and 0.7 ps earlier at FF on the derivative, so the flow aims it 5 ps after the
+# mean at SS and 2 ps at FF. The buffer that drives each partition's clock pin is then sized to the
+# target.
+export HZC_CLOCK_OFFSETS = u_remap {5.0 2.0}
+export HZC_CLOCK_TRIM_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Repeaters on a partition's clock feed, so that a long feed tracks the tree across corners
 export HZC_CLOCK_FEED_SPACING = 90
@@ -54,16 +65,31 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(HZC_SCRIPTS)/hold_eco.tcl
 export HZC_ECO_HOLD_MARGIN = 18
 
-# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. Timed
-# by budget views, the flow reads a partition input's late part 20 to 57 ps over flat timing's, and
-# 33 to 41 ps at the remap's primitive inputs, the only ones short of hold after routing
-# (flow/budget.mk). A delay cell may take the flow's setup slack there to -25 ps, which left flat
-# timing 28 ps inside their 400 ps budget and 7 ps above their 0 ps minimum. An HB2xp67 instead
-# gave 6 ps and 14 ps: its 7 ps more at FF cost 22 ps at SS.
-export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-export HZC_ECO_HOLD_STEP = 17
-export HZC_ECO_SETUP_STEP = 36
-export HZC_ECO_SETUP_KEEP = -25
+# The delay cell's delay at FF and at SS with about 1.4 fF of load, from its Liberty tables. The
+# product's primitive ports sit beside the remap, and with the mended views its primitive inputs
+# came 5.9 ps short of hold at sign-off without delay cells. One HB1xp67 (17 ps at FF, 36 ps at SS)
+# took flat timing's late part to 389.6 ps, 10.4 ps inside the 400 ps budget. So did a low-Vt BUFx2
+# (11 ps at FF, 21 ps at SS) on another layout, where it left the early side 6.1 ps over the 0 ps
+# minimum. The super-low-Vt BUFx2 gives 10 ps at FF for 17 ps at SS.
+export HZC_ECO_HOLD_CELL = BUFx2_ASAP7_75t_SL
+export HZC_ECO_HOLD_STEP = 10
+export HZC_ECO_SETUP_STEP = 17
+
+# The constraints are read again on the routed wires, since on the wire estimates the reference
+# register of the port budgets came 8.7 ps late at the remap's primitive inputs. The budget views
+# read those inputs about 12 ps over flat timing, which keeps the late margin, so a delay cell may
+# take the flow's setup slack there down to 0 ps.
+export HZC_ECO_ROUTED_SDC = 1
+export HZC_ECO_SETUP_KEEP = 0
+
+# Hold at global routing only where the wire estimates read it 20 ps short, and everywhere to 7 ps
+# on the routed wires (flow/scripts/route_prepare.tcl and hold_eco.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(HZC_SCRIPTS)/route_prepare.tcl
+export HZC_GRT_HOLD_MARGIN = -20
+export HZC_ECO_REPAIR_HOLD_MARGIN = 7
+
+# Constraints that the flow adds to the top's, from the clock tree on
+export HZC_FLOW_SDC = $(PROJECT_DIR)/flow/hzc_top/scan_out.sdc
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(HZC_SCRIPTS)/final_rc.tcl

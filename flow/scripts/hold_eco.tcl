@@ -1,4 +1,4 @@
-# Hold on the partitions' inputs, from the routed wires, after detailed routing
+# Setup and hold on the routed wires, after detailed routing
 
 # Global routing can only estimate the wires, and there the hold repair into the partitions' pins
 # stops where setup looks short. Sign-off then read up to 11 ps of hold missing on the primitive
@@ -36,6 +36,21 @@ if {!$routed_sdc} {
 }
 set margin $::env(HZC_ECO_HOLD_MARGIN)
 
+# Setup on the routed wires. Where the repair at global routing left paths short at the slow
+# corner, they are repaired once more on the extracted wires, and the cells that it changes are
+# placed and routed again.
+set setup_before [worst_slack -max -scene slow]
+if {$setup_before < 0} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_setup_drc.rpt -verbose 1
+  extracted
+}
+set setup_after [worst_slack -max -scene slow]
+
 proc short_inputs {block margin} {
   set found {}
   foreach inst [$block getInsts] {
@@ -63,6 +78,7 @@ set hold_step $::env(HZC_ECO_HOLD_STEP)
 set setup_step $::env(HZC_ECO_SETUP_STEP)
 set setup_keep $::env(HZC_ECO_SETUP_KEEP)
 set report [open $::env(HZC_OUT)/hold_eco.txt w]
+puts $report [format "setup at the slow corner after routing %.1f ps, after its repair %.1f ps" $setup_before $setup_after]
 set ::kept_inputs {}
 set short [short_inputs $block $margin]
 puts $report "inputs under [format %.1f $margin] ps of hold at routing: [llength $short]"
@@ -71,7 +87,15 @@ puts $report "inputs under [format %.1f $margin] ps of hold at routing: [llength
 foreach entry $::kept_inputs {
   puts $report [format "%s hold %.1f ps on a net kept as built, no delay cells" {*}$entry]
 }
-if {[llength $short] > 0} {
+
+# Hold everywhere on the routed wires. At the endpoints that the flow read under 30 ps, its routed
+# parasitics differed from sign-off's by +6.2 ps at most on release 2.0's top (hold census), which
+# HZC_ECO_REPAIR_HOLD_MARGIN covers.
+set repair_margin $::env(HZC_ECO_REPAIR_HOLD_MARGIN)
+set hold_before [worst_slack -min -scene fast]
+puts $report [format "hold at the fast corner after routing %.1f ps" $hold_before]
+if {[llength $short] > 0 || $hold_before < $repair_margin} {
+  set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   unset_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
   foreach entry $short {
@@ -90,6 +114,7 @@ if {[llength $short] > 0} {
     puts $report [format "%s hold %.1f ps setup %.1f ps, %d of %d delay cells" \
       [get_full_name $pin] $slack $setup $cells $wanted]
   }
+  repair_timing -hold -hold_margin $repair_margin
   set_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
   detailed_placement
   check_placement
@@ -97,6 +122,8 @@ if {[llength $short] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
   extracted
   puts $report "after: [llength [short_inputs $block $margin]] inputs under the margin"
+  puts $report [format "cells added %d, hold at the fast corner %.1f ps" \
+    [expr {[llength [$block getInsts]] - $cells_before}] [worst_slack -min -scene fast]]
 }
 close $report
 puts [exec cat $::env(HZC_OUT)/hold_eco.txt]
