@@ -72,5 +72,42 @@ foreach pin $banks {
 }
 puts $report [format "bank_mean_ps %.1f" [expr {$bank_sum / 4.0}]]
 puts $report [format "lead_ps %.1f" [expr {$register_mean - $bank_sum / 4.0}]]
+# Worst slack of each path class inside the slice, setup and hold at this corner. Ports are left
+# to sign-off, since their budgets count from the registers' mean arrival.
+proc worst {delay args} {
+  set paths [find_timing_paths -path_delay $delay {*}$args]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  format %.1f [get_property [lindex $paths 0] slack]
+}
+set bank_outputs [get_pins -hierarchical *u_ram/rd_out*]
+set bank_inputs {}
+foreach pin [get_pins -hierarchical *u_ram/*] {
+  if {[get_property $pin direction] eq "input" && ![sta::is_clock $pin]} {
+    lappend bank_inputs $pin
+  }
+}
+set enables [get_pins -hierarchical */ENA]
+set flop_clocks {}
+set flop_data {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+    lappend flop_clocks $pin
+  }
+}
+foreach pin [all_registers -data_pins] {
+  if {![string match fakeram* [get_property [$pin instance] ref_name]]} {
+    lappend flop_data $pin
+  }
+}
+set classes [list \
+  "bank read to registers" [list -from $bank_outputs -to $flop_data] \
+  "registers to bank inputs" [list -from $flop_clocks -to $bank_inputs] \
+  "clock gate enables" [list -from $flop_clocks -to $enables] \
+  "registers to registers" [list -from $flop_clocks -to $flop_data]]
+foreach {name arguments} $classes {
+  puts $report [format "class %s setup_ps %s hold_ps %s" [string map {" " _} $name] [worst max {*}$arguments] [worst min {*}$arguments]]
+}
 close $report
 puts [exec cat $::env(HZC_OUT)]
