@@ -29,3 +29,9 @@ export HZC_BANK_LEAD = 44
 export HZC_BANK_LEAD_TOLERANCE = 3
 export HZC_BANK_DELAY_BUFFER = BUFx12_ASAP7_75t_L
 export HZC_BANK_DELAY_LIMIT = 6
+
+# Spare groups. Around the gated banks a compare column's write-data gate ended 39.0 um from the
+# nearest group after legalisation and repair, and the buffers at the banks' clock pins, which
+# the clock tree adds after the plan, stood up to 50.1 um from one.
+export HZC_SPARE_PLAN_MARGIN = 5
+export HZC_SPARE_MACRO_CLOCKS = 1

@@ -9,6 +9,12 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {round($::env(HZC_SPARE_TILE) * $dbu)}]
 set limit [expr {round($::env(HZC_SPARE_DISTANCE) * $dbu)}]
+
+# Cells still move after this plan, in legalisation and the later repairs, so a level can plan
+# HZC_SPARE_PLAN_MARGIN inside its distance
+if {[info exists ::env(HZC_SPARE_PLAN_MARGIN)]} {
+  set limit [expr {$limit - round($::env(HZC_SPARE_PLAN_MARGIN) * $dbu)}]
+}
 set minimum_logic [expr {$::env(HZC_SPARE_TILE_LOGIC) * $dbu * $dbu}]
 set ::spare_row_width [expr {round($::env(HZC_SPARE_ROW_WIDTH) * $dbu)}]
 set row_width $::spare_row_width
@@ -44,6 +50,18 @@ foreach inst [$block getInsts] {
   lappend ::spare_placed $cell
   if {$type eq "CORE"} {
     lappend logic $cell
+  }
+}
+
+# The clock tree puts a buffer 2 um from each SRAM clock pin, which the groups cover as well where
+# HZC_SPARE_MACRO_CLOCKS is set
+if {[info exists ::env(HZC_SPARE_MACRO_CLOCKS)] && $::env(HZC_SPARE_MACRO_CLOCKS)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL"} continue
+    lassign [lrange [$pin getAvgXY] end-1 end] x y
+    lappend logic [list $x $y 0]
   }
 }
 
