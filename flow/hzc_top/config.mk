@@ -35,13 +35,11 @@ export PLACE_DENSITY = 0.60
 export HZC_BRANCH_PINS = rst_n
 export HZC_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
 
-# Hold repair margin. Release 2.0's top repaired to 20 ps, from the largest difference between the
-# flow's final hold slack and sign-off's, 20.8 ps, but that and every difference over 8 ps lay at
-# endpoints with 85 to 210 ps of hold slack. At the endpoints that the flow read under 30 ps, the
-# top differed by +6.2 ps at most (+1.2 ps on average, hold census), and the partitions by +5.5 ps.
-# With 20 ps the repair put a cell on 1,656 of the 2,078 scan inputs, 1,246 of them not needed.
-# Both tops repair to the partitions' 10 ps.
-export HOLD_SLACK_MARGIN = 10
+# Hold repair margin. Release 2.0's top repaired to 20 ps, and a margin of 10 ps still put a cell on
+# 1,354 to 1,466 of the product top's 2,097 scan inputs, over 1,200 of them needed only for the
+# margin (hold census). The repair after the clock tree now only brings hold to 0 ps on the
+# placement's wire estimates, and the repair on the routed wires adds the margin (hold_eco.tcl).
+export HOLD_SLACK_MARGIN = 0
 
 # Clock targets. The remap's request outputs and primitive inputs keep their budgets' margins only
 # with its registers 0 to +13 ps after the top's mean at SS and at most +20 ps at FF. The primitive
@@ -82,11 +80,14 @@ export HZC_ECO_SETUP_STEP = 17
 export HZC_ECO_ROUTED_SDC = 1
 export HZC_ECO_SETUP_KEEP = 0
 
-# Hold at global routing only where the wire estimates read it 20 ps short, and everywhere to 7 ps
-# on the routed wires (flow/scripts/route_prepare.tcl and hold_eco.tcl)
+# Hold at global routing only where the wire estimates read it 20 ps short, and everywhere to 4 ps
+# on the routed wires (flow/scripts/route_prepare.tcl and hold_eco.tcl). On the product top's
+# endpoints that the routed wires left under 20 ps of hold, the flow read scan inputs at most 3.9 ps
+# and register D pins at most 2.3 ps better than sign-off. Partition inputs, which differed by up to
+# 5.7 ps, keep their own delay cells to 18 ps.
 export PRE_GLOBAL_ROUTE_TCL = $(HZC_SCRIPTS)/route_prepare.tcl
 export HZC_GRT_HOLD_MARGIN = -20
-export HZC_ECO_REPAIR_HOLD_MARGIN = 7
+export HZC_ECO_REPAIR_HOLD_MARGIN = 4
 
 # Constraints that the flow adds to the top's, from the clock tree on
 export HZC_FLOW_SDC = $(PROJECT_DIR)/flow/hzc_top/scan_out.sdc

@@ -88,9 +88,8 @@ foreach entry $::kept_inputs {
   puts $report [format "%s hold %.1f ps on a net kept as built, no delay cells" {*}$entry]
 }
 
-# Hold everywhere on the routed wires. At the endpoints that the flow read under 30 ps, its routed
-# parasitics differed from sign-off's by +6.2 ps at most on release 2.0's top (hold census), which
-# HZC_ECO_REPAIR_HOLD_MARGIN covers.
+# Hold everywhere on the routed wires, to HZC_ECO_REPAIR_HOLD_MARGIN, which covers the difference
+# between the flow's routed parasitics and sign-off's near zero slack (hold census)
 set repair_margin $::env(HZC_ECO_REPAIR_HOLD_MARGIN)
 set hold_before [worst_slack -min -scene fast]
 puts $report [format "hold at the fast corner after routing %.1f ps" $hold_before]
