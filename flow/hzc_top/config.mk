@@ -74,11 +74,12 @@ export HZC_ECO_HOLD_STEP = 10
 export HZC_ECO_SETUP_STEP = 17
 
 # The constraints are read again on the routed wires, since on the wire estimates the reference
-# register of the port budgets came 8.7 ps late at the remap's primitive inputs. The budget views
-# read those inputs about 12 ps over flat timing, which keeps the late margin, so a delay cell may
-# take the flow's setup slack there down to 0 ps.
+# register of the port budgets came 8.7 ps late at the remap's primitive inputs. On the product
+# top the flow read those inputs' setup within 5 ps of flat timing's late room (3.4 ps against
+# 8.4 ps with two delay cells), so a delay cell may take the flow's setup slack there down to the
+# budgets' 12 ps late margin.
 export HZC_ECO_ROUTED_SDC = 1
-export HZC_ECO_SETUP_KEEP = 0
+export HZC_ECO_SETUP_KEEP = 12
 
 # Hold at global routing only where the wire estimates read it 20 ps short, and everywhere to 4 ps
 # on the routed wires (flow/scripts/route_prepare.tcl and hold_eco.tcl). On the product top's

@@ -16,11 +16,10 @@ export HZC_SPARE_TILE = 40
 # Budget views of its own, from its own partitions' views (flow/budget.mk)
 HZC_BUDGET_VIEWS = $(foreach level,hzc_remap hzc_slice,$(BUILD_DIR)/hzc_top_2x2/budget/$(level)$(1))
 
-# Hold after routing. The derivative's primitive inputs keep the HB1xp67 delay cell of release 2.1,
-# 17 ps at FF and 36 ps at SS with about 1.4 fF of load (its Liberty tables).
-export HZC_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
-export HZC_ECO_HOLD_STEP = 17
-export HZC_ECO_SETUP_STEP = 36
+# Hold after routing: the product top's delay cell and setup keep. With release 2.1's HB1xp67 and
+# a keep of 0 ps, one cell took the flow's setup slack at the primitive inputs to 2.3 ps and left
+# flat timing 11.5 ps inside their late budget, 0.5 ps under the margin, while the early side needed
+# the cell.
 
 # Constraints that the flow adds to the top's, from the clock tree on
 export HZC_FLOW_SDC = $(PROJECT_DIR)/flow/hzc_top_2x2/scan_out.sdc

@@ -113,7 +113,37 @@ if {[llength $short] > 0 || $hold_before < $repair_margin} {
     puts $report [format "%s hold %.1f ps setup %.1f ps, %d of %d delay cells" \
       [get_full_name $pin] $slack $setup $cells $wanted]
   }
+  # The partitions' inputs keep the delay cells above, which their setup can pay for. The repair
+  # does not see their budgets: on the first routed tops it made the derivative's primitive input
+  # buffers into delay cells, 10 ps over their late budget. Their nets and the cells that drive
+  # them, back to the first gate or port, are left alone.
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      while {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend kept $net
+        set driver NULL
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          }
+        }
+        if {$driver eq "NULL" || [$driver isDoNotTouch]} break
+        $driver setDoNotTouch 1
+        lappend kept $driver
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+      }
+    }
+  }
   repair_timing -hold -hold_margin $repair_margin
+  foreach object $kept {
+    $object setDoNotTouch 0
+  }
   set_dont_use [get_lib_cells $::env(HZC_HOLD_CELLS)]
   detailed_placement
   check_placement
