@@ -218,8 +218,8 @@ ci: tools-present sim gating-checks-rtl gating-checks-bad ci-flow place check sp
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
 # top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our own
 # checks. Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := scan-shift reset-sim gating-checks gating-checks-bad layout-figures flat-timing \
-  partition-budget clock-report hold-census spare-report spare-pictures
+SIGNOFF_SCRIPTS := scan-shift reset-sim gating-checks gating-checks-bad bank-clock layout-figures \
+  flat-timing partition-budget clock-report hold-census spare-report spare-pictures
 
 # The derivative top lays out the product top's module, whose name its netlists, DEFs and SPEFs carry
 MODULE_hzc_top_2x2 := hzc_top
@@ -669,6 +669,22 @@ clock-report-bad:
 	test ! -e $(CLOCK_BAD)/missing_hzc_top_2x2.rst
 	! python3 scripts/clock_report.py --check-report tests/cases/clock_unparsed_report.txt > $(CLOCK_BAD)/unparsed.log
 	grep "CLOCK FAILED: .* unparsed line 'level clk u_slice0 73 390.8 402.0'" $(CLOCK_BAD)/unparsed.log
+
+# Bank clock branches, register tree and internal path classes of the slice at SS and FF, from its
+# sign-off run's netlist and parasitics
+BANK_CLOCK_FROM ?= $(BUILD)/signoff/hzc_slice
+BANK_CLOCK_REPORT ?= runs/hzc_slice_bank_clock.txt
+
+.PHONY: bank-clock
+bank-clock:
+	rm -f $(BANK_CLOCK_REPORT)
+	$(foreach corner,SS FF,HZC_CORNER=$(corner) \
+	  HZC_LIBS='$(subst _SS_,_$(corner)_,$(VT_LIBS)) $(LIB_DIR)/fakeram_256x128.lib' \
+	  HZC_NETLIST=$(BANK_CLOCK_FROM)/layout/final.v HZC_SPEF=$(BANK_CLOCK_FROM)/parasitics/$(corner).spef \
+	  HZC_SDC=constraints/hzc_slice_func.sdc HZC_OUT=$(BUILD)/bank_clock_$(corner).txt \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/bank_clock.tcl > $(BUILD)/bank_clock_$(corner).log 2>&1 \
+	  || { tail -5 $(BUILD)/bank_clock_$(corner).log; exit 1; }; \
+	  cat $(BUILD)/bank_clock_$(corner).txt >> $(BANK_CLOCK_REPORT);)
 
 # Worst setup path of each path class of each level at placement: slow corner, wires estimated from
 # placement, ideal clocks, partitions by the top's budget views

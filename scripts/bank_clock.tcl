@@ -43,7 +43,7 @@ if {[llength $banks] != 4} {
 set register_mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
 
 set report [open $::env(HZC_OUT) w]
-puts $report "generator scripts/bank_clock.tcl"
+puts $report "generator scripts/bank_clock.tcl (make bank-clock), from $::env(HZC_NETLIST) and $::env(HZC_SPEF)"
 puts $report "corner $::env(HZC_CORNER)"
 puts $report "registers [llength $registers]"
 puts $report [format "register_mean_ps %.1f" $register_mean]
