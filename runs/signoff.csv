@@ -2,33 +2,33 @@ name,figure,value
 hzc_remap,bench_cycles,4392
 hzc_remap,bench_latency_max_cycles,14
 hzc_remap,bench_prims_per_kcycle,750
-hzc_remap,cell_area_um2,810.794
+hzc_remap,cell_area_um2,824.032
 hzc_remap,core_area_um2,2985.52
 hzc_remap,die_area_um2,3317.01
 hzc_remap,excepted_endpoints,0
 hzc_remap,exceptions,2
-hzc_remap,hold_slack_ns,0.008818
+hzc_remap,hold_slack_ns,0.009203
 hzc_remap,period_ns,0.833
-hzc_remap,power_mw,25.8947
-hzc_remap,setup_slack_ns,0.025629
+hzc_remap,power_mw,25.8813
+hzc_remap,setup_slack_ns,0.025657
 hzc_remap,synth_cells,4232
 hzc_remap,timed_endpoints,6262
-hzc_remap,wire_length_um,43127.3
+hzc_remap,wire_length_um,43526.8
 hzc_slice,bench_cycles,4392
 hzc_slice,bench_latency_max_cycles,14
 hzc_slice,bench_prims_per_kcycle,750
-hzc_slice,cell_area_um2,840.829
+hzc_slice,cell_area_um2,868.793
 hzc_slice,core_area_um2,11942.1
 hzc_slice,die_area_um2,12424.7
 hzc_slice,excepted_endpoints,0
 hzc_slice,exceptions,2
-hzc_slice,hold_slack_ns,0.010607
+hzc_slice,hold_slack_ns,0.005683
 hzc_slice,period_ns,0.833
-hzc_slice,power_mw,35.1116
-hzc_slice,setup_slack_ns,0.026622
-hzc_slice,synth_cells,5649
-hzc_slice,timed_endpoints,4395
-hzc_slice,wire_length_um,80563.7
+hzc_slice,power_mw,23.7481
+hzc_slice,setup_slack_ns,0.029949
+hzc_slice,synth_cells,5629
+hzc_slice,timed_endpoints,4407
+hzc_slice,wire_length_um,81337.1
 hzc_top,bench_cycles,4392
 hzc_top,bench_latency_max_cycles,14
 hzc_top,bench_prims_per_kcycle,750
