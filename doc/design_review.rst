@@ -13,6 +13,10 @@ R14 to R17 are cases of the derivative top ``hzc_top_2x2`` (specification,
 check and its result on the released layout of release 2.1, from its
 release-bar sign-off run and our own checks.
 
+R18 to R21 are cases of the power and area recovery of release 2.2
+(specification, *Bank clock gating*). The last column gives the result on
+release 2.2's layouts.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 7 30 26
@@ -203,6 +207,58 @@ release-bar sign-off run and our own checks.
      - layout figures of ``hzc_top_2x2`` and the sign-off goal of at most
        68,685 um2 of die. Released layout: 68,262.8 um2, goal and channels
        passed
+   * - R18
+     - One ICGx1 at each bank's 25 fF clock pin gives about 180 ps and a
+       360 ps slew at SS, over the memory view's 227 ps, and the bank read
+       into the compare and merge registers (+26.6 ps at SS) cannot absorb
+       the delay, since the banks already hang on the port net.
+     - high
+     - The gate's clock pin stays on the port net, the gate stands at the
+       nearest register and two ``BUFx8`` drive the pin. One ``BUFx12`` at
+       the register root makes the registers later by about the branch's
+       added delay, the budgets count from the registers' mean, and the tops
+       feed each slice pin earlier.
+     - slice sign-off and ``make bank-clock``: bank pin slew at most 40.6 ps
+       at SS, lead 40.3 ps (SS) and 20.8 ps (FF) against 39.3 and 17.4 ps,
+       bank read class +41.4 ps setup, bank inputs +23.8 ps hold, slice
+       +29.9 / +5.7 ps; flat timing and the partition budgets of both tops
+       passed (run record *Power and area recovery*)
+   * - R19
+     - Gating the edge tables needs an enable that covers every read at the
+       primitive handshake: high in about 93% of cycles, under 1 mW saved,
+       and the plan's registered enable misses the read when the head moves
+       onto the skid buffer's spare entry after a booked hold.
+     - medium
+     - The remap keeps its RTL and memory clocks; only the 16 banks are
+       gated.
+     - the locked bench on the new RTL (every run passes) and the sign-off
+       power: slice 23.75 mW (goal 25.5), remap 25.88 mW (25.89 before)
+   * - R20
+     - The request outputs' 0 ps minimum gives their clock-to-output delay no
+       credit in the fast budget views (they change 8 ps after the clock
+       there, 44 to 61 ps later in the real views). Crediting the views alone
+       lets the hold repair take out cells that the budget check still needs.
+     - medium
+     - The traced cause (1,187 of the derivative's hold cells behind the
+       request outputs) went into the budgets: the remap's registered
+       outputs have a -35 ps minimum, which its own sign-off holds with 13 ps
+       to spare (-40 ps left 8.4 ps and made its flow pad 371 outputs).
+     - remap sign-off (hold +9.2 ps) and the partition budget check at both
+       tops: request outputs 38.7 ps (product) and 34.0 ps (derivative)
+       inside the new minimum
+   * - R21
+     - The plan's 1,000 hold cells a top read the census's margin column as
+       a total and judged margin against 0 ps while the repair aims at
+       10 ps.
+     - low
+     - The target is at most 1,800 cells a top by the census. The levers
+       that reached it were the repair's own margins: 0 ps after the clock
+       tree, hold at global routing only 20 ps short, and 4 ps on the routed
+       wires, where the flow reads register endpoints within 3.9 ps of
+       sign-off.
+     - hold census of both tops beside release 2.1's: product 2,660 to
+       1,561 cells, derivative 2,340 to TBD, every hold slack positive at FF
+       in both modes
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
        LESS B at 500 is accepted too and overwrites A if accept skips the

@@ -1,9 +1,10 @@
 Grebe-HZC integration
 =====================
 
-Grebe-HZC (``hzc_top``) is placed in the GPU as one hard block. Release 2.0
-runs ``clk`` at 833 ps (1.2 GHz), with the function of release 1.3 cycle for
-cycle and every level laid out again. This page is for the team that places
+Grebe-HZC (``hzc_top``) is placed in the GPU as one hard block. It runs
+``clk`` at 833 ps (1.2 GHz), with the function of release 1.3 cycle for
+cycle. Release 2.2 gates the memory banks' clocks and lays out every level
+again (see Changes in 2.2). This page is for the team that places
 the block. What the ports and registers do is specified in the interface
 document (*Grebe-HZC interface*). Every figure names the run that made it, and
 the runs are listed by title at the end.
@@ -1002,6 +1003,36 @@ sign-off run of the released layout gives a static IR drop of 1.10% on VDD
 and 1.64% on VSS, and 169.35 mW on the sustained workload at TT, against the
 product top's 169.58 mW. With the SRAM power scaled to 1.2 GHz the drop
 becomes 1.14% and 1.70% (specification, *Power and IR drop*).
+
+Changes in 2.2
+--------------
+
+Release 2.2 gives each of the 16 memory banks a clock gate of its own and lays
+out every level again. The function, the ports, the registers, the outlines,
+the pin sides, layers and order, the supply meshes and the bump maps are
+release 2.1's. What a user of the block sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - power on the sustained workload
+     - P_CHANGE
+   * - pin positions
+     - each pin keeps its edge, layer and order; positions along the edge
+       are those of the new layouts, up to 21.6 um from release 2.1's at
+       the product top (the APB data pins) and up to 1.6 um at the
+       derivative
+   * - clock insertion
+     - CLK_CHANGE
+   * - LEF and Liberty views of the tops
+     - written again from the new layouts
+   * - remap outputs
+     - inside the block only: the remap promises 35 ps of hold on its
+       registered outputs, and the tops' hold repair relies on it; nothing
+       changes at the block's ports
 
 Changes in 2.0
 --------------

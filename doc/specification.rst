@@ -480,10 +480,12 @@ Each level has its own clock tree. In a partition the SRAM clock pins are taken
 off the clock before the tree is built, since the tree builder would otherwise
 give them a macro tree of their own, and each goes back on the leaf of the
 nearest register through two buffers. It is then moved up the tree, one level
-at a time, while setup into the SRAM keeps 40 ps. The partitions' insertion
-delay at the slow corner, as their timing views give it, is about 154 ps in
-the slice and 169 ps in the remap in release 2.0, against about 160 ps and
-185 ps at 892 ps.
+at a time, while setup into the SRAM keeps 40 ps. From release 2.2 the
+slice's banks have clock gates of their own and are clocked as *Bank clock
+gating* describes. The partitions' insertion delay at the slow corner, as
+their timing views give it, is about 182 ps in the slice (154 ps before the
+bank gates) and 169 ps in the remap, against about 160 ps and 185 ps at
+892 ps.
 
 At the top each clock port drives one ``BUFx12`` beside its pin, and the tree
 is built for the top's own registers. The partition clock pins are sinks with
@@ -1577,3 +1579,84 @@ The patch stage routed the touched nets again on the base's final database:
 incremental global routing, the touched nets' wires taken up, detailed
 routing. The filler cells stayed where they were, and the platform has no
 metal density fill. The base's supply wiring did not change.
+
+Bank clock gating
+-----------------
+
+From release 2.2 each of the slice's four banks has its own clock gate
+(``gen_bank_clock[b].u_bank_gate``, an ``hzc_clock_gate`` with ``scan_en`` as
+its test enable), and every other part of the slice is as before. The gate's
+enable is the bank enable that the command register decodes, ``bank_ce[b]``,
+high when the registered command is a TEST, MERGE, CLEAR, SWEEP, WRITE or FILL
+with a mask bit of bank ``b``. A command taken at edge ``E`` therefore clocks
+exactly the banks that it reads or writes at ``E + 1``, as the banks' chip
+enables already did, and no enable lies on a path from a port. The banks'
+chip enables are kept. The edge tables and the rate map of the remap are not
+gated: they are read at the primitive handshake, and an enable that covers
+every read is high in about 93% of cycles.
+
+On the workload the banks are clocked in 11.5% to 18.9% of cycles, 13.5% on
+average in ``u_slice0`` and 16.1% over all 16 banks, where the memory view
+charged every bank 1.345 pJ on every edge. The slice draws 23.75 mW on the
+workload instead of 35.11 mW; the figures for both tops are in the README.
+The requirements' fixed SRAM estimates (5, 3 and 1 mW a macro) stay.
+
+Each gate's clock pin is on the clock port's net, where the ungated banks
+were tapped, and the gate stands at the register nearest its bank's clock
+pin. Two ``BUFx8`` carry its output to the pin, the second 2 um from it,
+because an ``ICGx1`` alone would drive the pin's 25 fF with an edge of about
+360 ps at SS against the view's 227 ps. The gated banks come later than the
+ungated ones did, so one ``BUFx12`` stands between the port net and the root
+of the register tree. It keeps the registers' lead over the banks, on which
+the bank reads into the compare lanes and merge columns rely. The flow adds
+such buffers one at a time until the lead, read on the placement's wire
+estimates at SS, reaches 44 ps less 3 ps.
+
+.. list-table:: Slice clock, midpoint of early and late arrival, ps
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - 2.1, SS
+     - 2.2, SS
+     - 2.1, FF
+     - 2.2, FF
+   * - mean register arrival
+     - 206.9
+     - 245.5
+     - 108.5
+     - 129.1
+   * - mean bank clock arrival
+     - 167.5
+     - 205.2
+     - 91.1
+     - 108.3
+   * - lead of the registers over the banks
+     - 39.3
+     - 40.3
+     - 17.4
+     - 20.8
+   * - gate clock pin to bank clock pin
+     - -
+     - 129.4 to 146.6
+     - -
+     - 69.9 to 78.5
+   * - slew at the bank clock pins
+     - 37.5
+     - 40.6
+     - 20.6
+     - 23.8
+
+The slice's port budgets count from its registers' mean arrival, so they are
+unchanged in ps, and its pins and outline stay release 2.0's. Behind its clock
+pin the slice's registers now arrive 27.4 ps later at SS and 14.9 ps later at
+FF in its timing views, and the tops feed each slice pin that much earlier
+with their per-partition clock targets.
+
+The gating is checked by ``tb/hzc_gating_checks.sv``, which works out from
+the slice's ports alone which banks must be clocked in each cycle and which
+merge registers must load (two cycles after a read-modify-write of their
+bank), and fails on any edge too many or too few. The sign-off bench may not
+reach inside the design, so these checks run as our own (``make
+gating-checks``) on the RTL and on the slice's final netlist.
+
