@@ -418,7 +418,7 @@ top and 0.5% for each partition. Each level was analysed alone with ideal
 supplies: the partitions at their M6 supply pins, the top at the bump sites,
 drawing each partition's whole current at the strap over its centre. A cell in
 a partition sees the drop of the top and of its partition together (run:
-*Release 2.0*).
+*Release 2.2*).
 
 .. list-table::
    :header-rows: 1
@@ -429,26 +429,26 @@ a partition sees the drop of the top and of its partition together (run:
      - measured
    * - ``hzc_top``
      - 2.5%
-     - 1.24% (VDD), 1.64% (VSS)
+     - 0.84% (VDD), 1.11% (VSS)
    * - ``hzc_slice``
      - 0.5%
-     - 0.30%
+     - 0.21%
    * - ``hzc_remap``
      - 0.5%
      - 0.49%
    * - top and a partition together
      - 3%
-     - 2.13% at most (top and remap)
+     - 1.60% at most (top and remap)
 
 Power on the sustained workload (bench ``+test=workload``), at the typical
 corner in functional mode, with activity from a simulation without cell delays,
-so glitches are left out. The figures are those of the sign-off runs (run:
-*Release 2.0*; the totals are in the sign-off figures table). Each SRAM counts
-with what its typical-only Liberty view states plus the requirements' estimate
-for it (5 mW a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM part, 93%
-of the total, is an estimate. Those estimates were given for 1.12 GHz. The
-specification (*Power and IR drop*) scales them to 1.2 GHz and gives the IR
-drop that follows.
+so glitches are left out. The figures are those of release 2.2's release-bar
+sign-off runs (run: *Release 2.2*). Each SRAM counts with what its
+typical-only Liberty view states plus the requirements' estimate for it (5 mW
+a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM part, 91% of the total,
+is an estimate. Those estimates were given for 1.12 GHz. From release 2.2 each
+slice bank's clock is gated by its accesses, and a bank is clocked in 11.5% to
+18.9% of the workload's cycles (specification, *Bank clock gating*).
 
 .. list-table::
    :header-rows: 1
@@ -461,24 +461,27 @@ drop that follows.
      - in all
    * - ``hzc_slice``
      - 4
-     - 35.11 mW
-     - 33.48 mW: 13.48 + 20 (4 x 5)
-     - 140.45 mW
+     - 23.75 mW
+     - 22.26 mW: 2.26 + 20 (4 x 5)
+     - 94.99 mW
    * - ``hzc_remap``
      - 1
-     - 25.89 mW
+     - 25.88 mW
      - 23.78 mW: 16.78 + 7 (3 + 4 x 1)
      - same
    * - top's own logic
      - 1
-     - 3.23 mW
+     - 3.17 mW
      - none
      - same
    * - ``hzc_top``
      -
      -
-     - 157.70 mW
-     - 169.58 mW
+     - 112.81 mW
+     - 124.05 mW
+
+The derivative draws 123.91 mW, with 3.04 mW in its own logic. Release 2.1's
+product top drew 169.58 mW, 35.11 mW a slice.
 
 Port budgets
 ------------
@@ -999,10 +1002,9 @@ the IR figures.
      - 30.08, 72.08, 114.08, 150.08, 192.08
 
 The top's share of the IR drop stays 2.5%. At these sites the release-bar
-sign-off run of the released layout gives a static IR drop of 1.10% on VDD
-and 1.64% on VSS, and 169.35 mW on the sustained workload at TT, against the
-product top's 169.58 mW. With the SRAM power scaled to 1.2 GHz the drop
-becomes 1.14% and 1.70% (specification, *Power and IR drop*).
+sign-off run of release 2.2's layout gives a static IR drop of 0.74% on VDD
+and 1.11% on VSS, and 123.91 mW on the sustained workload at TT, against the
+product top's 124.05 mW.
 
 Changes in 2.2
 --------------
@@ -1019,7 +1021,8 @@ release 2.1's. What a user of the block sees:
    * - item
      - change
    * - power on the sustained workload
-     - P_CHANGE
+     - 124.05 mW at the product top and 123.91 mW at the derivative,
+       against 169.58 and 169.35 mW (see Power)
    * - pin positions
      - each pin keeps its edge, layer and order; positions along the edge
        are those of the new layouts, up to 21.6 um from release 2.1's at
