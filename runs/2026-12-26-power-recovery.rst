@@ -218,7 +218,12 @@ What else went wrong
   303.4 ps.
 - The slice's spare groups left a write-data gate 39 um and the banks'
   clock-pin buffers 50 um from any group, over its 35 um distance. The slice
-  now plans 5 um inside its distance and covers its SRAM clock pins.
+  now plans 5 um inside its distance and covers its SRAM clock pins. That
+  took it from 11 to 17 groups, 4.28% of its logic area against the 4%
+  limit, a listed miss: the planner holds the distance and not the share.
+- Placement repair at the product top put a buffer in the channel between
+  ``u_slice0`` and ``u_slice1`` after the spare groups were planned, 63.4 um
+  from the nearest group against 50 um, a listed miss.
 - The product top's remap landed 17.6 ps (SS) and 17.5 ps (FF) after the
   top's mean in flat timing, outside R14's 0 to +13 ps at SS, though the flow
   read it at +3.6 ps. Its budgets are kept. The derivative's remap lies at
