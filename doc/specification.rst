@@ -871,6 +871,49 @@ drop of 1.10% on VDD and 1.64% on VSS. Scaled by that ratio, they become
 
 The derivative stays under its limit on both rails.
 
+With the bank clock gates of release 2.2 the same estimate, from the
+release-bar runs of release 2.2, gives the figures below. The requirements'
+SRAM estimates are unchanged, so the scaled power grows by the same 1.42 mW a
+slice, 0.50 mW at the remap and 6.16 mW at each top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - level
+     - sign-off IR drop
+     - sign-off power (mW)
+     - power with scaled SRAMs (mW)
+     - IR drop with scaled SRAMs
+     - limit
+   * - ``hzc_slice``
+     - 0.21% (VDD)
+     - 23.75
+     - 25.17
+     - 0.22%
+     - 0.5%
+   * - ``hzc_remap``
+     - 0.49% (VDD and VSS)
+     - 25.88
+     - 26.38
+     - 0.50%
+     - 0.5%
+   * - ``hzc_top``
+     - 1.11% (VSS)
+     - 124.05
+     - 130.21
+     - 1.17%
+     - 2.5%
+   * - ``hzc_top_2x2``
+     - 1.11% (VSS)
+     - 123.91
+     - 130.07
+     - 1.16%
+     - 2.5%
+
+The remap's scaled figure is 0.4999%, at its limit, as at release 2.0, since
+its power did not change.
+
 Constraints and budgets
 -----------------------
 
