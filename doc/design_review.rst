@@ -257,7 +257,7 @@ release 2.2's layouts.
        wires, where the flow reads register endpoints within 3.9 ps of
        sign-off.
      - hold census of both tops beside release 2.1's: product 2,660 to
-       1,561 cells, derivative 2,340 to TBD, every hold slack positive at FF
+       1,561 cells, derivative 2,340 to 1,336, every hold slack positive at FF
        in both modes
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then

@@ -185,7 +185,7 @@ earliest register, and level spread the largest less the smallest mean of the
 levels (top's own registers, each partition). The figures include 3 to 6 ps
 for the modelled port driver. SRAM clock pins, clock gates and the scan lockup
 latch are not counted. Run: *Clock insertion and skew*, on the netlists and
-parasitics of the release's sign-off runs, which also gives the earliest,
+parasitics of the release's sign-off runs (release 2.2), which also gives the earliest,
 mean and latest arrival of every level. The hierarchy has 5,642 ``clk``
 registers and 123 ``pclk`` registers, the three registers of the cull bypass
 among them.
@@ -201,39 +201,39 @@ among them.
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 55.6
-     - 40.0
-     - 422.1
+     - 39.7
+     - 23.8
+     - 403.3
    * - ``clk``
      - TT
-     - 40.8
-     - 27.8
-     - 311.6
+     - 33.7
+     - 17.6
+     - 295.6
    * - ``clk``
      - FF
-     - 38.5
-     - 21.6
-     - 248.4
+     - 34.0
+     - 17.5
+     - 234.1
    * - ``pclk``
      - SS
-     - 12.0
+     - 9.7
      - top only
-     - 255.9
+     - 222.9
    * - ``pclk``
      - TT
-     - 12.4
+     - 6.2
      - top only
-     - 187.9
+     - 164.9
    * - ``pclk``
      - FF
-     - 12.7
+     - 5.6
      - top only
-     - 148.6
+     - 131.8
 
-Every partition's mean lies within 22.0 ps of the top's own mean at every
-corner (``u_slice3`` at SS is the furthest), and every partition's port
-registers within 30.5 ps of it (*Flat timing*), against the port window of 5%
-of the period, 41.7 ps at 833 ps. The per-level figures are in *Clock
+Every slice's mean lies within 6.9 ps of the top's own mean at every corner,
+and the remap's 17.5 to 17.6 ps after it, and every partition's port
+registers lie inside the port window of 5% of the period, 41.7 ps at 833 ps
+(*Flat timing*). The per-level figures are in *Clock
 insertion and skew*. The port budgets below count from the top's own mean
 (last column), so the GPU's registers at the ports should be clocked that long
 after the edge at the ``clk`` or ``pclk`` port. To the chip's tree the
@@ -735,11 +735,12 @@ delivered as ``hzc_top_2x2``: the same module ``hzc_top``, with the same
 ports, registers, resets, scan chains and port budgets, laid out in two rows
 of two around release 2.0's partitions. Everything in the sections above
 holds for it except the outline, the pins' places, the clock figures and the
-power. The figures here are those of the released layout of release 2.1,
-from its release-bar sign-off run (``signoff run
-signoff/hzc_top_2x2.toml --release``, SIGNOFF PASS) and our own checks of the
-same layout (run record *Derivative top hzc_top_2x2*, section *Released
-layout*).
+power. Its outline, pin sides and pin centres are those of release 2.1 (run
+record *Derivative top hzc_top_2x2*, section *Released layout*), the pins
+having moved by at most 1.6 um since; the clock, power and IR figures are
+those of release 2.2's release-bar sign-off run (``signoff run
+signoff/hzc_top_2x2.toml --release``, SIGNOFF PASS) and our own checks of
+the same layout (run record *Release 2.2*).
 
 .. list-table::
    :header-rows: 1
@@ -917,40 +918,42 @@ the edge at the port.
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 41.7
-     - 26.1
-     - 405.0
+     - 43.0
+     - 29.8
+     - 421.6
    * - ``clk``
      - TT
-     - 30.6
-     - 17.8
-     - 296.0
+     - 33.2
+     - 22.3
+     - 312.8
    * - ``clk``
      - FF
-     - 25.4
-     - 15.0
-     - 234.2
+     - 27.7
+     - 18.3
+     - 250.2
    * - ``pclk``
      - SS
-     - 2.5
+     - 7.9
      - top only
-     - 211.7
+     - 188.1
    * - ``pclk``
      - TT
-     - 3.2
+     - 6.5
      - top only
-     - 158.8
+     - 140.6
    * - ``pclk``
      - FF
-     - 3.6
+     - 6.0
      - top only
-     - 128.8
+     - 113.6
 
-Every partition's mean lies within 16.7 ps of the top's own mean at every
-corner (``u_slice1`` at SS is the furthest), and every partition's port
-registers within 25.2 ps of it (flat timing), inside the 41.7 ps window.
-The derivative's ``clk`` arrives 17.1 ps earlier at SS than the product
-top's, so a chip that uses both tops must take each one's own figures.
+In release 2.2 every partition's mean lies within 25.0 ps of the top's own
+mean at every corner (``u_slice1`` at SS is the furthest), and every
+partition's port registers inside the 41.7 ps window (flat timing). The
+derivative's ``clk`` arrives 18.3 ps later at SS than the product top's, so a
+chip that uses both tops must take each one's own figures. Its pins moved
+along their edges by at most 1.6 um from release 2.1's, so the pin centres
+above hold to that.
 
 Budgets
 ~~~~~~~
@@ -1029,7 +1032,10 @@ release 2.1's. What a user of the block sees:
        the product top (the APB data pins) and up to 1.6 um at the
        derivative
    * - clock insertion
-     - CLK_CHANGE
+     - the slice's registers sit about 27 ps (SS) and 15 ps (FF) later behind
+       its clock pin, and the tops feed the slices' pins earlier; the tops'
+       own mean arrival is 403.3 ps (SS) and 234.1 ps (FF) at the product top
+       (see Clocks)
    * - LEF and Liberty views of the tops
      - written again from the new layouts
    * - remap outputs

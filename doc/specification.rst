@@ -701,12 +701,13 @@ mean. The buffer that drives each partition's clock pin is then sized to its
 target, from ``BUFx4`` to ``BUFx16f``. In a mirrored slice the feed and hold
 cells stand on the channel (north) side of its pins.
 
-In the released layout the top's own registers arrive at 405.0 ps (SS) and
-234.2 ps (FF) on average. The remap lies 9.4 ps (SS) and 11.3 ps (FF) after
-that mean, inside the 0 to +13 ps and the +20 ps that its budgets allow. The
-slices lie between -16.7 and +6.5 ps at SS and between -2.0 and +13.0 ps at
-FF. The skew over the hierarchy is 41.7 ps at SS and 25.4 ps at FF (clock
-report on the netlist and parasitics of the release-bar sign-off run).
+In release 2.2's layout the top's own registers arrive at 421.6 ps (SS) and
+250.2 ps (FF) on average. The remap lies 1.4 ps (SS) and -1.2 ps (FF) from
+that mean, inside the 0 to +13 ps and the +20 ps that its budgets allow at SS
+and FF. The slices lie between -25.0 and +4.8 ps at SS and between -11.9 and
++6.4 ps at FF. The skew over the hierarchy is 43.0 ps at SS and 27.7 ps at FF
+(clock report on the netlist and parasitics of the release's sign-off run);
+release 2.1's layout read 41.7 and 25.4 ps.
 
 Power
 ~~~~~

@@ -177,7 +177,7 @@ level        2.1      2.1 on scan inputs    2.2         2.2 on scan inputs      
 hzc_slice    247      18                    332         24                       +5.7 ps
 hzc_remap    802      95                    1,025       94                       +9.2 ps
 hzc_top      2,660    1,656                 1,561       1,016                    +3.9 ps
-hzc_top_2x2  2,340    496                   TBD         TBD                      TBD
+hzc_top_2x2  2,340    496                   1,336       435                      +12.0 ps
 ===========  =======  ====================  ==========  =======================  ===========
 
 Three attempts brought the product top there. With the derivative's 10 ps

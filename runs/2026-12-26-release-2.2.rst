@@ -12,11 +12,24 @@ wrote, none of which the run makes from or reads.
 The run
 -------
 
-RUN_TEXT
+``make -j2 signoff`` with the default four threads ran from 23:57 to 01:41
+UTC (104 minutes), with a CI run, the release-bar runs and DRC draws sharing
+the machine for most of it. It synthesized and laid out the four levels to
+GDS, wrote the partitions' views, checked both tops' committed bump sites
+against their grids, ran the partitions' whole sign-off runs side by side and
+then the two tops', wrote the hand-off views with ``make views`` (every
+manifest names commit 4a1fb8e with a clean tree) and ran our own checks. It
+exited with 2 and the line ``make signoff failed: spare-report``: every other
+step passed, and the spare report failed only at the product top (below).
+The lock stood beside the clone, so every whole run compared the project
+with it and passed.
 
 The verdict lines of ``make signoff``::
 
-VERDICTS
+   SIGNOFF PASS hzc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzc_remap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hzc_top_2x2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The layouts
 -----------
@@ -82,7 +95,33 @@ build (above), and the lock was beside the checkout::
 Our own checks
 --------------
 
-OWN_TEXT
+From the reports that ``make signoff`` wrote, committed under ``runs/``:
+
+- Gating checks: all twelve bench runs pass with the checks on the RTL and on
+  the slice's final netlist, and the four gate-enable mutants fail.
+- Bank clock (``runs/hzc_slice_bank_clock.txt``): the same file as the
+  working build's, byte for byte.
+- Flat timing: product top +29.5 / +3.0 ps, derivative +29.5 / +9.8 ps
+  (setup at SS / hold at FF, func and shift), every port register inside the
+  41.7 ps window.
+- Partition budgets: every group kept at both tops. Least room: the
+  product's primitive inputs 30.5 ps late and 4.6 ps early and its request
+  outputs 38.7 ps early; the derivative's slice ``scan_en`` 12.9 ps late and
+  primitive inputs 20.5 ps late and 15.5 ps early.
+- Clock report: skew over the hierarchy 39.7 ps (SS) and 34.0 ps (FF) at the
+  product top, 43.0 and 27.7 ps at the derivative, against 55.6 / 38.5 and
+  41.7 / 25.4 ps at release 2.1. The product's remap lies 17.6 ps after the
+  top's mean at SS, outside R14's 0 to +13 ps, a listed miss.
+- Hold census: 1,561 cells at the product top (1,016 on scan inputs) and
+  1,336 at the derivative (435), both under 1,800.
+- Scan shift: every chain of both tops shifts (1577, 1577, 1575 and 1030
+  flops). Reset simulation: no control output unknown on the RTL or either
+  top's final netlist.
+- Layout figures: all checks passed (SLVT 32.1%, 7.1%, 11.0% and 8.9%).
+- Spare report: the slice, the remap and the derivative pass; the product
+  top fails with one repair buffer 63.5 um from the nearest group against
+  50 um. The slice's share is 4.28%, over the 4% limit, which the report
+  gives but does not judge. Both are listed misses.
 
 DRC over the whole die
 ----------------------
