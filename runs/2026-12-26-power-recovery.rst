@@ -219,7 +219,7 @@ What else went wrong
 - The slice's spare groups left a write-data gate 39 um and the banks'
   clock-pin buffers 50 um from any group, over its 35 um distance. The slice
   now plans 5 um inside its distance and covers its SRAM clock pins. That
-  took it from 11 to 17 groups, 4.28% of its logic area against the 4%
+  took it to 17 groups (release 2.1: 12), 4.28% of its logic area against the 4%
   limit, a listed miss: the planner holds the distance and not the share.
 - Placement repair at the product top put a buffer in the channel between
   ``u_slice0`` and ``u_slice1`` after the spare groups were planned, 63.4 um
