@@ -437,6 +437,7 @@ layout-figures-bad:
 	  $(FIGURES_BAD)/spine.txt
 
 include tools/reset.mk
+include tools/action.mk
 include tools/scan.mk
 
 # Flat timing across the hierarchy, of each top on its own sign-off run
