@@ -12,9 +12,14 @@ const
   -- just ahead of the first window of a primitive taken at u + 10.
   AGE_LIMIT: 12;
 
+  -- Cycles an offered sweep step may wait before it books, which with
+  -- upd_ready held low meanwhile is the backlog of updates already taken
+  STEP_WAIT_LIMIT: 6;
+
 type
   StepCount: 0..STEPS;
   Age: 0..AGE_LIMIT;
+  StepWait: 0..STEP_WAIT_LIMIT;
   Parity: 0..1;
   Ident: 0..IDENTS - 1;
   SlotIndex: 1..AHEAD;
@@ -61,6 +66,7 @@ type
     sweep_valid: boolean;
     sweep_step: Ident;
     sweep_ack: boolean;
+    step_wait: StepWait;
     next_item: Ident;
     next_booked_step: StepCount;
     next_step: StepCount;
@@ -143,6 +149,7 @@ begin
   top.sweep_valid := false;
   undefine top.sweep_step;
   top.sweep_ack := false;
+  top.step_wait := 0;
   top.next_item := 0;
   top.next_booked_step := 0;
   top.next_step := 0;
@@ -174,6 +181,7 @@ var
   port_moves: boolean;
   decode_booked: boolean;
   sweep_booked: boolean;
+  step_waits: boolean;
   sweep_seen: boolean;
   sweep_seen_step: Ident;
   rmw: boolean;
@@ -313,6 +321,15 @@ begin
       Book(top_next.calendar[read_at - 1], MARK, top.decode.id);
     end;
   end;
+  -- Sweep step's turn
+  step_waits := sweep_seen & !top.sweep_ack & !sweep_booked;
+  if step_waits then
+    assert top.step_wait < STEP_WAIT_LIMIT "sweep step starved by updates";
+    top_next.step_wait := top.step_wait + 1;
+  else
+    top_next.step_wait := 0;
+  end;
+
   if sweep_booked then
     assert sweep_seen_step = top.next_booked_step "sweep step offered again";
     Book(top_next.calendar[read_at - 1], SWEEP_READ, sweep_seen_step);
@@ -406,9 +423,9 @@ begin
   -- Fill end and update throttle
   top_next.enable := top_next.fill_left = 0;
   if policy = FIXED_OFFSET then
-    top_next.ready := top_next.enable & !top_next.port.valid;
+    top_next.ready := top_next.enable & !top_next.port.valid & !step_waits;
   else
-    top_next.ready := top.enable & last_read <= 5 & !(transfer & top.port.valid);
+    top_next.ready := top.enable & last_read <= 5 & !(transfer & top.port.valid) & !step_waits;
   end;
 
   -- Depth unit holds an offer until it is taken

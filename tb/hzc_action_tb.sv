@@ -784,7 +784,7 @@ module hzc_action_tb;
     string suffix;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("sweep_bound=%d", sweep_bound)) sweep_bound = 4000;
+    if (!$value$plusargs("sweep_bound=%d", sweep_bound)) sweep_bound = 3459;
     if (!$value$plusargs("sweep_horizon=%d", sweep_horizon)) sweep_horizon = 12000;
     if (!$value$plusargs("update_wait=%d", update_wait)) update_wait = 64;
     if (!$value$plusargs("apb_margin=%d", apb_margin)) apb_margin = 12;

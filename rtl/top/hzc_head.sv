@@ -5,7 +5,7 @@
 // slot and while fewer than three verdict credits are free. We issue every
 // read-modify-write's WRITE two slots after its read, with the same address and
 // mask, and throttle upd_ready so that an update is always read within nine
-// edges of its handshake.
+// edges of its handshake and so that an offered sweep step gets its turn.
 module hzc_head (
   input  logic         clk,
   input  logic         rst_n,
@@ -135,6 +135,7 @@ module hzc_head (
   logic [4:0]         credits_free;
   logic               credit_low;
   logic               port_take;
+  logic               step_waits;
 
   // booking request
   // Updates and markers book the cycle after decode. A sweep step waits until no
@@ -242,15 +243,19 @@ module hzc_head (
   // update throttle
   // upd_ready rises for the next cycle only while the last booked read is at
   // most five slots ahead and no update waits in the port register behind one
-  // taken now. An update then finds its read slot within nine edges.
-  assign port_take = upd_valid && upd_ready;
-  assign room      = |last_read[5:2];
+  // taken now. An update then finds its read slot within nine edges. A sweep
+  // step books only between updates, so upd_ready also stays low while a step
+  // is offered and not yet booked; otherwise an update every three cycles
+  // would starve the sweep.
+  assign port_take  = upd_valid && upd_ready;
+  assign room       = |last_read[5:2];
+  assign step_waits = req_sweep_valid && !req_sweep_ack && !sweep_book;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upd_ready <= 1'b0;
     end else begin
-      upd_ready <= fill_done && room && !(port_take && port_valid);
+      upd_ready <= fill_done && room && !(port_take && port_valid) && !step_waits;
     end
   end
 
