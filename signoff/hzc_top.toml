@@ -157,7 +157,8 @@ reason = "request level of the four-phase handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.core_wdata", "u_apb_regs.core_wdata1", "u_apb_regs.core_index", "u_apb_regs.core_write", "u_apb_regs.data_hi", "u_apb_regs.data_lo", "u_apb_regs.cfg_addr"]
-reason = "command, address and data are held stable from before the request rises until the acknowledge is seen"
+to = ["u_core_regs.held_index", "u_core_regs.held_write", "u_core_regs.held_wdata", "u_core_regs.held_wdata1", "u_core_regs.cfg_sel", "u_core_regs.cfg_addr", "u_core_regs.cfg_data"]
+reason = "the core copies command, address and data once, through a clock gate enabled by the synchronized request within three clk edges of the request rising; the APB side loads them with the request and changes or clears them, also under presetn, only at a pclk edge one pclk period later or more"
 
 # Core to APB: acknowledge through a synchronizer, the read data qualified by it
 [[crossing]]

@@ -63,8 +63,10 @@ module hzc_apb_regs (
   logic [31:0] rdata_next;
 
   // synchronizers
-  // The core reset is followed through our own reset too, so that a core
-  // access right after an APB reset is not failed for nothing.
+  // Both are followed through our own reset too. The core reset, so that a
+  // core access right after an APB reset is not failed for nothing, and the
+  // acknowledge, which the core holds high while it still owes an action to a
+  // request that our reset dropped, so that the next request waits for it.
   hzc_sync2 u_core_reset_sync (
     .clk  (pclk),
     .rst_n(1'b1),
@@ -74,7 +76,7 @@ module hzc_apb_regs (
 
   hzc_sync2 u_ack_sync (
     .clk  (pclk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d    (core_ack),
     .q    (ack_seen)
   );

@@ -1,9 +1,11 @@
-// Core side of the APB registers. A request from the pclk side is acted on once:
-// a read captures STATUS or a counter, CTRL starts a sweep and CFG_WRITE writes
-// a table or rate map word, the last two only once the fill has ended and the
-// remap is idle. The acknowledge stays high until the request has fallen.
-// Every CTRL write also sets the cull bypass from bit 1 of its data, in the
-// cycle in which the core acts on it; STATUS bit 4 reads the bypass back.
+// Core side of the APB registers. A request from the pclk side is copied into
+// clk registers, command and staging words together, as soon as it is seen,
+// and acted on once from that copy: a read captures STATUS or a counter, CTRL
+// starts a sweep and CFG_WRITE writes a table or rate map word, the last two
+// only once the fill has ended and the remap is idle. The acknowledge stays
+// high until the request has fallen. A request that falls before we have acted,
+// as under presetn, is still acted on, and the acknowledge is then held high
+// until that is done so that the next request waits behind it.
 module hzc_core_regs (
   input  logic             clk,
   input  logic             rst_n,
@@ -39,7 +41,13 @@ module hzc_core_regs (
 
   logic        req_seen;
   logic        armed;
-  logic        pending;
+  logic        capture;
+  logic        held;
+  logic        command_clk;
+  logic [3:0]  held_index;
+  logic        held_write;
+  logic        held_wdata;
+  logic        held_wdata1;
   logic        start_sweep;
   logic        write_word;
   logic        remap_idle;
@@ -49,7 +57,6 @@ module hzc_core_regs (
   logic [31:0] status;
   logic [31:0] read_value;
   logic        rdata_clk;
-  logic        cfg_clk;
 
   // request
   // After a core reset the request is ignored until it has been seen low, so
@@ -61,21 +68,47 @@ module hzc_core_regs (
     .q    (req_seen)
   );
 
-  assign pending     = armed && req_seen && !core_ack;
-  assign start_sweep = core_write && (core_index == REG_CTRL) && core_wdata;
-  assign write_word  = core_write && (core_index == REG_CFG_WRITE) && (stage_addr[10:8] <= 3'd4);
+  assign capture = armed && req_seen && !core_ack && !held;
+
+  // command copy
+  // The pclk side loads the command with the request and clears it, with the
+  // staging words, at a pclk edge at the earliest one pclk period later. We
+  // load the copy within three clk edges of the request, so it never sees a
+  // change. The remap reads cfg_sel, cfg_addr and cfg_data only with cfg_write.
+  hzc_clock_gate u_cfg_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    held_index  <= core_index;
+    held_write  <= core_write;
+    held_wdata  <= core_wdata;
+    held_wdata1 <= core_wdata1;
+    cfg_sel     <= stage_addr[10:8];
+    cfg_addr    <= stage_addr[7:0];
+    cfg_data    <= stage_data;
+  end
+
+  // action
+  assign start_sweep = held_write && (held_index == REG_CTRL) && held_wdata;
+  assign write_word  = held_write && (held_index == REG_CFG_WRITE) && (cfg_sel <= 3'd4);
   assign remap_idle  = fill_done && !cfg_busy && !sweep_running;
-  assign act         = pending && (remap_idle || !(start_sweep || write_word));
+  assign act         = held && (remap_idle || !(start_sweep || write_word));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed     <= 1'b0;
+      held      <= 1'b0;
       core_ack  <= 1'b0;
       cfg_write <= 1'b0;
       cfg_sweep <= 1'b0;
     end else begin
       armed     <= armed || !req_seen;
-      core_ack  <= act || (core_ack && req_seen);
+      held      <= capture || (held && !act);
+      core_ack  <= ((act || core_ack) && req_seen) || (held && !act && !req_seen);
       cfg_write <= act && write_word;
       cfg_sweep <= act && start_sweep;
     end
@@ -87,8 +120,8 @@ module hzc_core_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cull_bypass <= 1'b0;
-    end else if (act && core_write && (core_index == REG_CTRL)) begin
-      cull_bypass <= core_wdata1;
+    end else if (act && held_write && (held_index == REG_CTRL)) begin
+      cull_bypass <= held_wdata1;
     end
   end
 
@@ -114,11 +147,11 @@ module hzc_core_regs (
   assign status = {27'd0, cull_bypass, inc_flag, dec_flag, sweep_running, fill_done};
 
   always_comb begin
-    if (core_write) begin
+    if (held_write) begin
       read_value = 32'd0;
-    end else if (core_index[3]) begin
-      read_value = count[core_index[2:0]];
-    end else if (core_index == REG_STATUS) begin
+    end else if (held_index[3]) begin
+      read_value = count[held_index[2:0]];
+    end else if (held_index == REG_STATUS) begin
       read_value = status;
     end else begin
       read_value = 32'd0;
@@ -134,20 +167,6 @@ module hzc_core_regs (
 
   always_ff @(posedge rdata_clk) begin
     core_rdata <= read_value;
-  end
-
-  // configuration word
-  hzc_clock_gate u_cfg_gate (
-    .clk        (clk),
-    .enable     (act && write_word),
-    .test_enable(scan_en),
-    .gated_clk  (cfg_clk)
-  );
-
-  always_ff @(posedge cfg_clk) begin
-    cfg_sel  <= stage_addr[10:8];
-    cfg_addr <= stage_addr[7:0];
-    cfg_data <= stage_data;
   end
 
 endmodule
