@@ -75,9 +75,10 @@ set_output_delay {*}$outside -min 0 [get_ports upd_ready]
 
 # Scan and test, south
 # The source outside takes 150 ps. The top's part at a partition pin (these 150 ps and the top's
-# own buffering) must stay within that partition's input budget, which is 480 ps for the slice's
-# scan_en, 455 ps for its test_mode and scan_in and 535 ps at the remap. That leaves the top 305
-# to 385 ps of its own. Flat timing at release 1.0 gave 434.0 ps for scan_en at u_slice0.
+# own buffering) must stay within that partition's input budget, which is 395 ps for the slice's
+# scan_en, 360 ps for its test_mode and scan_in, 385 ps for the remap's scan_en and test_mode and
+# 390 ps for its scan_in. That leaves the top 210 to 245 ps of its own. Flat timing of release 2.0
+# gave 358.3 ps for scan_en at u_slice3.
 set test [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -max 150 $test
 set_input_delay {*}$outside -min 0 $test
