@@ -3,12 +3,13 @@ module hzc_action_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam bit [11:0] ADDR_CTRL        = 12'h004;
-  localparam bit [11:0] ADDR_STATUS      = 12'h008;
-  localparam bit [11:0] ADDR_CFG_ADDR    = 12'h010;
-  localparam bit [11:0] ADDR_CFG_DATA_LO = 12'h014;
-  localparam bit [11:0] ADDR_CFG_DATA_HI = 12'h018;
-  localparam bit [11:0] ADDR_CFG_WRITE   = 12'h01C;
+  localparam bit [11:0] ADDR_CTRL         = 12'h004;
+  localparam bit [11:0] ADDR_STATUS       = 12'h008;
+  localparam bit [11:0] ADDR_CFG_ADDR     = 12'h010;
+  localparam bit [11:0] ADDR_CFG_DATA_LO  = 12'h014;
+  localparam bit [11:0] ADDR_CFG_DATA_HI  = 12'h018;
+  localparam bit [11:0] ADDR_CFG_WRITE    = 12'h01C;
+  localparam bit [11:0] ADDR_COUNT_UPDATE = 12'h034;
 
   localparam real PCLK_PERIOD       = 10.0;
   localparam int  IDLE_SWEEP_CYCLES = 1731;
@@ -267,6 +268,17 @@ module hzc_action_tb;
   bit        access_error;
 
   always @(negedge presetn) apb_cut = 1;
+
+  realtime pclk_fell;
+
+  always @(negedge pclk) pclk_fell = $realtime;
+
+  function automatic realtime pclk_fall_after(realtime moment);
+    realtime edge_time;
+    edge_time = pclk_fell;
+    while (edge_time <= moment) edge_time += PCLK_PERIOD;
+    return edge_time;
+  endfunction
 
   task automatic apb_begin(input bit write, input bit [11:0] address, input bit [31:0] wdata);
     @(negedge pclk);
@@ -779,6 +791,133 @@ module hzc_action_tb;
       end
   endtask
 
+  // Core access at the presetn release
+  // A CTRL 0x3 behind a sweep is cut by presetn while the core still owes it,
+  // and a STATUS read has its setup phase lead falling pclk edges before the
+  // first falling edge after the release (after it for a negative lead).
+  // apb_pready stays low through presetn, so a read presented while presetn is
+  // low waits like any other.
+  task automatic cut_then_read(input cut_point point, input int lead, input string label,
+                               output apb_outcome outcome);
+    apb_outcome cut_outcome;
+    realtime    fall;
+    realtime    rise;
+    realtime    setup_edge;
+    int         limit;
+
+    fork
+      begin
+        apb_begin(1, ADDR_CTRL, 32'h3);
+        apb_finish(int'(point.offset / PCLK_PERIOD) + 4, cut_outcome);
+      end
+      begin
+        @(negedge pclk);
+        #(point.offset);
+        presetn = 0;
+        fall    = $realtime;
+        repeat (2) @(negedge pclk);
+        apb_psel    = 0;
+        apb_penable = 0;
+      end
+    join
+    if (cut_outcome == ENDED) fail($sformatf("%s: access ended before presetn fell", label));
+    else if (cut_outcome != CUT) fail($sformatf("%s: access neither ended nor cut", label));
+
+    rise       = fall + point.length * PCLK_PERIOD + 1.3;
+    setup_edge = pclk_fall_after(rise) - lead * PCLK_PERIOD;
+    if (setup_edge - PCLK_PERIOD / 2.0 < $realtime)
+      give_up($sformatf("%s: presetn too short for a setup phase %0d falling pclk edges before its release", label,
+                        lead));
+
+    // The read waits for the rest of the first sweep
+    limit = int'(IDLE_SWEEP_CYCLES * period_ns / PCLK_PERIOD) + APB_LIMIT;
+    fork
+      begin
+        #(rise - $realtime);
+        presetn = 1;
+      end
+      begin
+        #(setup_edge - PCLK_PERIOD / 2.0 - $realtime);
+        apb_begin(0, ADDR_STATUS, $urandom);
+        apb_finish(limit, outcome);
+      end
+    join
+  endtask
+
+  task automatic read_behind_cut(input cut_point point, input int lead, input string label);
+    bit [31:0]  status;
+    bit [31:0]  count_word;
+    longint     first_end;
+    int         steps_before;
+    apb_outcome outcome;
+
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_read(ADDR_STATUS, status);
+    if (status[1] || status[4]) give_up($sformatf("%s: STATUS %08h before the sweep", label, status));
+    cfg_stage(1 + $urandom_range(2, 0), $urandom_range(255, 1), {$urandom, $urandom} | 64'h1);
+    save_words();
+    steps_before = steps_booked;
+
+    // Sweep, and a counter as the core's last read data
+    apb_write(ADDR_CTRL, 32'h1);
+    first_end = access_end_cycle;
+    apb_read(ADDR_COUNT_UPDATE, count_word);
+    if (count_word[31:5] == 0)
+      give_up($sformatf("%s: COUNT_UPDATE reads %08h, bits 31:5 set expected", label, count_word));
+
+    // STATUS read after the cut
+    cut_then_read(point, lead, label, outcome);
+    if (outcome != ENDED)
+      give_up($sformatf("%s: STATUS read after presetn did not end %0d cycles after the first CTRL write", label,
+                        cycle - first_end));
+    status = access_rdata;
+    if (access_error) fail($sformatf("%s: STATUS read after presetn ended with PSLVERR", label));
+    if (status === count_word)
+      fail($sformatf("%s: STATUS read after presetn returned %08h, the COUNT_UPDATE word read before the cut",
+                     label, status));
+    else if (status[31:5] != 0 || !(status[0] && status[1] && status[4]))
+      fail($sformatf("%s: STATUS read after presetn returned %08h, fill done, a sweep and the bypass expected",
+                     label, status));
+    $display("%s: STATUS %08h after presetn, the read ended %0d cycles after its setup", label, status,
+             access_end_cycle - access_setup_cycle);
+    expect_cleared(label);
+
+    // Cut action taken once
+    wait_until(first_end + IDLE_SWEEP_CYCLES + 300);
+    apb_read(ADDR_STATUS, status);
+    if (!(status[1] && status[4]))
+      fail($sformatf("%s: STATUS %08h once the first sweep has ended, a second sweep with the bypass set expected",
+                     label, status));
+    settle_sweeps(label, steps_before, 2, 1);
+    if (words_changed(label, -1) > 0) fail($sformatf("%s: table or rate map words changed", label));
+  endtask
+
+  task automatic run_presetn_next_access();
+    int    ats [] = '{4, 17, 30, 52};
+    int    lengths [] = '{4, 5, 6, 5};
+    string starts [4] = '{"read set up in the second pclk cycle after the release",
+                          "read set up in the first pclk cycle after the release",
+                          "read set up while presetn is low", "read presented in full while presetn is low"};
+    both_resets();
+
+    // A few hundred updates for COUNT_UPDATE
+    upd_every = 1;
+    idle_left = 0;
+    cycles(400);
+    stop_traffic();
+
+    plan_points(ats, lengths);
+    foreach (points[k])
+      for (int lead = -1; lead < 3; lead++) begin
+        string label;
+        int    failures_before;
+        label = $sformatf("CTRL 0x3 behind a sweep, %s, %s", point_name(points[k]), starts[lead + 1]);
+        failures_before = failures;
+        read_behind_cut(points[k], lead, label);
+        $display("%s: %s", label, (failures == failures_before) ? "read after the cut action" : "failed");
+      end
+  endtask
+
   // Runs
   initial begin
     string suffix;
@@ -830,6 +969,7 @@ module hzc_action_tb;
         "presetn_cfg":           run_presetn_behind(1);
         "presetn_fill":          run_presetn_fill();
         "presetn_before_access": run_presetn_before_access();
+        "presetn_next_access":   run_presetn_next_access();
         "":                      give_up("no test named, +test=NAME expected");
         default:                 give_up($sformatf("unknown test %s", test_name));
       endcase
