@@ -39,11 +39,6 @@ set_case_analysis 1 [get_ports test_mode]
 # through a scan input and keeps its check.
 set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical */D] -to [get_clocks clk]
 
-# The same holds for the clock gates' enables: scan_en drives every gate's SE, which opens the gate
-# whatever ENA carries. The top's flow times the functional mode only, where the domains are
-# asynchronous, so nothing there sizes these paths for the shift clock's skew.
-set_false_path -hold -from [get_clocks pclk] -through [get_pins -hierarchical */ENA] -to [get_clocks clk]
-
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
