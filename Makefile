@@ -212,14 +212,14 @@ signoff-early-%: $(BUILD)/%/placed.def
 include model/model.mk
 
 # The README's test command
-ci: tools-present sim gating-checks-rtl gating-checks-bad ci-flow place check spare-report-placed \
-  $(foreach level,$(LEVELS),signoff-early-$(level)) signoff-quick
+ci: tools-present sim action-tests action-tests-bad gating-checks-rtl gating-checks-bad ci-flow place check \
+  spare-report-placed $(foreach level,$(LEVELS),signoff-early-$(level)) signoff-quick
 
 # Sign-off of the whole design: every level to GDS, the committed bump sites checked against the
 # top's grid, one whole run a level in the order of the hierarchy, the hand-off views, then our own
 # checks. Every step runs, and the target fails at the end if any of them failed.
-SIGNOFF_SCRIPTS := scan-shift reset-sim gating-checks gating-checks-bad bank-clock layout-figures \
-  flat-timing partition-budget clock-report hold-census spare-report spare-pictures
+SIGNOFF_SCRIPTS := scan-shift reset-sim action-tests action-tests-bad gating-checks gating-checks-bad bank-clock \
+  layout-figures flat-timing partition-budget clock-report hold-census spare-report spare-pictures
 
 # The derivative top lays out the product top's module, whose name its netlists, DEFs and SPEFs carry
 MODULE_hzc_top_2x2 := hzc_top
