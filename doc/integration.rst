@@ -275,16 +275,19 @@ interface*, section *Resets*.
      - ``pclk``
      - 4 ``pclk`` cycles, with ``clk`` running
      - Clears the APB registers; ``apb_pready`` is low from the asserting
-       edge. An action already requested of the core is still taken once and
-       its completion is lost. The cull bypass is left as it is.
+       edge. An access to a core register counts as requested from the first
+       rising ``pclk`` edge of its access phase. An action requested before
+       the assertion is still taken once, from the core's copy of its command
+       and data, and its completion is lost; the next core access waits until
+       it has been taken. The cull bypass is left as it is.
 
 The reset simulation starts the top with every register unknown and applies
 both resets at their minimum lengths. It requires ``prim_ready``,
 ``upd_ready``, ``apb_pready``, ``verdict_valid`` and ``apb_pslverr`` never to
 be unknown, on the RTL and the final netlists, and the cull bypass to read 0
 in ``STATUS`` afterwards. In release 2.0 it passed on the RTL and on the
-final netlists. None of the five outputs was ever unknown, ``prim_ready`` and
-``upd_ready`` rose 267 ``clk`` cycles after ``rst_n`` was released, and
+final netlists. None of the five outputs was ever unknown, ``upd_ready`` rose
+264 and ``prim_ready`` 267 ``clk`` cycles after ``rst_n`` was released, and
 ``STATUS`` read 0x0000_0001, with the bypass clear (run: the reset simulation
 record).
 
@@ -650,8 +653,8 @@ APB registers
 
 The register map, its access rules and the crossing into the core are
 specified in *Grebe-HZC interface*, section *APB registers*. An access to a
-register of the core holds ``apb_pready`` low for 6 to 10 ``pclk`` cycles from
-the setup phase. Index:
+register of the core holds ``apb_pready`` low for 6 to 10 ``pclk`` cycles,
+counted as APB counts a transfer, the setup cycle included. Index:
 
 .. list-table::
    :header-rows: 1
@@ -1131,6 +1134,13 @@ Known limits
   (run: *Release 2.0*, bench ``+test=workload``).
   Primitives of more windows, markers, clears, sweeps and verdict back-pressure
   lower the throughput.
+- The latency bound of 16 cycles holds without contention: a primitive of at
+  most 2 x 2 windows, with no window of an earlier primitive still waiting and
+  at most one update booked ahead of it. Each further update or sweep step
+  booked ahead adds two cycles, each marker one and each waiting window one,
+  so back-to-back 2 x 2-window primitives take up to 26 cycles, and a burst of
+  updates holds primitives for as long as it lasts (specification, *Data flow
+  and pipeline*).
 - The SRAMs have typical views only. Every figure that rests on them is an
   estimate: timing into and out of the SRAMs (10% derate each way), the hold
   cells on their inputs, their power and the IR drop that this power causes.

@@ -278,7 +278,11 @@ every verdict other than cull, ``dec`` is set (with the primitive's tag) if its
 holds for untested primitives too. A marker with tag T clears a flag whose
 recorded tag H satisfies ``(T - H) mod 256 < 128``. The depth unit sends a
 marker with tag T once every update caused by primitives up to and including
-T has been sent ahead of it. Both flags are clear after reset.
+T has been sent ahead of it, and it must send that marker before the primitive
+with tag T + 128 is taken. A marker taken at edge ``u`` takes its slot by
+``u + 7``, and the first window of a primitive taken after T + 128 comes at
+``u + 8`` or later, so no flag of a primitive with a later tag is cleared by
+mistake. Both flags are clear after reset.
 
 .. list-table::
    :header-rows: 1
@@ -346,8 +350,12 @@ bit 1 is set for 1,731 ``clk`` cycles, from the edge at which the sweep starts
 during the ``CTRL`` write to the edge at which the bit clears. The start takes
 two cycles to reach the remap and the end two cycles to reach ``STATUS``. The
 first step takes five cycles and every later one six (rate map read, offer,
-booking, and the acknowledge falling before the next offer). Other traffic can
-delay the booking of a step, so a sweep under load takes longer.
+booking, and the acknowledge falling before the next offer). A sweep under load
+takes longer, because a step is booked only after the updates and markers
+already taken. While a step waits, ``upd_ready`` stays low, so each step waits
+at most six cycles and the sweep clears bit 1 within 3,459 cycles
+(1,731 + 6 x 288) under any update traffic. Between steps updates are taken as
+usual.
 
 APB registers
 -------------
@@ -356,8 +364,9 @@ Registers are 32 bits at word addresses. Unlisted addresses read 0, ignore
 writes and end OKAY, as do writes to read-only registers and reads of
 write-only ones. Every access to a register marked core, read or write, takes a
 handshake into the ``clk`` domain: the access holds ``apb_pready`` low until the
-core has acted, which takes 6 to 10 ``pclk`` cycles from the setup phase. A
-sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
+core has acted, which takes 6 to 10 ``pclk`` cycles, counted as APB counts a
+transfer, the setup cycle included. A sweep start or ``CFG_WRITE`` waits until
+the fill has ended and no sweep runs.
 
 .. list-table::
    :header-rows: 1
@@ -386,13 +395,14 @@ sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
      - R
      - core
      - bit 0 fill done, bit 1 sweep running, bit 2 ``dec`` flag, bit 3 ``inc``
-       flag, bit 4 cull bypass
+       flag, bit 4 cull bypass; bits 31:5 read 0
    * - 0x010
      - ``CFG_ADDR``
      - RW
      - pclk
      - bits 7:0 word address, bits 10:8 target (0 to 3 the ``x_min``,
-       ``x_max``, ``y_min``, ``y_max`` tables, 4 the rate map)
+       ``x_max``, ``y_min``, ``y_max`` tables, 4 the rate map); bits 31:11 read
+       0 and are ignored on write
    * - 0x014
      - ``CFG_DATA_LO``
      - RW
@@ -451,8 +461,11 @@ sweep start or ``CFG_WRITE`` waits until the fill has ended and no sweep runs.
      - malformed updates
 
 Counters are 32 bits, wrap, and clear only on a core reset. ``COUNT_PRIM``,
-``COUNT_UPDATE`` and the verdict counters count at the port handshake,
-``BAD_PRIM`` when the verdict is formed, up to 16 cycles before its handshake.
+``COUNT_UPDATE`` and the verdict counters count at the port handshake.
+``BAD_UPDATE`` counts one cycle after ``COUNT_UPDATE``, when the update is
+decoded. ``BAD_PRIM`` counts when the verdict is formed, which is ahead of its
+handshake, and the verdict can wait in the FIFO for as long as
+``verdict_ready`` is low.
 
 Cull bypass
 ~~~~~~~~~~~
@@ -495,20 +508,24 @@ reset.
    * - ``rst_n`` low
      - every primitive, update and verdict in flight is lost; counters,
        flags and stored bounds are reset. ``verdict_valid`` falls by the
-       second ``clk`` edge after the assertion. Minimum length 45 ``clk`` cycles and
+       second ``clk`` edge after the assertion, and a verdict shown while
+       ``rst_n`` is low is not a transfer. Minimum length 45 ``clk`` cycles and
        40 ns with ``pclk`` running.
    * - after ``rst_n`` rises
      - the fill writes every word (256 cycles); ``prim_ready`` and
        ``upd_ready`` rise no earlier than 260 ``clk`` cycles after release,
        and a sweep request waits for the fill.
    * - ``presetn`` low
-     - APB registers clear; an action already requested of the core is still
-       taken once, and its completion is lost. Minimum length 4 ``pclk``
-       cycles with ``clk`` running.
+     - APB registers clear. An access to a core register counts as requested
+       from the first rising ``pclk`` edge of its access phase; a ``presetn``
+       that falls before that edge cancels it. An action requested before
+       ``presetn`` falls is still taken once, with the command and
+       configuration word that its access held, and its completion is lost.
+       An access that follows waits until that action has been taken.
+       Minimum length 4 ``pclk`` cycles with ``clk`` running.
    * - ``rst_n`` low during an APB access to a core register
-     - the access ends with ``apb_pslverr`` once the APB side sees the core
-       reset (within 3 ``pclk`` cycles); the action is taken once or not at
-       all. Accesses to core registers started while the core is in reset,
+     - the access ends with ``apb_pslverr`` by the fourth rising ``pclk``
+       edge after ``rst_n`` falls; the action is taken once or not at all. Accesses to core registers started while the core is in reset,
        or within 3 ``pclk`` cycles after ``rst_n`` rises, may end at once
        with ``apb_pslverr``.
    * - both low together
@@ -547,6 +564,10 @@ the ports it shows as follows, where an update or marker is taken at edge
        each word is swept exactly once per sweep
    * - primitive and sweep
      - a window sees each word either before or after its sweep step
+   * - depth clear
+     - a primitive drawn after a clear must be taken 10 or more cycles after
+       the last clear update of its footprint, so that it is not tested
+       against the bounds from before the clear
    * - fill and anything
      - nothing is taken until the fill has ended
    * - ``CFG_WRITE`` and primitives

@@ -190,8 +190,13 @@ their commands.
 
 Latency from the primitive handshake to the verdict handshake with
 ``verdict_ready`` high is 11 cycles for one window, and each extra window adds
-one, so a 2 x 2-window footprint takes 14. An update takes two slots, which can
-delay a primitive by two more. The bound is 16.
+one, so a 2 x 2-window footprint takes 14. The bound of 16 holds without
+contention: a primitive of at most 2 x 2 windows, with no window of an earlier
+primitive still waiting and at most one update booked ahead of it. Each further
+update or sweep step booked ahead of it adds two cycles, each marker one, and
+each waiting window of an earlier primitive one. Back-to-back 2 x 2-window
+primitives therefore take up to 26 cycles, since the remap holds up to three of
+them, and a burst of updates holds primitives for as long as it lasts.
 
 Slots and booking
 ~~~~~~~~~~~~~~~~~
@@ -220,11 +225,18 @@ and nothing is booked beyond the next slot. An item takes the first free of the
 three slots that follow the last booked read, at least three slots ahead, and
 an update or sweep step also needs the slot two later free for its WRITE, so
 booked reads stay in order. Booked commands wait in a four-entry queue.
+
 ``upd_ready`` is high for the next cycle only when the fill has ended, the
-last booked read lies at most five slots ahead, and no second update waits in
-the port register. This takes two updates every four cycles in a burst. The
-read slot of an update taken at edge ``u`` is at most ``u + 7``, which the
-message model checks, and an assertion in the head holds it to ``u + 9``.
+last booked read lies at most five slots ahead, no second update waits in the
+port register, and no sweep step is offered and still unbooked. Outside a
+sweep this takes two updates every four cycles in a burst. The read slot of an
+update or marker taken at edge ``u`` is at most ``u + 7``, which the message
+model checks, and an assertion in the head holds it to ``u + 9``.
+
+The last condition gives a sweep step its turn: the updates already taken
+drain, and the step books at most six cycles after the head first sees it,
+which the message model also checks. A sweep under load therefore ends within 3,459 cycles, six more a step
+than the 1,731 of an idle sweep, and updates are taken between its steps.
 Because sweep steps go through the same booking, a sweep write can never meet
 a booked update read.
 
@@ -446,10 +458,18 @@ Clocks, resets and modes
 
 ``clk`` is the core clock at 833 ps and ``pclk`` the APB clock at 10 ns,
 asynchronous to it. Core register accesses cross from ``pclk`` to ``clk``
-through a four-phase request and acknowledge handshake with the address and
-data held stable; each direction is qualified by a two-flop synchronizer, and
-read data and status are captured in the ``clk`` domain and held until the
-acknowledge is seen. ``rst_n`` and ``presetn`` each go through a reset
+through a four-phase request and acknowledge handshake; each direction is
+qualified by a two-flop synchronizer. The ``pclk`` side loads the command with
+the request and changes it, or clears it under ``presetn``, one ``pclk`` period
+later at the earliest. Within three ``clk`` edges of the request the core
+copies the command and the staging words ``CFG_ADDR`` and ``CFG_DATA`` into
+``clk`` registers and acts from that copy alone, so a ``presetn`` in any cycle
+can neither change nor lose a requested action. Read data and status are
+captured in the ``clk`` domain and held until the request falls. When a
+request falls before the core has acted, the core acts anyway and holds the
+acknowledge high until it has, and the ``pclk`` side's acknowledge
+synchronizer, which ``presetn`` leaves running, then keeps the next request
+back until the acknowledge falls. ``rst_n`` and ``presetn`` each go through a reset
 synchronizer of two ``DFFASRHQNx1`` that asserts asynchronously, releases on its
 own clock, is kept out of the scan chains and is held released in test mode.
 The rest of the logic uses the synchronized reset synchronously, so every other
@@ -1476,10 +1496,10 @@ register. The core reset clears the bypass, and ``presetn`` alone leaves it as
 it is. ``STATUS`` bit 4 reads ``u_core_regs.cull_bypass``.
 
 ``core_wdata1`` is a ``pclk`` to ``clk`` data bit. Like ``core_wdata`` it is
-loaded with the request and held from before the request rises until the
-acknowledge is seen, so it crosses under the four-phase handshake. It falls
-under the same 833 ps bound from ``pclk`` to ``clk`` as the other held bits,
-and sign-off lists it as a qualified crossing.
+loaded with the request and copied by the core when it sees the request, so it
+crosses under the four-phase handshake. It falls under the same 833 ps bound
+from ``pclk`` to ``clk`` as the other command bits, and sign-off lists it as a
+qualified crossing into the core's copy.
 
 The core registers and the combiner stand at opposite ends of the south
 channel, about 350 um apart. The combiner therefore registers the bypass once
