@@ -32,32 +32,32 @@ hzc_slice,wire_length_um,81337.1
 hzc_top,bench_cycles,4392
 hzc_top,bench_latency_max_cycles,14
 hzc_top,bench_prims_per_kcycle,750
-hzc_top,cell_area_um2,1376.22
+hzc_top,cell_area_um2,1432.06
 hzc_top,core_area_um2,64156.4
 hzc_top,die_area_um2,65428.8
-hzc_top,excepted_endpoints,872
-hzc_top,exceptions,16
-hzc_top,hold_slack_ns,0.003888
+hzc_top,excepted_endpoints,775
+hzc_top,exceptions,15
+hzc_top,hold_slack_ns,0.011169
 hzc_top,max_delays_ns,10.833
 hzc_top,period_ns,0.833
-hzc_top,power_mw,124.047
-hzc_top,setup_slack_ns,0.030268
-hzc_top,synth_cells,5488
-hzc_top,timed_endpoints,11568
-hzc_top,wire_length_um,142829
+hzc_top,power_mw,124.356
+hzc_top,setup_slack_ns,0.01668
+hzc_top,synth_cells,5540
+hzc_top,timed_endpoints,11608
+hzc_top,wire_length_um,144125
 hzc_top_2x2,bench_cycles,4392
 hzc_top_2x2,bench_latency_max_cycles,14
 hzc_top_2x2,bench_prims_per_kcycle,750
-hzc_top_2x2,cell_area_um2,1281.7
+hzc_top_2x2,cell_area_um2,1291.42
 hzc_top_2x2,core_area_um2,67135
 hzc_top_2x2,die_area_um2,68262.8
-hzc_top_2x2,excepted_endpoints,872
-hzc_top_2x2,exceptions,16
-hzc_top_2x2,hold_slack_ns,0.011997
+hzc_top_2x2,excepted_endpoints,775
+hzc_top_2x2,exceptions,15
+hzc_top_2x2,hold_slack_ns,0.010181
 hzc_top_2x2,max_delays_ns,10.833
 hzc_top_2x2,period_ns,0.833
-hzc_top_2x2,power_mw,123.91
-hzc_top_2x2,setup_slack_ns,0.026544
-hzc_top_2x2,synth_cells,5488
-hzc_top_2x2,timed_endpoints,11568
-hzc_top_2x2,wire_length_um,105085
+hzc_top_2x2,power_mw,123.921
+hzc_top_2x2,setup_slack_ns,0.035103
+hzc_top_2x2,synth_cells,5540
+hzc_top_2x2,timed_endpoints,11608
+hzc_top_2x2,wire_length_um,106932
