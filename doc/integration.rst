@@ -3,9 +3,9 @@ Grebe-HZC integration
 
 Grebe-HZC (``hzc_top``) is placed in the GPU as one hard block. It runs
 ``clk`` at 833 ps (1.2 GHz), with the function of release 1.3 cycle for
-cycle. Release 2.2 gates the memory banks' clocks and lays out every level
-again (see Changes in 2.2). This page is for the team that places
-the block. What the ports and registers do is specified in the interface
+cycle apart from the two mends of release 2.3 (see Changes in 2.3). Release
+2.2 gated the memory banks' clocks, and release 2.3 lays out both tops again.
+This page is for the team that places the block. What the ports and registers do is specified in the interface
 document (*Grebe-HZC interface*). Every figure names the run that made it, and
 the runs are listed by title at the end.
 
@@ -1011,6 +1011,37 @@ The top's share of the IR drop stays 2.5%. At these sites the release-bar
 sign-off run of release 2.2's layout gives a static IR drop of 0.74% on VDD
 and 1.11% on VSS, and 123.91 mW on the sustained workload at TT, against the
 product top's 124.05 mW.
+
+Changes in 2.3
+--------------
+
+Release 2.3 mends two faults of the top's RTL and lays out both tops again
+around release 2.2's partitions, which are unchanged. The ports, the register
+map, the outlines, the pin sides, layers and order, the supply meshes and the
+bump maps are release 2.2's. What a user of the block sees:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - change
+   * - sweep under load
+     - ``upd_ready`` stays low while a sweep step waits to be booked, for at
+       most six cycles a step, so a sweep ends within 3,459 ``clk`` cycles
+       under any update traffic; before, updates every three cycles or
+       faster held it off for as long as they came
+   * - ``presetn`` during a core access
+     - an action requested before ``presetn`` falls is taken once, with the
+       command and configuration word that its access held, and the next core
+       access waits until it has been taken; before, a waiting sweep start or
+       ``CFG_WRITE`` was lost
+   * - pin positions
+     - each pin keeps its edge, layer and order; positions along the edge are
+       those of the new layouts, up to @PINS_PRODUCT@ from release 2.2's at
+       the product top and up to @PINS_DERIVATIVE@ at the derivative
+   * - LEF and Liberty views of the tops
+     - written again from the new layouts
 
 Changes in 2.2
 --------------

@@ -14,8 +14,11 @@ document (Grebe-HZC interface); this document explains how the design does it.
 
 Releases 1.0 to 1.3 ran at 1.12 GHz (892 ps). Release 2.0 is the faster speed
 grade: the function of release 1.3, cycle for cycle, with every level laid out
-again for the shorter period. Where this document gives a figure of an earlier
-release, it says so, and that figure was measured at 892 ps.
+again for the shorter period. Release 2.3 changes the function in two places,
+the turn of a sweep step against updates (*Slots and booking*) and the core's
+copy of an APB command (*Clocks, resets and modes*). Where this document gives
+a figure of an earlier release, it says so, and that figure was measured at
+892 ps.
 
 Levels and units
 ----------------
