@@ -742,10 +742,7 @@ spare-report:
 	$(foreach level,$(LEVELS),$(call spare_final,$(level),runs/$(level)_spares.rst) || failed="$$failed $(level)";) \
 	test -z "$$failed" || { echo "spare report failed:$$failed"; exit 1; }
 
-# The product top is judged on its final layout only, where it is a listed miss: placement repair
-# put a buffer (rebuffer2136) in the 6 um channel between u_slice0 and u_slice1 after the spare
-# groups were planned, 63.4 um from the nearest group against the top's 50 um.
-SPARE_PLACED_LEVELS := $(filter-out hzc_top,$(LEVELS))
+SPARE_PLACED_LEVELS := $(LEVELS)
 
 spare-report-placed:
 	mkdir -p $(SPARE_DIR)
