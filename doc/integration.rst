@@ -64,49 +64,49 @@ and south edges).
      - 1
      - west
      - M4
-     - y 2.124
+     - y 2.700
    * - ``verdict_valid``, ``verdict_data``
      - out
      - 1, 10
      - east
      - M4
-     - y 1.260 to 3.180
+     - y 1.164 to 3.180
    * - ``verdict_ready``
      - in
      - 1
      - east
      - M4
-     - y 1.740
+     - y 1.644
    * - ``upd_valid``, ``upd_data``
      - in
      - 1, 72
      - south
      - M5
-     - x 245.004 to 363.372
+     - x 251.052 to 361.836
    * - ``upd_ready``
      - out
      - 1
      - south
      - M5
-     - x 39.276
+     - x 264.972
    * - ``clk``
      - in
      - 1
      - south
      - M5
-     - x 285.132
+     - x 285.612
    * - ``rst_n``
      - in
      - 1
      - south
      - M5
-     - x 38.124
+     - x 35.436
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - south
      - M5
-     - x 225.228, x 176.268
+     - x 225.228, x 175.596
    * - ``scan_in``
      - in
      - 4
@@ -118,20 +118,20 @@ and south edges).
      - 4
      - south
      - M5
-     - x 389.292 to 395.436
+     - x 394.668 to 395.628
    * - ``pclk``, ``presetn``
      - in
      - 1 each
      - north
      - M5
-     - x 33.804, x 38.028
+     - x 33.516, x 35.052
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:2]``,
        ``apb_pwdata``
      - in
      - 1, 1, 1, 10, 32
      - north
      - M5
-     - x 1.260 to 35.916
+     - x 1.356 to 35.340
    * - ``apb_paddr[1:0]``
      - in
      - 2
@@ -143,7 +143,7 @@ and south edges).
      - 32, 1, 1
      - north
      - M5
-     - x 2.028 to 34.764
+     - x 2.412 to 34.284
    * - ``VDD``, ``VSS``
      - inout
      - -
@@ -185,8 +185,8 @@ earliest register, and level spread the largest less the smallest mean of the
 levels (top's own registers, each partition). The figures include 3 to 6 ps
 for the modelled port driver. SRAM clock pins, clock gates and the scan lockup
 latch are not counted. Run: *Clock insertion and skew*, on the netlists and
-parasitics of the release's sign-off runs (release 2.2), which also gives the earliest,
-mean and latest arrival of every level. The hierarchy has 5,642 ``clk``
+parasitics of the release's sign-off runs (release 2.3), which also gives the
+earliest, mean and latest arrival of every level. The hierarchy has 5,650 ``clk``
 registers and 123 ``pclk`` registers, the three registers of the cull bypass
 among them.
 
@@ -201,37 +201,38 @@ among them.
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 39.7
-     - 23.8
-     - 403.3
+     - 34.9
+     - 17.5
+     - 419.1
    * - ``clk``
      - TT
-     - 33.7
-     - 17.6
-     - 295.6
+     - 27.8
+     - 13.7
+     - 308.1
    * - ``clk``
      - FF
-     - 34.0
-     - 17.5
-     - 234.1
+     - 25.4
+     - 13.8
+     - 244.8
    * - ``pclk``
      - SS
-     - 9.7
+     - 12.5
      - top only
-     - 222.9
+     - 225.2
    * - ``pclk``
      - TT
-     - 6.2
+     - 7.6
      - top only
-     - 164.9
+     - 167.6
    * - ``pclk``
      - FF
-     - 5.6
+     - 5.5
      - top only
-     - 131.8
+     - 134.5
 
-Every slice's mean lies within 6.9 ps of the top's own mean at every corner,
-and the remap's 17.5 to 17.6 ps after it, and every partition's port
+Every slice's mean lies within 17.5 ps of the top's own mean at every corner
+(``u_slice2`` at SS is the furthest, 17.5 ps early), the remap's within
+3.2 ps, and every partition's port
 registers lie inside the port window of 5% of the period, 41.7 ps at 833 ps
 (*Flat timing*). The per-level figures are in *Clock
 insertion and skew*. The port budgets below count from the top's own mean
@@ -421,7 +422,7 @@ top and 0.5% for each partition. Each level was analysed alone with ideal
 supplies: the partitions at their M6 supply pins, the top at the bump sites,
 drawing each partition's whole current at the strap over its centre. A cell in
 a partition sees the drop of the top and of its partition together (run:
-*Release 2.2*).
+*Release 2.3*).
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +446,8 @@ a partition sees the drop of the top and of its partition together (run:
 
 Power on the sustained workload (bench ``+test=workload``), at the typical
 corner in functional mode, with activity from a simulation without cell delays,
-so glitches are left out. The figures are those of release 2.2's release-bar
-sign-off runs (run: *Release 2.2*). Each SRAM counts with what its
+so glitches are left out. The figures are those of release 2.3's release-bar
+sign-off runs (run: *Release 2.3*). Each SRAM counts with what its
 typical-only Liberty view states plus the requirements' estimate for it (5 mW
 a 256x128, 3 mW the 256x64, 1 mW a 64x28), so the SRAM part, 91% of the total,
 is an estimate. Those estimates were given for 1.12 GHz. From release 2.2 each
@@ -474,17 +475,18 @@ slice bank's clock is gated by its accesses, and a bank is clocked in 11.5% to
      - same
    * - top's own logic
      - 1
-     - 3.17 mW
+     - 3.49 mW
      - none
      - same
    * - ``hzc_top``
      -
      -
      - 112.81 mW
-     - 124.05 mW
+     - 124.36 mW
 
-The derivative draws 123.91 mW, with 3.04 mW in its own logic. Release 2.1's
-product top drew 169.58 mW, 35.11 mW a slice.
+The derivative draws 123.92 mW, with 3.05 mW in its own logic. Release 2.2's
+product top drew 124.05 mW, and release 2.1's, before the bank clock gates,
+169.58 mW, 35.11 mW a slice.
 
 Port budgets
 ------------
@@ -738,12 +740,11 @@ delivered as ``hzc_top_2x2``: the same module ``hzc_top``, with the same
 ports, registers, resets, scan chains and port budgets, laid out in two rows
 of two around release 2.0's partitions. Everything in the sections above
 holds for it except the outline, the pins' places, the clock figures and the
-power. Its outline, pin sides and pin centres are those of release 2.1 (run
-record *Derivative top hzc_top_2x2*, section *Released layout*), the pins
-having moved by at most 1.6 um since; the clock, power and IR figures are
-those of release 2.2's release-bar sign-off run (``signoff run
-signoff/hzc_top_2x2.toml --release``, SIGNOFF PASS) and our own checks of
-the same layout (run record *Release 2.2*).
+power. Its outline and pin sides are those of release 2.1 (run record
+*Derivative top hzc_top_2x2*, section *Released layout*), its pin centres
+those of release 2.3's layout; the clock, power and IR figures are those of release 2.3's release-bar
+sign-off run (``signoff run signoff/hzc_top_2x2.toml --release``) and our
+own checks of the same layout (run record *Release 2.3*).
 
 .. list-table::
    :header-rows: 1
@@ -799,8 +800,8 @@ centre from its spare cell report, lies at (39.744 + x, 136.620 - y) in
 
 The derivative's own spare groups stand on 40 um tiles, and no placed logic
 cell of its top may lie more than 70 um from one (specification, *Spare
-cells*). The released layout holds 12 groups, 1.86% of its logic area, and
-its furthest logic cell lies 52.7 um from a group (spare cell report of
+cells*). The released layout holds 9 groups, 1.49% of its logic area, and
+its furthest logic cell lies 64.2 um from a group (spare cell report of
 ``hzc_top_2x2``).
 
 Pins
@@ -866,7 +867,7 @@ region when the top is laid out again.
      - in
      - 1, 72
      - south
-     - x 15.276 to 23.244, in x 2 to 37.744
+     - x 16.524 to 23.916, in x 2 to 37.744
    * - ``upd_ready``
      - out
      - 1
@@ -876,12 +877,12 @@ region when the top is laid out again.
      - in
      - 1 each
      - south
-     - x 37.260, x 7.980
+     - x 37.260, x 9.516
    * - ``scan_en``, ``test_mode``
      - in
      - 1 each
      - south
-     - x 23.340, x 37.356
+     - x 24.012, x 37.356
    * - ``scan_in``
      - in
      - 4
@@ -921,42 +922,41 @@ the edge at the port.
      - top's mean (ps)
    * - ``clk``
      - SS
-     - 43.0
-     - 29.8
-     - 421.6
+     - 36.0
+     - 22.6
+     - 411.1
    * - ``clk``
      - TT
-     - 33.2
-     - 22.3
-     - 312.8
+     - 26.0
+     - 15.0
+     - 303.2
    * - ``clk``
      - FF
-     - 27.7
-     - 18.3
-     - 250.2
+     - 22.8
+     - 13.4
+     - 241.0
    * - ``pclk``
      - SS
-     - 7.9
+     - 2.9
      - top only
-     - 188.1
+     - 199.4
    * - ``pclk``
      - TT
-     - 6.5
+     - 3.8
      - top only
-     - 140.6
+     - 149.8
    * - ``pclk``
      - FF
-     - 6.0
+     - 3.8
      - top only
-     - 113.6
+     - 121.4
 
-In release 2.2 every partition's mean lies within 25.0 ps of the top's own
-mean at every corner (``u_slice1`` at SS is the furthest), and every
+In release 2.3 every partition's mean lies within 16.5 ps of the top's own
+mean at every corner (``u_slice0`` at SS is the furthest), and every
 partition's port registers inside the 41.7 ps window (flat timing). The
-derivative's ``clk`` arrives 18.3 ps later at SS than the product top's, so a
-chip that uses both tops must take each one's own figures. Its pins moved
-along their edges by at most 1.6 um from release 2.1's, so the pin centres
-above hold to that.
+derivative's ``clk`` reaches its own registers 8.0 ps earlier at SS than the
+product top's, so a chip that uses both tops must take each one's own
+figures. The pin centres above are those of release 2.3's layout.
 
 Budgets
 ~~~~~~~
@@ -1008,9 +1008,9 @@ the IR figures.
      - 30.08, 72.08, 114.08, 150.08, 192.08
 
 The top's share of the IR drop stays 2.5%. At these sites the release-bar
-sign-off run of release 2.2's layout gives a static IR drop of 0.74% on VDD
-and 1.11% on VSS, and 123.91 mW on the sustained workload at TT, against the
-product top's 124.05 mW.
+sign-off run of release 2.3's layout gives a static IR drop of 0.74% on VDD
+and 1.11% on VSS, and 123.92 mW on the sustained workload at TT, against the
+product top's 124.36 mW.
 
 Changes in 2.3
 --------------
@@ -1037,9 +1037,16 @@ bump maps are release 2.2's. What a user of the block sees:
        access waits until it has been taken; before, a waiting sweep start or
        ``CFG_WRITE`` was lost
    * - pin positions
-     - each pin keeps its edge, layer and order; positions along the edge are
-       those of the new layouts, up to @PINS_PRODUCT@ from release 2.2's at
-       the product top and up to @PINS_DERIVATIVE@ at the derivative
+     - each pin keeps its edge and layer; positions along the edge are those
+       of the new layouts (see Pins). At the product top ``upd_ready`` moved
+       228.3 um east and now stands among the update port's pins, and the APB
+       pins moved by up to 24.6 um; the derivative's pins moved by up to
+       3.2 um
+   * - clock insertion
+     - the product top's own registers sit at 419.1 ps (SS) and 244.8 ps (FF),
+       15.8 and 10.7 ps later than in release 2.2, and the derivative's at
+       411.1 and 241.0 ps, 10.5 and 9.2 ps earlier (see Clocks); the port
+       budgets count from these means
    * - LEF and Liberty views of the tops
      - written again from the new layouts
 
@@ -1204,8 +1211,10 @@ Known limits
 Runs
 ----
 
-The runs cited here are the run records *Release 2.0*, *Speed grade at
-1.2 GHz*, *Release 1.3*, *Cull bypass as a metal-only
+The runs cited here are the run records *Release 2.3*, *Sweep under load and
+presetn during a core action (release 2.3)*, *Release 2.2*, *Power and area
+recovery (release 2.2)*, *Release 2.0*, *Speed grade at 1.2 GHz*, *Release
+1.3*, *Cull bypass as a metal-only
 ECO on the release 1.2 top*, *Partition budgets at the top*, *Spare cells*,
 *Slice rebudget*, *DRC over the whole die*, *Flat timing* and *Clock insertion
 and skew*, together with the sign-off figures table, the scan shift summary,
