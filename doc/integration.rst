@@ -1186,14 +1186,11 @@ Known limits
   sign-off runs use them unscaled.
 - Each level has one extraction for all corners; the corners differ by their
   libraries alone.
-- The top's worst hold slack is +4.1 ps at sign-off and +4.1 ps in flat
-  timing, at FF in shift mode, from the ``pclk`` side's index register to the
-  enable of ``u_core_regs.u_cfg_gate``. Setup has +23.8 ps at the top and
-  +26.4 ps flat, both at SS from ``prim_data[66]`` into the remap (runs:
-  *Release 2.0*, *Flat timing*). The shift constraints no longer check hold
-  from ``pclk`` registers into the clock gates' enables, which carry nothing
-  in shift (timing constraints notes, *Exceptions*), so that path drops out
-  of the next release's figures.
+- The product top's worst setup slack is +16.7 ps at sign-off and in flat
+  timing, at SS from ``verdict_ready`` into the verdict FIFO's count, and its
+  worst hold slack +11.2 ps at sign-off and +9.8 ps flat, at FF (runs:
+  *Release 2.3*, *Flat timing*). The derivative has +35.1 and +10.2 ps at
+  sign-off.
 - The remap's primitive inputs have a 400 ps budget, which leaves the top
   about 70 ps for its buffer and wire, and each input carries one delay cell
   for the early side. Up to release 1.3 they kept their budget with the least
