@@ -724,13 +724,13 @@ mean. The buffer that drives each partition's clock pin is then sized to its
 target, from ``BUFx4`` to ``BUFx16f``. In a mirrored slice the feed and hold
 cells stand on the channel (north) side of its pins.
 
-In release 2.2's layout the top's own registers arrive at 421.6 ps (SS) and
-250.2 ps (FF) on average. The remap lies 1.4 ps (SS) and -1.2 ps (FF) from
+In release 2.3's layout the top's own registers arrive at 411.1 ps (SS) and
+241.0 ps (FF) on average. The remap lies +6.1 ps (SS) and +3.8 ps (FF) from
 that mean, inside the 0 to +13 ps and the +20 ps that its budgets allow at SS
-and FF. The slices lie between -25.0 and +4.8 ps at SS and between -11.9 and
-+6.4 ps at FF. The skew over the hierarchy is 43.0 ps at SS and 27.7 ps at FF
+and FF. The slices lie between -16.5 and +1.9 ps at SS and between -5.3 and
++8.1 ps at FF. The skew over the hierarchy is 36.0 ps at SS and 22.8 ps at FF
 (clock report on the netlist and parasitics of the release's sign-off run);
-release 2.1's layout read 41.7 and 25.4 ps.
+release 2.2's layout read 43.0 and 27.7 ps.
 
 Power
 ~~~~~
@@ -896,7 +896,7 @@ drop of 1.10% on VDD and 1.64% on VSS. Scaled by that ratio, they become
 The derivative stays under its limit on both rails.
 
 With the bank clock gates of release 2.2 the same estimate, from the
-release-bar runs of release 2.2, gives the figures below. The requirements'
+release-bar runs of release 2.3, gives the figures below. The requirements'
 SRAM estimates are unchanged, so the scaled power grows by the same 1.42 mW a
 slice, 0.50 mW at the remap and 6.16 mW at each top.
 
@@ -924,14 +924,14 @@ slice, 0.50 mW at the remap and 6.16 mW at each top.
      - 0.5%
    * - ``hzc_top``
      - 1.11% (VSS)
-     - 124.05
-     - 130.21
+     - 124.36
+     - 130.52
      - 1.17%
      - 2.5%
    * - ``hzc_top_2x2``
      - 1.11% (VSS)
-     - 123.91
-     - 130.07
+     - 123.92
+     - 130.08
      - 1.16%
      - 2.5%
 
