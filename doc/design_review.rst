@@ -168,7 +168,9 @@ release 2.2's layouts.
      - clock report of ``hzc_top_2x2`` and the partition budget check.
        Released layout: remap +9.4 ps at SS and +11.3 ps at FF, inside both
        bounds; primitive inputs 388.2 of 400 ps late, 0.2 ps under the 12 ps
-       margin (a listed miss), and 5.2 ps early; every other budget kept
+       margin (a listed miss), and 5.2 ps early; every other budget kept.
+       Release 2.3: remap +6.1 ps at SS and +3.8 ps at FF, primitive inputs
+       27.8 ps late and 11.1 ps early inside, every budget kept
    * - R15
      - The remap is 70 um narrower than a slice, so two rows of two leave a
        39.7 x 146.9 um gap under it. Held to the 12 um channel rule, every
@@ -258,7 +260,9 @@ release 2.2's layouts.
        sign-off.
      - hold census of both tops beside release 2.1's: product 2,660 to
        1,561 cells, derivative 2,340 to 1,336, every hold slack positive at FF
-       in both modes
+       in both modes. Release 2.3's new tops: derivative 1,221, product 1,908,
+       over the target (1,358 on scan inputs, 1,278 judged margin), a listed
+       miss
    * - S1
      - Bounds lag drawing. Stored 800-900: LESS A at 300 is accepted, then
        LESS B at 500 is accepted too and overwrites A if accept skips the
