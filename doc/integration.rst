@@ -286,11 +286,13 @@ The reset simulation starts the top with every register unknown and applies
 both resets at their minimum lengths. It requires ``prim_ready``,
 ``upd_ready``, ``apb_pready``, ``verdict_valid`` and ``apb_pslverr`` never to
 be unknown, on the RTL and the final netlists, and the cull bypass to read 0
-in ``STATUS`` afterwards. In release 2.0 it passed on the RTL and on the
-final netlists. None of the five outputs was ever unknown, ``upd_ready`` rose
-264 and ``prim_ready`` 267 ``clk`` cycles after ``rst_n`` was released, and
+in ``STATUS`` afterwards. In release 2.3 it passed on the RTL and on the
+final netlists of both tops. None of the five outputs was ever unknown, both
+ready outputs were high 267 ``clk`` cycles after ``rst_n`` was released, and
 ``STATUS`` read 0x0000_0001, with the bypass clear (run: the reset simulation
-record).
+record). ``upd_ready`` rises first, 264 cycles after the release, and
+``prim_ready`` at 267 (a count on the RTL of release 2.3 in the four-state
+simulator, with every other input idle).
 
 Inside the top, the synchronized ``clk`` reset drives the partitions'
 ``rst_n`` pins through a copy of its last gate and a buffer tree of their own,

@@ -53,3 +53,7 @@ run,level,synth_cells,registers,cell_area_um2,slvt_synth_pct,die_um,start_utiliz
 2026-12-26-release-2.2,hzc_remap,4232,1069,604.6,3.7,25.488x130.140,55.5,5827,63.8,7.1,25.7,0.0,29.6,1069,signoff,185.2,9.2,814,0,0.49,PASS
 2026-12-26-release-2.2,hzc_top,5488,2084,909.2,0.1,443.826x147.420,,8628,85.1,11.0,30.3,0.0,35.3,2078,signoff,220.8,3.9,1354,0,1.11,PASS
 2026-12-26-release-2.2,hzc_top_2x2,5488,2084,909.2,0.1,240.786x283.500,,7959,81.2,8.9,26.5,0.0,40.4,2078,signoff,191.3,12.0,994,0,1.11,PASS
+2026-12-27-release-2.3,hzc_slice,5629,653,719.1,11.3,95.472x130.140,53.1,6406,54.8,32.1,29.9,0.0,18.1,653,signoff,206.8,5.7,236,0,0.21,PASS
+2026-12-27-release-2.3,hzc_remap,4232,1069,604.6,3.7,25.488x130.140,55.5,5827,63.8,7.1,25.7,0.0,29.6,1069,signoff,185.2,9.2,814,0,0.49,PASS
+2026-12-27-release-2.3,hzc_top,5540,2092,913.7,0.2,443.826x147.420,,9276,85.2,11.0,16.7,0.0,39.8,2086,signoff,186.0,11.2,1724,0,1.11,PASS
+2026-12-27-release-2.3,hzc_top_2x2,5540,2092,913.7,0.2,240.786x283.500,,8002,81.2,9.2,35.1,0.0,41.7,2086,signoff,184.9,10.2,931,0,1.11,PASS
