@@ -7,8 +7,9 @@ out both tops again around release 2.2's partitions (run record *Sweep under
 load and presetn during a core action (release 2.3)*). It rests on one
 ``make signoff`` from a fresh clone of that commit, with ``build/`` pointing
 at an empty folder and the lock beside the clone. Later commits change only
-documents, run records, the reports that this run wrote, CI's check list and
-the packages it installs, none of which the run makes from or reads.
+documents, run records, pictures, the reports that this run wrote,
+``tb/pending``, CI's check list and the packages it installs, none of which
+the run makes from or reads.
 
 The run
 -------
@@ -18,11 +19,12 @@ The run
 machine for most of it. It synthesized and laid out the four levels to GDS,
 wrote the partitions' views, checked both tops' committed bump sites against
 their grids, ran the partitions' whole sign-off runs side by side and then
-the two tops', wrote the hand-off views with ``make views`` and ran our own
-checks. It exited with 0 and the line ``make signoff: every step ran to its
-end; each level's verdict is the last line of its run``: every step passed,
-the spare report of every level included. The lock stood beside the clone, so every whole run compared
-the project with it and passed.
+the two tops', wrote the hand-off views with ``make views`` (every manifest
+names commit c4b07cf with a clean tree) and ran our own checks. It exited
+with 0 and the line ``make signoff: every step ran to its end; each level's
+verdict is the last line of its run``: every step passed, the spare report of
+every level included. The lock stood beside the clone, so every whole run
+compared the project with it and passed.
 
 The verdict lines of ``make signoff``::
 
@@ -31,10 +33,12 @@ The verdict lines of ``make signoff``::
    SIGNOFF PASS hzc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS hzc_top_2x2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-An earlier start of the same run, at commit 7d242ec, was stopped in its tops'
-runs: their record check would have failed, because the committed sign-off
-figures were still release 2.2's. The figures were recorded from the working
-build (commit 1d8b641), and the run above started again from a fresh clone.
+Two earlier starts were stopped in their tops' runs. The one at commit
+567a959 was stopped by mistake together with the working build's runs. The
+one at commit 7d242ec was stopped because the tops' record checks would have
+failed, the committed sign-off figures being still release 2.2's. The
+figures were recorded from the working build (commit 1d8b641), and the run
+above started again from a fresh clone.
 
 The layouts
 -----------
@@ -53,7 +57,12 @@ Release bars
 ``signoff run signoff/LEVEL.toml --release``, each with its own ``--out``, on
 the working build, with the lock beside the checkout::
 
-@RELEASE_VERDICTS@
+   SIGNOFF PASS hzc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzc_remap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hzc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hzc_top_2x2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each report gives ``release: true``.
 
 .. list-table::
    :header-rows: 1
@@ -142,4 +151,15 @@ Each whole run draws 36 of the slice's 140 windows, 36 of the remap's 42,
 layouts are release 2.2's, whose draws reached 144 of 140 windows at the
 slice and 72 of 42 at the remap. ``signoff run signoff/LEVEL.toml --only drc
 --seed N``, each with its own ``--out``, ran on the working build's tops:
-@DRC@ Draws may overlap, and no draw found a violation.
+seeds 1 and 2 at each top. With the whole runs' own draw they add up to 405
+of the product top's 675 windows and 435 of the derivative's 725, so more
+than a third of each top's windows were not drawn for this release. Draws may overlap, and no draw found a violation.
+
+Open items
+----------
+
+The product top's 1,908 hold cells are over the plan's target of 1,800, and
+three control mutants of the new top logic survive the locked sign-off bench
+at both tops, one of which no test of ours catches. That one became the row
+of ``tb/pending`` after the release-bar runs, which ran with the list empty.
+The README lists these with the rest (*What is open*).
