@@ -353,7 +353,7 @@ first step takes five cycles and every later one six (rate map read, offer,
 booking, and the acknowledge falling before the next offer). A sweep under load
 takes longer, because a step is booked only after the updates and markers
 already taken. While a step waits, ``upd_ready`` stays low, so each step waits
-at most six cycles and the sweep clears bit 1 within 3,459 cycles
+at most six cycles, and bit 1 stays set for at most 3,459 cycles
 (1,731 + 6 x 288) under any update traffic. Between steps updates are taken as
 usual.
 
