@@ -656,9 +656,11 @@ APB registers
 -------------
 
 The register map, its access rules and the crossing into the core are
-specified in *Grebe-HZC interface*, section *APB registers*. An access to a
-register of the core holds ``apb_pready`` low for 6 to 10 ``pclk`` cycles,
-counted as APB counts a transfer, the setup cycle included. Index:
+specified in *Grebe-HZC interface*, section *APB registers*, with the waits
+of a core access for the fill, a sweep or an action that ``presetn`` cut.
+Without a wait, an access to a register of the core holds ``apb_pready`` low
+for 6 to 10 ``pclk`` cycles, counted as APB counts a transfer, the setup cycle
+included. Index:
 
 .. list-table::
    :header-rows: 1

@@ -366,7 +366,8 @@ write-only ones. Every access to a register marked core, read or write, takes a
 handshake into the ``clk`` domain: the access holds ``apb_pready`` low until the
 core has acted, which takes 6 to 10 ``pclk`` cycles, counted as APB counts a
 transfer, the setup cycle included. A sweep start or ``CFG_WRITE`` waits until
-the fill has ended and no sweep runs.
+the fill has ended and no sweep runs, and the first core access after a
+``presetn`` waits for an action that the reset cut (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +522,8 @@ reset.
        that falls before that edge cancels it. An action requested before
        ``presetn`` falls is still taken once, with the command and
        configuration word that its access held, and its completion is lost.
-       An access that follows waits until that action has been taken.
+       The next access to a core register waits until that action has been
+       taken.
        Minimum length 4 ``pclk`` cycles with ``clk`` running.
    * - ``rst_n`` low during an APB access to a core register
      - the access ends with ``apb_pslverr`` by the fourth rising ``pclk``
